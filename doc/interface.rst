@@ -1,0 +1,483 @@
+Interface
+=========
+
+This note gives what is seen at the ports of dmac_top and dmac_tile, the
+stream formats, the configuration opcodes, the pipeline depths and the
+behaviour under reset. It is written so that a testbench and a reference
+model can be built from it alone. ``LANES`` is the number of output
+channels per tile (8 unless stated).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 909 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``isp_clk``
+     - 1
+     - in
+     -
+     - stream clock, 1,818 ps, asynchronous to ``clk``
+   * - ``isp_rst_n``
+     - 1
+     - in
+     - async
+     - stream reset, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - isp_clk
+     - eight INT8 activations, or a configuration word
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - isp_clk
+     - AXI4-Stream valid
+   * - ``s_axis_tuser``
+     - 1
+     - in
+     - isp_clk
+     - 1 on the first beat of a configuration packet
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - isp_clk
+     - last beat of a frame or packet
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - isp_clk
+     - AXI4-Stream ready, driven by a flip-flop
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - clk
+     - eight requantized outputs
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     - AXI4-Stream valid
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - last beat of a readout
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - clk
+     - AXI4-Stream ready
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     - reset bypass for scan capture, 0 in functional mode
+   * - ``scan_in``
+     - 12
+     - in
+     - clk, isp_clk
+     - chain inputs
+   * - ``scan_out``
+     - 12
+     - out
+     - clk, isp_clk
+     - chain outputs
+
+Chains 0 to 7 belong to the tiles (chains 2t and 2t+1 run through
+``u_tile<t>``), chains 8 to 10 to the top's ``clk`` domain and chain 11 to
+the ``isp_clk`` domain. Both AXI4-Stream interfaces follow the usual rule:
+a beat is transferred in a cycle where valid and ready are both high, and
+the sender keeps valid and the payload until then.
+
+Input stream
+------------
+
+Data frames
+~~~~~~~~~~~
+
+A data frame is a packet whose first beat has ``s_axis_tuser[0] = 0``. It
+has up to 1,024 beats. Beat ``n`` of a frame (counting from 0) carries
+positions ``8*n[4:0]`` to ``8*n[4:0]+7`` of input channel ``n[9:5]``, one
+signed INT8 activation per byte lane, lane ``k`` in bits ``8k+7:8k``.
+``s_axis_tlast`` ends the frame and the next beat starts a new packet at
+``n = 0``. A frame longer than 1,024 beats wraps to ``n = 0`` without a
+packet boundary. The position of lane ``k`` is ``p = 8*n[4:0] + k`` (0 to
+255) and its channel is ``c = n[9:5]`` (0 to 31).
+
+Delta rule
+~~~~~~~~~~
+
+The delta store holds, for every (channel, position), the last value sent
+``L[c][p]``, a signed INT8. For each activation ``a``:
+
+- ``d = a - L[c][p]``, a 9-bit signed value (-255 to 255);
+- the activation survives when ``|d| > T[c]``, with ``T[c]`` the unsigned
+  8-bit threshold of channel ``c``;
+- a survivor sets ``L[c][p] = a`` and becomes one update
+  ``(p, col, d)`` with weight column ``col = (c + B) mod 256``, where ``B``
+  is the weight base. A non-survivor leaves ``L`` unchanged.
+
+Arithmetic
+~~~~~~~~~~
+
+Each tile ``t`` owns output channels ``o = LANES*t + j`` for lanes
+``j = 0 .. LANES-1``. Its weight memory holds 256 columns. Byte ``j`` of
+column ``col`` of tile ``t`` is the signed INT8 weight ``W[t][col][j]``.
+An update ``(p, col, d)`` adds ``d * W[t][col][j]`` (17-bit signed,
+sign-extended) to the 24-bit accumulator ``A[t][j][p]`` with wrap-around
+(modulo 2^24). Accumulators persist across frames. Additions commute, so
+the order in which updates reach an accumulator is free and the result
+is exact.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is a packet whose first beat (the header) has
+``s_axis_tuser[0] = 1``. Only the first beat's ``tuser`` is read; later
+beats of the packet are payload whatever their ``tuser``. The header's
+bits 7:0 are the opcode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - header fields
+     - payload
+     - effect
+   * - 0x01
+     - weight write
+     - tile 9:8, start column 23:16, count-1 31:24
+     - one beat per column
+     - payload beat ``i`` (for ``i`` below the count) is written as column
+       ``(start + i) mod 256`` of the tile; then the clear sequence runs
+   * - 0x02
+     - threshold write
+     - none
+     - up to 4 beats
+     - byte ``k`` of payload beat ``i`` becomes ``T[8i+k]``
+   * - 0x03
+     - weight base
+     - base 15:8
+     - none
+     - ``B`` takes the new value; then the clear sequence runs
+   * - 0x04
+     - readout
+     - shift 12:8
+     - none
+     - all accumulators are sent on ``m_axis``
+   * - 0x05
+     - clear
+     - none
+     - none
+     - the clear sequence runs
+
+Header bits not named are ignored. Any other opcode, and payload beats
+beyond those listed, are read and dropped up to ``tlast``. A weight write
+with fewer payload beats than its count writes the beats it has. Lanes
+``j >= LANES`` of a weight word are ignored.
+
+Barrier
+~~~~~~~
+
+Every configuration packet is a barrier. Its header is acted on only
+after every update from earlier beats has been written to the
+accumulators, and no later beat is read until the packet is done:
+
+- threshold write: done at ``tlast``;
+- weight write: done when the clear sequence after ``tlast`` has finished;
+- weight base and clear: done when the clear sequence has finished;
+- readout: done when the last bank row read of the readout is issued. The
+  readout then still drains through the output FIFO while later packets
+  proceed.
+
+Clear sequence
+~~~~~~~~~~~~~~
+
+The clear sequence sets every ``L[c][p]`` and every accumulator to 0. It
+takes 128 core cycles (the delta store has 128 words per SRAM). It runs
+after a weight write, a weight base write, a clear packet, and after each
+core reset. Thresholds, weight base and weights are not changed by it.
+
+Output stream
+-------------
+
+A readout with shift ``s`` sends 1,024 beats. Beat ``4*p + t`` carries
+position ``p`` of tile ``t``: byte ``j`` (lane ``j``) is
+
+``y = 0`` if ``A[t][j][p] < 0`` (as signed 24-bit), else
+``y = min(A[t][j][p] >> s, 127)``.
+
+Bytes ``j >= LANES`` are 0. ``m_axis_tlast`` is 1 on beat 1,023 only. A
+second readout sends its beats after those of the first. Beats wait in an
+output FIFO of 16 beats while ``m_axis_tready`` is low, and bank rows are
+read only while the FIFO has room for them. While the FIFO is full the
+readout stops issuing reads, so the barrier stays closed and
+``s_axis_tready`` falls once the input FIFO is full.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - same position from lists A and B in one cycle
+     - the arbiter sends one and holds the other (round-robin); both
+       products are added
+   * - same position from one list in back-to-back cycles
+     - the tile forwards the newest sum (three updates in flight); both
+       products are added
+   * - same delta-store word in frames shorter than the encoder pipeline
+     - a write in flight is forwarded to the read (three writes in
+       flight), so each beat compares against the value sent by the beat
+       before it
+   * - readout against updates
+     - cannot meet: the readout is a barrier
+   * - weight write against weight reads
+     - cannot meet: the weight write is a barrier
+   * - configuration against data in flight
+     - the configuration waits until every earlier update is written
+
+Throughput
+----------
+
+Up to two updates (2 x 8 x LANES multiply-accumulates) are issued per core
+cycle, one from each list, when the two heads hit different banks (bank =
+``p[1:0]``). The input stream delivers at most one beat per ``isp_clk``
+cycle, that is four activations per core cycle, and the compactor pushes
+at most two survivors per cycle. A beat with ``k`` survivors therefore
+takes ``max(2, ceil(k/2))`` core cycles at best, and a rate of 1.5 updates
+per cycle needs at least three survivors per beat on average. Survivors of
+a beat are pushed in lane order, alternately to lists A and B, so a beat
+with all eight lanes surviving is conflict-free.
+
+Pipeline
+--------
+
+Edge numbers count rising edges of ``clk`` from the edge at which the
+list SRAM samples the read address of an update (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - 0
+     - top
+     - list SRAM samples the read address
+   * - 1
+     - top
+     - head buffer captures the entry (three entries per list)
+   * - 2
+     - top
+     - arbiter result captured in broadcast stage 1
+   * - 3
+     - top
+     - broadcast stage 2 (repeaters beside the tiles)
+   * - 4
+     - tile
+     - tile input registers
+   * - 5
+     - tile
+     - weight SRAMs sample the column; per-bank select register
+   * - 6
+     - tile
+     - weight word captured; bank SRAM samples the row
+   * - 7
+     - tile
+     - products captured; bank row captured
+   * - 8
+     - tile
+     - forwarded sum captured
+   * - 9
+     - tile
+     - bank SRAM writes the sum
+
+List read to accumulator write takes 9 cycles. An update in the tile
+compares its row with the three updates of its bank still between read
+and write (edges 7, 8 and 9 of earlier updates), one stage before the add,
+and takes the newest matching sum.
+
+Tile ports
+----------
+
+Every input is captured by a flip-flop at the tile's edge and every output
+leaves from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``clk``
+     - 1
+     - core clock
+   * - ``rst_n``
+     - 1
+     - synchronized core reset from the top, active low
+   * - ``tile_id``
+     - 2
+     - tied at the top to the instance number
+   * - ``bc_a_valid``, ``bc_b_valid``
+     - 1
+     - update from list A or B
+   * - ``bc_a_pos``, ``bc_b_pos``
+     - 8
+     - position ``p``
+   * - ``bc_a_col``, ``bc_b_col``
+     - 8
+     - weight column
+   * - ``bc_a_delta``, ``bc_b_delta``
+     - 9
+     - signed delta
+   * - ``cfg_wr_valid``
+     - 1
+     - weight write
+   * - ``cfg_wr_tile``
+     - 2
+     - tile addressed by the weight write
+   * - ``cfg_wr_col``
+     - 8
+     - weight column written
+   * - ``cfg_wr_data``
+     - 64
+     - weight word
+   * - ``cfg_clear_valid``
+     - 1
+     - clear one row of all four banks
+   * - ``cfg_clear_row``
+     - 6
+     - row cleared
+   * - ``cfg_ro_valid``
+     - 1
+     - readout request
+   * - ``cfg_ro_pos``
+     - 8
+     - position read
+   * - ``cfg_ro_shift``
+     - 5
+     - requantization shift
+   * - ``ro_valid``
+     - 1
+     - readout result
+   * - ``ro_data``
+     - 64
+     - requantized bytes of the position, lane ``j`` in bits ``8j+7:8j``
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - 2
+     - the tile's two chains
+
+The top never sends two updates to one bank in one cycle, and never sends
+an update together with a weight write, a clear row or a readout request.
+A weight write is written into both weight copies one edge after the
+input register captures it. A clear row is written one edge after
+capture. A readout request captured at edge ``k`` gives ``ro_valid`` and
+``ro_data`` after edge ``k+4`` for one cycle.
+
+Memories
+--------
+
+Bank ``b`` of a tile holds positions with ``p[1:0] = b`` at row
+``p[7:2]``. A bank row is three 64x64 SRAMs side by side, 192 bits, with
+lane ``j`` in bits ``24j+23:24j``. The delta store is eight 128x64 SRAMs:
+beat ``n`` uses SRAM ``n[2:0]`` at word ``n[9:3]``. Each list is a FIFO of
+64 entries in one 64x64 SRAM.
+
+Both SRAM kinds sample address and data at the rising clock edge. A
+two-port SRAM read of a word written at the same edge returns the old
+word. Read data is valid 218 ps after the edge and is captured at the
+next edge.
+
+Resets
+------
+
+``rst_n`` and ``isp_rst_n`` are asynchronous at the pins and are
+synchronized by two flip-flops in each clock domain that uses them. Each
+pin must be held low for at least 8 ns (four ``isp_clk`` cycles, which is
+also eight ``clk`` cycles). At power-up both must be asserted together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``rst_n`` alone
+     - ``isp_rst_n`` alone
+   * - input FIFO contents
+     - kept; processed after the clear from the next packet start
+     - discarded by handshake
+   * - packet in progress, beat index
+     - dropped; the parser waits for the next packet start
+     - dropped; the next beat starts a packet at ``n = 0``
+   * - thresholds, weight base
+     - set to 0
+     - kept
+   * - delta store, accumulators
+     - cleared by the clear sequence
+     - kept
+   * - weights
+     - kept in SRAM but not promised; rewrite them
+     - kept
+   * - lists, pipelines, updates in flight
+     - emptied
+     - kept and completed
+   * - readout in progress
+     - cut off; ``m_axis_tvalid`` falls and no ``tlast`` is sent
+     - kept and completed
+   * - ``s_axis_tready``
+     - low
+     - low
+
+``s_axis_tready`` is low by the fourth rising edge of ``isp_clk`` after
+either reset pin falls, and stays low until both pins are high again,
+both synchronizers have released, the stream-reset handshake has finished
+and the clear sequence after a core reset has finished. ``m_axis_tvalid``
+is low by the third rising edge of ``clk`` after ``rst_n`` falls. A beat
+accepted before ``s_axis_tready`` falls is kept and is processed after the
+clear if it belongs to a packet that starts after the reset, otherwise it
+is dropped.
+
+Each beat in the input FIFO carries a start-of-packet bit, set by the
+stream side on the first beat after ``tlast`` and on the first beat after
+a stream reset. After a core reset the parser drops beats until it reads
+one with this bit set, so a packet cut by the reset is never decoded from
+its middle.
+
+A stream reset empties the input FIFO by a four-phase handshake. The
+stream side stops accepting beats and raises a request. The core stops
+reading and acknowledges. The stream side then resets its write pointer
+and, one cycle later, drops the request. The core resets its read
+pointer, resets the parser to wait for a packet start, and drops the
+acknowledge. The stream side accepts beats again once the acknowledge has
+fallen.
+
+``test_mode = 1`` selects the reset pins in place of the synchronizer
+outputs, so that scan capture controls every reset. It is 0 in functional
+operation.
