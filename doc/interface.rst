@@ -325,8 +325,8 @@ and takes the newest matching sum.
 Tile ports
 ----------
 
-Every input is captured by a flip-flop at the tile's edge and every output
-leaves from a flip-flop.
+Every functional input is captured by a flip-flop at the tile's edge and
+every output leaves from a flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -388,15 +388,23 @@ leaves from a flip-flop.
    * - ``ro_data``
      - 64
      - requantized bytes of the position, lane ``j`` in bits ``8j+7:8j``
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - 1
      - as at the top
+   * - ``test_mode``
+     - 1
+     - selects the ``rst_n`` port in place of its edge register
    * - ``scan_in``, ``scan_out``
      - 2
      - the tile's two chains
 
-The top never sends two updates to one bank in one cycle, and never sends
-an update together with a weight write, a clear row or a readout request.
+The top never sends two updates to one bank in one cycle. A weight write,
+a clear row or a readout request reaches the tile only after every earlier
+update has been written, that is at least five cycles after the input
+register captured the last update. An update may follow any of them in
+the next cycle. ``scan_en`` and ``test_mode`` are static test controls and
+are not captured at the edge. ``ro_data`` is defined only while
+``ro_valid`` is high.
 A weight write is written into both weight copies one edge after the
 input register captures it. A clear row is written one edge after
 capture. A readout request captured at edge ``k`` gives ``ro_valid`` and
@@ -459,7 +467,7 @@ also eight ``clk`` cycles). At power-up both must be asserted together.
 either reset pin falls, and stays low until both pins are high again,
 both synchronizers have released, the stream-reset handshake has finished
 and the clear sequence after a core reset has finished. ``m_axis_tvalid``
-is low by the third rising edge of ``clk`` after ``rst_n`` falls. A beat
+is low by the fourth rising edge of ``clk`` after ``rst_n`` falls. A beat
 accepted before ``s_axis_tready`` falls is kept and is processed after the
 clear if it belongs to a packet that starts after the reset, otherwise it
 is dropped.
