@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was read against the statement of work for ordinary operation,
+for limits and resets, and for the budgets of area, pins, timing, hold and
+the power grid. Each finding was shown by working a concrete case through
+the plan step by step. The plan was then fixed, and the specification
+describes the fixed design. The last column names the testbench run or
+the check that covers each case. Timing, ir, grid, macros and structure
+are checks of the sign-off command, and the floorplan check runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With a two-entry list head, the SRAM round trip lets a
+       conflict-free list pop two entries in three cycles, so both lists
+       give 1.33 updates per cycle.
+     - serious
+     - three-entry head buffer, with a read issued whenever the buffer and
+       the reads in flight leave room
+     - peak (at least 1.95 updates per cycle), workload
+   * - DR-2
+     - After a weight base change, a static frame sends no delta, so the
+       accumulators keep the products of the old weights for good.
+     - serious
+     - a weight write and a weight base write also run the clear sequence
+     - config
+   * - DR-3
+     - A core reset cleared the input FIFO while ``s_axis_tready`` was
+       still high, and the beats accepted in that window were lost.
+     - serious
+     - ``s_axis_tready`` falls within the Interface's bound through the
+       stream side's synchronizers. A core reset keeps the FIFO, and a
+       stream reset empties it by handshake.
+     - reset_core, reset_stream, reset_cross
+   * - DR-4
+     - List pointers behind a valid-enabled clock gate get no edge in
+       reset, so after reset from a random start the lists broadcast
+       random entries.
+     - serious
+     - every gate enable is ORed with the synchronized reset and the
+       clear, and valids, pointers and counters use ungated clocks
+     - reset_ones, reset_random, the four-state simulation
+   * - DR-5
+     - A stream reset alone returned the weight base to 0, and the next
+       frame's deltas were multiplied by the wrong column.
+     - serious
+     - only ``rst_n`` resets thresholds and weight base
+     - reset_stream
+   * - DR-6
+     - A core reset in the middle of a threshold packet let the cleared
+       parser decode a payload beat as a header.
+     - serious
+     - a start-of-packet bit in each FIFO word, and the parser drops beats
+       after a core reset until the next start of packet
+     - reset_core
+   * - DR-7
+     - With ``m_axis_tready`` low, a readout released the barrier early
+       and the next frame updated bank rows that it had not read yet.
+     - serious
+     - a readout holds the barrier until its last bank row read is issued
+     - readout_stall
+   * - DR-8
+     - The stream brings at most four activations per core cycle, so
+       below three survivors per beat no design reaches 1.5 updates per
+       cycle.
+     - minor
+     - the specification states the limit, and the workload keeps at least
+       half of the lanes surviving
+     - workload
+   * - DR-9
+     - ``test_mode`` drove nothing, so the netlist had an unread input.
+     - minor
+     - ``test_mode`` selects the reset pins in place of the synchronizer
+       outputs
+     - scan shift simulation, structure check
+   * - DR-10
+     - At FF a top flip-flop launches well before the end of a tile's
+       internal clock tree, so about 580 tile inputs miss hold.
+     - minor
+     - the tile's insertion delay from its Liberty view is a budget of the
+       top's tree, and the top's registers next to the tiles are balanced
+       to it
+     - timing at FF for hold, flat timing across the hierarchy
+   * - DR-11
+     - Every SRAM input has a 50 ps hold, and without delay cells each
+       of about 1,084 inputs per tile needs two to four whole buffers.
+     - minor
+     - SRAM clock pins hang on the register tree at the latency of their
+       driving flip-flops, and the cell estimates count the remaining hold
+       buffers
+     - timing at FF for hold at both levels, cell counts
+   * - DR-12
+     - The drop along a tile's M6 between the top's M7 crossings was
+       counted by neither level.
+     - minor
+     - the top's M7 straps cross each tile at a fixed pitch and offset,
+       and the tile's analysis is fed at their landing points
+     - ir at both levels
+   * - DR-13
+     - The top grid had only M7 to M9, so it reached neither the top's
+       cells nor its SRAM supply pins.
+     - minor
+     - the top region gets the tile's M1, M2, M5 and M6 grid, with M5 over
+       each SRAM
+     - grid and macros at the top
+   * - DR-14
+     - The outer macro of a back-to-back pair at a tile's side edge faced
+       the boundary, and its 208 signals had to cross the pair.
+     - minor
+     - pin edges face the logic, and a back-to-back pair is used only
+       where both pin edges open onto logic
+     - floorplan check in CI
+   * - DR-15
+     - The top's drop analysis counted only its ten SRAMs (19 mW), while
+       the four tiles draw at least 96 mW of SRAM current through the
+       top's mesh.
+     - serious
+     - the top's power table loads each tile's M6 pins with the tile's
+       full power, its 24 mW of SRAMs plus its measured cell power
+     - ir at the top

@@ -1,0 +1,507 @@
+Specification
+=============
+
+Facade-DMAC is the delta-encoded sparse-input INT8 MAC array of an
+always-on camera SoC. It takes activation frames from the image signal
+processor on a 64-bit AXI4-Stream, passes on only the activations that
+changed by more than a per-channel threshold, and adds delta times weight
+into 8,192 persistent 24-bit pre-activations (32 output channels by 256
+positions). A readout command sends the pre-activations through ReLU and a
+shift requantizer on a second AXI4-Stream.
+
+The design has two levels. The top, ``dmac_top``, holds the stream input,
+the delta encoder, the two delta lists and the bank arbiter. It broadcasts
+the updates to four identical hardened tiles, ``dmac_tile``, placed as
+``u_tile0`` to ``u_tile3``. Each tile owns ``LANES`` output channels, keeps
+their weights and holds their accumulators in four banks.
+
+The formats, opcodes, arithmetic and reset behaviour seen at the ports are
+given in the Interface.
+
+Normal operation
+----------------
+
+A data beat is written into the input FIFO in the ``isp_clk`` domain and
+read in the core domain. The delta encoder reads the last value sent for
+the beat's eight positions, keeps the lanes whose delta exceeds the
+channel's threshold and writes their new values back. The compactor pushes
+the survivors in lane order, alternately into list A and list B.
+
+Each cycle the arbiter looks at the heads of both lists. When they
+address different banks, both updates are issued. When they meet on one
+bank, one is issued and the other waits, with round-robin priority. The
+issued updates are registered and broadcast to all four tiles with the
+same depth. Each tile reads the update's weight column from the weight
+copy of that list, multiplies it by the delta in ``LANES`` multipliers and
+adds the products into the bank row of the position.
+
+Configuration packets arrive on the same stream and act as barriers. A
+readout reads all bank rows of the four tiles, one position at a time, and
+sends the requantized bytes on ``m_axis``.
+
+Units
+-----
+
+Top level, about 12,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - stream input
+     - ``s_axis`` registers in ``isp_clk``, an asynchronous FIFO of 8
+       beats in flip-flops with Gray pointers and two-stage synchronizers.
+       Each word carries the start-of-packet bit of the Interface, section
+       Resets.
+   * - parser
+     - separates data beats from configuration packets, holds the
+       thresholds and the weight base, and runs the barrier. After a core
+       reset it drops beats until the next start of packet.
+   * - delta encoder
+     - reads the last-sent word of the beat, compares eight lanes and
+       writes back the survivors under the write mask. Eight
+       ``fakeregfile_128x64`` macros, interleaved by beat index.
+   * - compactor
+     - pushes up to two survivors per cycle, alternately into lists A and
+       B.
+   * - list buffers
+     - two FIFOs of 64 entries, each in one ``fakeregfile_64x64``, with a
+       three-entry head buffer.
+   * - bank arbiter
+     - compares the banks of the two heads and issues both, or one with
+       round-robin priority, in one cycle.
+   * - broadcast
+     - two register stages for list A, list B and the configuration bus,
+       the second beside the tiles.
+   * - readout
+     - issues one bank row read to all tiles every four cycles, collects
+       the four results and sends them on ``m_axis`` through a 16-beat
+       flip-flop FIFO.
+   * - reset and clear
+     - synchronizers for both resets, the stream-reset handshake and the
+       clear sequence of the delta store and all banks.
+
+Tile, about 27,000 cells at ``LANES = 8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - edge registers
+     - capture the input ports and drive the output ports from
+       flip-flops.
+   * - weight memory
+     - two ``fakeram_256x64`` copies, one per list, both written by a
+       weight write.
+   * - multipliers
+     - ``LANES`` 9-bit by 8-bit signed multipliers per list.
+   * - bank select
+     - a 2:1 multiplexer per bank that takes the list whose update hits
+       that bank.
+   * - accumulator banks
+     - four banks of three ``fakeregfile_64x64``, each with its forwarding
+       compare and ``LANES`` 24-bit adders.
+   * - readout
+     - reads a bank row through the bank's read port, then applies ReLU,
+       the arithmetic shift and saturation to 0..127 in each lane.
+
+Pipeline
+--------
+
+We count rising edges of ``clk``. The encoder stages are counted from the
+edge ``e`` at which the delta store samples the beat's word, and the rest
+from the list read as in the Interface, section Pipeline, which also gives
+the depth from list read to accumulator write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cycles
+     - stages
+   * - stream input
+     - 3 to 4
+     - from the FIFO write in ``isp_clk`` to the first core read, set by
+       the two synchronizer stages of the write pointer
+   * - parser
+     - 1
+     - beat captured from the FIFO, threshold and base selected
+   * - delta encoder
+     - 3
+     - word sampled at ``e``, captured at ``e+1``, deltas and survivor
+       mask captured at ``e+2``, written back at ``e+3``
+   * - compactor
+     - 1 per pair
+     - survivors captured at ``e+3``, first pair written into the lists
+       at ``e+4``, one more pair per cycle
+   * - lists
+     - 1, plus 1 from write to read
+     - an entry written at one edge can be read at the next. The head
+       buffer captures it one edge after the read.
+   * - arbiter
+     - 1
+     - head buffers to broadcast stage 1
+   * - broadcast
+     - 2
+     - broadcast stage 2, then the tile's input registers
+   * - tile
+     - 5
+     - weight read, multiply, add and bank write. The bank row is read
+       while the products are formed.
+
+The encoder does not stall once a beat has read the delta store. The
+parser issues a beat only when the compactor's input queue has room for
+it and for the beats still in the encoder. The compactor pushes a pair
+only when both lists have room.
+
+A list issues an SRAM read whenever the entries in its head buffer plus
+its reads in flight leave room for one more. The read data is captured
+one edge after the read and used by the arbiter in the next cycle, so the
+head buffer needs three entries (the round trip plus one) to pop once per
+cycle. A stall from the arbiter does not reach the SRAM in the same cycle.
+
+Forwarding
+~~~~~~~~~~
+
+The tile's bank SRAM is read two edges before the sum register captures
+and written one edge after it. A read at the edge of a write returns the
+old word. For an update whose bank read is at edge ``t``, the earlier
+updates of that bank read at ``t-1``, ``t-2`` and ``t-3`` write at
+``t+2``, ``t+1`` and ``t``, so their sums are missing from the word read.
+The update read at ``t-4`` was written at ``t-1`` and is in the word.
+Three updates are therefore in flight. Each bank keeps the row and sum of
+its last three updates. The row of an arriving update is compared with
+them one stage before the add, and the newest match replaces the bank
+word.
+
+The delta encoder has the same structure (read at ``e``, result at
+``e+2``, write at ``e+3``) and therefore also forwards from three writes
+in flight. The outcome of both cases is given in the Interface, section
+Requests that meet.
+
+Barrier
+~~~~~~~
+
+The barrier rules are those of the Interface, section Barrier. The parser
+holds a configuration header until the encoder, the compactor and both
+lists are empty and the depth from the arbiter to the bank write has
+passed since the last issue. Because that depth is fixed, a counter is
+enough. Configuration words then travel on the configuration bus through
+the same broadcast stages as the updates. The top never sends an update
+together with a weight write, a clear row or a readout request.
+
+Readout
+-------
+
+A readout holds the barrier until its last bank row read is issued. The
+readout unit steps through the 256 positions. For each
+it sends one request to all four tiles through the broadcast stages, and
+each tile returns its 64-bit result after the delay given in the
+Interface, section Tile ports. The results come back through two top
+register stages that are the same for every tile, and are written into
+the output FIFO in tile order.
+
+A position yields four beats, so one request every four cycles keeps
+``m_axis`` at one beat per cycle. The round trip from request to FIFO
+write is about nine cycles, so at most three requests are in flight and
+the 16-beat FIFO holds their twelve beats with room for one more
+position. A request is issued only when the FIFO has room for its four
+beats and for those of the requests in flight. While ``m_axis_tready`` is
+low the FIFO fills, the requests stop and the barrier stays closed.
+
+Throughput
+----------
+
+The peak is two updates per cycle, one from each list, which is
+``2 x 8 x LANES`` multiply-accumulates (64 at ``LANES = 8``). With
+positions spread evenly over the banks, at least 1.5 updates per cycle are
+sustained.
+
+The input limits the sustained rate. The stream delivers one beat per
+``isp_clk`` cycle, that is at most four activations per core cycle, and
+the compactor pushes at most two survivors per cycle. A rate of 1.5
+updates per cycle therefore needs at least three survivors per beat on
+average (Interface, section Throughput). The throughput workload keeps at
+least half of the lanes surviving, with positions spread evenly over the
+four banks, and prints the measured rate as ``deltas_per_kcycle``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per tile
+     - at top
+     - total
+   * - delta store (last value sent)
+     - ``fakeregfile_128x64``
+     -
+     - 8
+     - 8
+   * - delta lists
+     - ``fakeregfile_64x64``
+     -
+     - 2
+     - 2
+   * - weight columns, one copy per list
+     - ``fakeram_256x64``
+     - 2
+     -
+     - 8
+   * - accumulator banks, 4 banks of 3
+     - ``fakeregfile_64x64``
+     - 12
+     -
+     - 48
+   * - total
+     -
+     - 14
+     - 10
+     - 66
+
+The bank and row of a position and the layout of a bank row are given in
+the Interface, section Memories. Every macro sits behind a wrapper, and
+the project keeps a behavioural model of each, because the kit's
+models are missing or have other ports.
+
+The macro views are typical-only. Timing therefore carries a 10% derate
+on the macros, and the results that depend on their views (timing,
+power and IR drop) are estimates. All signal pins of a macro are on its
+left edge on M4, so a macro is placed only in R0 or MY, with the pin edge
+facing the logic.
+
+Size
+----
+
+We estimate 27,000 cells per tile at ``LANES = 8`` and 12,000 at the top,
+about 120,000 placed cells in all. The estimates include the hold buffers
+that remain after the clock measures below.
+
+``LANES`` sets the size, with ``8 x LANES`` multiply-accumulates per
+update. The statement of work accepts 6 to 10. A weight column of
+``LANES`` bytes must fit the 64-bit weight word, and ``LANES`` 24-bit
+accumulators must fit the 192-bit bank row, so only 6 to 8 keep the 66
+macros. The first synthesis counts cells at ``LANES = 8``. If a tile is
+still far from 27,000 with ``LANES`` in that range, the estimate in this
+section is corrected. Logic is not added to reach it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - relation
+   * - ``clk`` (core)
+     - 909 ps
+     - 10 ns
+     -
+   * - ``isp_clk`` (stream)
+     - 1,818 ps
+     - 10 ns
+     - asynchronous to ``clk``
+
+The only paths between the clocks are the input FIFO's Gray pointers, the
+two resets and the stream-reset handshake, each through a two-stage
+synchronizer.
+
+Clock gates are ICG cells of the approved list behind a wrapper, with SE
+tied to ``scan_en``. They gate the encoder, list and readout registers at
+the top and the bank and multiplier stages in the tile, enabled by valid.
+Each enable is ORed with the synchronized reset and the clear, so that
+a gated register sees edges while it is reset. Valids, pointers and
+counters stay on ungated clocks.
+
+The tile's clock insertion delay, read from its Liberty view, is a budget
+of the top's clock tree. The top's stage registers next to the tiles are
+balanced to it, so that the boundary paths meet hold without chains of
+buffers. Every SRAM input has a 50 ps hold, so SRAM clock pins hang on the
+register tree at the latency of the flip-flops that drive them. The kit's
+delay cells are all fractional and off the approved list, and hold repair
+uses whole buffers.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``isp_rst_n`` the stream domain. What
+each one clears alone, the bounds on ``s_axis_tready`` and
+``m_axis_tvalid``, and the minimum length of each are given in the
+Interface, section Resets.
+
+- Each pin is synchronized in each domain that uses it and used as a
+  synchronous reset, because the kit's scan flip-flops have no reset pin.
+  A raw reset pin reaches only synchronizers.
+- The tiles get the top's synchronized ``rst_n`` and register it at their
+  edge.
+- A core reset runs the clear sequence. A stream reset empties the input
+  FIFO by the handshake of the Interface and leaves the core registers as
+  they are.
+- ``test_mode`` selects the reset pins in place of the synchronizer
+  outputs, so that scan capture controls the resets. In the tile it
+  selects the ``rst_n`` port in place of its edge register. It is 0 in
+  functional operation.
+
+Scan
+----
+
+Every flip-flop is scanned except the first stage of each synchronizer.
+There are twelve chains, each within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - where
+   * - 0 to 7
+     - ``clk``
+     - two per tile, ``2t`` and ``2t+1`` in ``u_tile<t>``
+   * - 8 to 10
+     - ``clk``
+     - top
+   * - 11
+     - ``isp_clk``
+     - top
+
+Chains are stitched by location after the first global placement. In
+shift both clock ports are driven at 100 MHz, and because no chain crosses
+between the clocks no lock-up latch is needed.
+
+Floorplan
+---------
+
+These are first numbers. They are redone from the first synthesis.
+
+Tile
+~~~~
+
+The tile area is cells plus macros over 52% utilization. With about
+0.15 um2 per placed cell, 27,000 cells take about 4,100 um2. The 12 bank
+macros take 2,810 um2 and the two weight macros 1,400 um2. The sum of
+8,300 um2 at 52% gives about 16,000 um2, a rectangle of about 135 x 120 um.
+
+- The ports are on the north long edge.
+- The 12 bank macros stand along the south, west and east edges, each
+  bank's three beside its adders, with the pin edges facing the logic.
+- A back-to-back pair (MY beside R0) is used only where both pin edges
+  open onto logic.
+- The two weight macros sit near the ports, beside the multipliers.
+- A channel of at least 5 um is kept open at each pin edge.
+
+Top
+~~~
+
+The die is an L with a 1.5:1 bounding box of about 432 x 288 um and a
+notch of 40% of the width by 50% of the height (about 173 x 144 um) at
+the northeast corner, left for the ISP's line buffers.
+
+- ``u_tile1``, ``u_tile2`` and ``u_tile3`` stand along the south edge from
+  west to east, 12 um apart. Three tiles and two channels take 429 um, so
+  the tile width sets the die width.
+- ``u_tile0`` is mirrored (MX) above ``u_tile1`` across a 12 um channel,
+  so the port edges of all four tiles face one east-west channel.
+- The top logic and its ten macros fill the region between ``u_tile0``
+  and the west edge of the notch.
+- The input stream pins are on the notch edges, next to the stream input
+  unit. The output stream pins and the output registers are on the west
+  edge at the channel.
+- ``u_tile3`` lies beyond the notch and is the far end of broadcast and
+  readout. Its broadcast and readout paths have the same number of
+  register stages as those of the nearer tiles, placed in the strip under
+  the notch.
+- Top signals route on M1 to M7. Over a tile only M7 is free, so the top
+  buses run in the channels.
+
+Power grid
+----------
+
+- The tile has M1 and M2 rails, M5 and M6 straps and its power pins on
+  M6. An M5 strap runs over each macro to reach its M4 supply pins.
+- The top has the same M1, M2, M5 and M6 grid in the top region, with M5
+  over each of its ten macros. Above it M7 straps cross each tile at a fixed
+  pitch and offset and join its M6 pins to an M8 and M9 mesh. Bump sources
+  at a fixed pitch per rail feed the mesh and are given to the sign-off as
+  its feed points.
+- Signal routing uses M1 to M6 in the tile and M1 to M7 at the top. M8 and
+  M9 carry only power.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% per rail. Because the drops of the two levels
+add, it is split into 1.0% inside the tile and 2.0% at the top. The macro
+powers are 1.5 mW per ``fakeregfile_64x64``, 2.0 mW per
+``fakeregfile_128x64`` and 3.0 mW per ``fakeram_256x64``.
+
+The tile's analysis is fed at the points where the top's M7 straps
+land on its M6 pins, so that the drop along M6 between them is counted in
+the tile.
+
+The top's analysis loads each tile's M6 supply pins with the tile's full
+power. This is its 24 mW of macros (12 x 1.5 + 2 x 3.0) plus its measured
+cell power, and all of it flows through the top's M7 straps and M8 and M9
+mesh. The top's power table therefore has a ``dmac_tile`` entry beside
+those of the top's ten macros.
+
+Cell list
+---------
+
+The approved cell list of the statement of work, section 3, is derived by
+a script from the installed Liberty files at build time. It removes:
+
+- all fractional drive strengths
+- combinational cells with more than six inputs
+- SLVT flip-flops, latches and clock gates
+
+SLVT cells stay at or below 32% of the instances at each level, and no
+level has an off-list instance. The script reports the instance count of
+each level by threshold voltage, with the off-list count.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - clocks
+     - ``clk`` 909 ps, ``isp_clk`` 1,818 ps asynchronous, both 10 ns in
+       shift
+   * - setup corner
+     - SS, 0.63 V, 100 C, with OCV
+   * - hold corners
+     - SS and FF
+   * - macro derate
+     - 10% on the typical-only macro views
+   * - uncertainty
+     - setup 27 ps on ``clk`` and 55 ps on ``isp_clk``, hold 8 ps
+   * - ``s_axis_*``
+     - 730 ps input and output delay on ``isp_clk``
+   * - ``m_axis_*``
+     - 455 ps input and output delay on ``clk``
+   * - ``scan_*``
+     - 2 ns input and output delay in shift
+   * - modes
+     - func and shift, full scan, clock gating
+   * - layers
+     - tile M1 to M6, top M1 to M7, M8 and M9 for power
+   * - static IR drop
+     - 3% per rail, 1.0% in the tile and 2.0% at the top
+   * - tile
+     - rectangle, 52% starting utilization, ports on one long edge
+   * - top outline
+     - L, 1.5:1 bounding box, 40% x 50% notch at the northeast, channels
+       at most 12 um
+   * - cell list
+     - no off-list instance, SLVT at most 32% at each level
+   * - throughput
+     - ``deltas_per_kcycle`` at least 1,500 in the workload run
