@@ -193,9 +193,11 @@ bits 7:0 are the opcode.
      - none
      - the clear sequence runs
 
-Header bits not named are ignored. Any other opcode, and payload beats
+The weight base, clear and readout act at the header, and a weight write
+and a threshold write act beat by beat. Header bits not named are ignored. Any other opcode, and payload beats
 beyond those listed, are read and dropped up to ``tlast``. A weight write
-with fewer payload beats than its count writes the beats it has. Lanes
+with fewer payload beats than its count writes the beats it has, and one
+cut by a stream reset still runs the clear sequence. Lanes
 ``j >= LANES`` of a weight word are ignored.
 
 Barrier
@@ -270,9 +272,10 @@ cycle, one from each list, when the two heads hit different banks (bank =
 cycle, that is four activations per core cycle, and the compactor pushes
 at most two survivors per cycle. A beat with ``k`` survivors therefore
 takes ``max(2, ceil(k/2))`` core cycles at best, and a rate of 1.5 updates
-per cycle needs at least three survivors per beat on average. Survivors of
-a beat are pushed in lane order, alternately to lists A and B, so a beat
-with all eight lanes surviving is conflict-free.
+per cycle needs at least three survivors per beat on average. Survivors are
+pushed in lane order, alternately to lists A and B, and the alternation
+runs on across beats. A beat with all eight lanes surviving is therefore
+conflict-free.
 
 Pipeline
 --------
@@ -430,7 +433,8 @@ Resets
 ``rst_n`` and ``isp_rst_n`` are asynchronous at the pins and are
 synchronized by two flip-flops in each clock domain that uses them. Each
 pin must be held low for at least 8 ns (four ``isp_clk`` cycles, which is
-also eight ``clk`` cycles). At power-up both must be asserted together.
+also eight ``clk`` cycles). At power-up both must be asserted together, because only the stream-reset
+handshake sets the input FIFO's pointers.
 
 .. list-table::
    :header-rows: 1
