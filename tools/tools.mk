@@ -1,0 +1,52 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+TOOLS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+# A new version of a tool redoes its stages.
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -n 1)
+PNR_VERSION = $(shell $(PNR) --version 2>&1 | head -n 1)
+
+# Yosys and ABC, run inside the tools, hang on a long TMPDIR.
+export TMPDIR := /tmp
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+
+# The constraints source the sign-off command's SDC helper from its install folder.
+SYNTH_SDC_DIR := /opt/signoff
+
+# $(1) level; the level's variables come from the Makefile
+SYNTH_RUN = SYNTH_TOP=$(1) \
+  SYNTH_RTL="$($(1)_RTL)" \
+  SYNTH_LIBS="$(SLOW_LIBS)" \
+  SYNTH_BLOCK_LIBS="$(MACRO_LIBS) $($(1)_BLOCK_LIBS)" \
+  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+  SYNTH_SDC=$($(1)_SDC) \
+  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+  SYNTH_DONT_USE=$(CELLS)/dont_use.txt \
+  SYNTH_OUT=$(BUILD)/$(1)/synth \
+  THREADS=$(THREADS) \
+  $(SYNTH) $(SYNTH_SCRIPT)
+
+# The figure of merit of a run: cells, area and slack by the layout estimate
+SYNTH_ESTIMATE = grep -h '\[FLOW-040\]' $(BUILD)/$(1)/synth/synth.log
+
+# LAYOUT
+PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
+
+# EQUIVALENCE
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_BUDGET_S := 1800
+
+# $(1) level, $(2) netlist, $(3) folder
+EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) PNR=$(PNR) \
+  EQUIV_TOP=$(1) \
+  EQUIV_RTL="$($(1)_RTL)" \
+  EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+  EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+  THREADS=$(THREADS) \
+  $(PIN) bash $(EQUIV_SCRIPT) $(2) $(3)
