@@ -1,0 +1,288 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+CELLS := $(BUILD)/cells
+THREADS := 4
+# Optional core list, such as CPUS=8-11, to pin every tool run
+CPUS ?=
+PIN := $(if $(CPUS),taskset -c $(CPUS))
+SIGNOFF := signoff
+
+LEVELS := dmac_tile dmac_top
+
+# KIT
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+VTS := RVT LVT SLVT
+CELL_GROUPS := SIMPLE INVBUF AO OA SEQ
+
+# $(1) corner, SS or FF
+corner_libs = $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),\
+  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
+
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+
+# Typical-only views, used at every corner with the constraints' derate
+MACROS := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+KIT_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*.lib*))
+KIT_LEFS := $(sort $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef))
+
+# DESIGN
+dmac_tile_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v))
+dmac_tile_SDC := constraints/dmac_tile/func.sdc
+dmac_tile_BLACKBOXES :=
+dmac_tile_BLOCK_LIBS :=
+
+# The top reads the tile as a hardened block: its slow-corner timing view once the
+# tile is abstracted, else a black box with guessed port timing (TILE_VIEW=blackbox).
+TILE_VIEW ?= abstract
+TILE_SLOW_LIB := $(BUILD)/dmac_tile/abstract/dmac_tile_slow.lib
+dmac_top_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v)) $(sort $(wildcard rtl/top/*.v))
+dmac_top_SDC := constraints/dmac_top/func.sdc
+dmac_top_BLACKBOXES := dmac_tile
+dmac_top_BLOCK_LIBS := $(if $(filter abstract,$(TILE_VIEW)),$(TILE_SLOW_LIB))
+dmac_top_BLOCK_DONE := $(if $(filter abstract,$(TILE_VIEW)),$(BUILD)/dmac_tile/abstract/done)
+dmac_top_BLOCK_VIEWS := $(if $(filter abstract,$(TILE_VIEW)),$(BUILD)/dmac_tile/abstract/outputs.sha)
+
+# STAMPS
+# A stage reruns when the hash of its inputs changes, not their dates: the
+# inputs.sha file is rewritten only when its content differs.
+# $(1) input files, $(2) words that also select the result, such as a command
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) output files, as shell patterns; the next stage hashes outputs.sha
+define hash_outputs
+	@shopt -s nullglob; outputs=($(1)); \
+	if [ $${#outputs[@]} -eq 0 ]; then echo "no output in $(@D)"; exit 1; fi; \
+	sha256sum "$${outputs[@]}" > $(@D)/outputs.sha.new
+	@if cmp -s $(@D)/outputs.sha.new $(@D)/outputs.sha; then rm $(@D)/outputs.sha.new; \
+	else mv $(@D)/outputs.sha.new $(@D)/outputs.sha; fi
+	@touch $@
+endef
+
+# $(1) log, $(2) command; the log's end is shown when it fails
+logged = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo "FAILED: see $(1)"; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all: dmac_tile-final dmac_top-final
+
+# CELL LIST
+CELL_SCRIPT := scripts/cell_list.py
+
+$(CELLS)/inputs.sha: FORCE
+	$(call hash_inputs,$(CELL_SCRIPT) $(KIT_LIBS) $(KIT_LEFS))
+
+$(CELLS)/done: $(CELLS)/inputs.sha
+	@$(call logged,$(CELLS)/derive.log,python3 $(CELL_SCRIPT) derive --out $(CELLS) \
+	  $(KIT_LEFS:%=--lef %) $(KIT_LIBS))
+	@cat $(CELLS)/derive.log
+	$(call hash_outputs,$(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/physical.txt)
+
+.PHONY: cells
+cells: $(CELLS)/done
+
+# $(1) netlist or DEF, $(2) report
+cell_check = python3 $(CELL_SCRIPT) check --cells $(CELLS) $(MACROS:%=--block %) --block dmac_tile $(1) | tee $(2)
+
+# Instance count by Vt of a level at a stage, such as cells-dmac_tile-place
+stage_netlist = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(2)/$(2).def)
+
+define cells_level
+cells-$(1)-%: $(CELLS)/done $(BUILD)/$(1)/%/done
+	@$$(call cell_check,$$(call stage_netlist,$(1),$$*),$(BUILD)/$(1)/$$*/cells.txt)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call cells_level,$(level))))
+
+# The check must fail on each netlist of the bad case, for the reason that the file names.
+CELL_BAD := $(sort $(wildcard tests/cases/cell_list_bad/*.v))
+
+.PHONY: cells-bad
+cells-bad: $(CELLS)/done
+	@test -n "$(CELL_BAD)" || { echo "no netlist in tests/cases/cell_list_bad"; exit 1; }
+	@for netlist in $(CELL_BAD); do \
+	  expected=$$(sed -n 's|^// expect: ||p' $$netlist); \
+	  status=0; output=$$($(call cell_check,$$netlist,/dev/null)) || status=$$?; \
+	  echo "$$output"; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL: .*$$expected" <<< "$$output"; then \
+	    echo "cells-bad: $$netlist was not refused for '$$expected'"; exit 1; fi; \
+	  echo "cells-bad: $$netlist refused as expected"; \
+	done
+
+# SYNTHESIS
+# $(1) level
+define synth_level
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(CELLS)/done $($(1)_BLOCK_DONE)
+	$$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $($(1)_RTL) $($(1)_SDC) $(CELLS)/outputs.sha \
+	  $(SLOW_LIBS) $(MACRO_LIBS) $($(1)_BLOCK_LIBS),$$(SYNTH_VERSION) $$(call SYNTH_RUN,$(1)))
+
+$(BUILD)/$(1)/synth/done: $(BUILD)/$(1)/synth/inputs.sha
+	@rm -rf $(BUILD)/$(1)/synth/stages
+	@echo "synthesis of $(1)"
+	@$$(call logged,$(BUILD)/$(1)/synth/synth.log,$(PIN) env $$(call SYNTH_RUN,$(1)))
+	@$$(call cell_check,$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/synth/cells.txt) > /dev/null || true
+	@{ $$(call SYNTH_ESTIMATE,$(1)); cat $(BUILD)/$(1)/synth/results.txt $(BUILD)/$(1)/synth/cells.txt; } \
+	  > $(BUILD)/$(1)/synth/report.txt
+	@cat $(BUILD)/$(1)/synth/report.txt
+	$$(call hash_outputs,$(BUILD)/$(1)/synth/netlist.v)
+
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/synth/done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# LAYOUT
+FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/*)) $(sort $(wildcard constraints/$(1)/*.sdc))
+
+# $(1) level, $(2) stage, $(3) previous stage
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(BUILD)/$(1)/$(3)/done
+	$$(call hash_inputs,$(call FLOW_INPUTS,$(1)) $(BUILD)/$(1)/$(3)/outputs.sha $(CELLS)/outputs.sha \
+	  $($(1)_BLOCK_VIEWS),$$(PNR_VERSION) $$(PNR) $$(PNR_FLAGS))
+
+$(BUILD)/$(1)/$(2)/done: $(BUILD)/$(1)/$(2)/inputs.sha
+	@test -f flow/scripts/$(2).tcl || { echo "flow/scripts/$(2).tcl is not written yet"; exit 1; }
+	@echo "$(2) of $(1)"
+	@$$(call logged,$(BUILD)/$(1)/$(2)/run.log,LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
+	  $(PIN) $$(PNR) $$(PNR_FLAGS) -log $(BUILD)/$(1)/$(2)/$(2).log flow/scripts/$(2).tcl)
+	$$(call hash_outputs,$(BUILD)/$(1)/$(2)/*.odb $(BUILD)/$(1)/$(2)/*.def $(BUILD)/$(1)/$(2)/*.v)
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2)/done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),floorplan,synth)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),final,route)))
+
+# TILE ABSTRACT
+# Each corner's timing view is written in a session of its own, since a session
+# with several corners gives the fast view the slow clock-to-output.
+ABSTRACT_CORNERS := slow fast
+
+# The stage that the abstract is written from is a setting of the tile's flow.
+ABSTRACT_SOURCE := $(or $(shell sed -n 's/^set abstract_source  *//p' flow/dmac_tile/config.tcl 2>/dev/null),final)
+
+$(BUILD)/dmac_tile/abstract/inputs.sha: FORCE $(BUILD)/dmac_tile/$(ABSTRACT_SOURCE)/done
+	$(call hash_inputs,$(call FLOW_INPUTS,dmac_tile) $(BUILD)/dmac_tile/$(ABSTRACT_SOURCE)/outputs.sha,\
+	  $(PNR_VERSION) $(PNR) $(PNR_FLAGS) $(ABSTRACT_CORNERS))
+
+$(BUILD)/dmac_tile/abstract/done: $(BUILD)/dmac_tile/abstract/inputs.sha
+	@test -f flow/scripts/abstract.tcl || { echo "flow/scripts/abstract.tcl is not written yet"; exit 1; }
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  echo "abstract of dmac_tile, $$corner corner"; \
+	  $(call logged,$(BUILD)/dmac_tile/abstract/run_$$corner.log,LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile \
+	    THREADS=$(THREADS) CORNER=$$corner $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
+	done
+	$(call hash_outputs,$(BUILD)/dmac_tile/abstract/*.lef $(BUILD)/dmac_tile/abstract/*.lib)
+
+.PHONY: dmac_tile-abstract
+dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
+
+# EQUIVALENCE
+# The last netlist of the tile's flow against the RTL: the placed database after
+# scan insertion, EQUIV_STAGE=synth for the synthesized netlist.
+EQUIV_STAGE ?= place
+equiv_netlist = $(if $(filter synth,$(EQUIV_STAGE)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb)
+
+.PHONY: equiv-dmac_tile
+equiv-dmac_tile: $(BUILD)/dmac_tile/$(EQUIV_STAGE)/done
+	@echo "equivalence of dmac_tile at $(EQUIV_STAGE)"
+	@$(call EQUIV_RUN,dmac_tile,$(call equiv_netlist,dmac_tile),$(BUILD)/dmac_tile/equiv_$(EQUIV_STAGE))
+
+# SIGN-OFF
+SIGNOFF_CI_CHECKS := lock,design,bench
+
+.PHONY: bench-dmac_tile bench-dmac_top
+bench-dmac_tile bench-dmac_top: bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS)
+
+# Before routing: the tile from its placed DEF, the top from its synthesized netlist
+EARLY_dmac_tile := $(BUILD)/dmac_tile/place/place.def
+EARLY_dmac_top := $(BUILD)/dmac_top/synth/netlist.v
+
+.PHONY: early-dmac_tile early-dmac_top
+early-dmac_tile: dmac_tile-place
+early-dmac_top: dmac_top-synth
+early-dmac_tile early-dmac_top: early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
+
+.PHONY: floorplan-check
+floorplan-check: dmac_tile-place
+	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -n 1); \
+	test -n "$$script" || { echo "scripts/check_floorplan is not written yet"; exit 1; }; \
+	case $$script in \
+	  *.tcl) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) $$script ;; \
+	  *.py) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile python3 $$script ;; \
+	  *) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile bash $$script ;; \
+	esac
+
+# Every level from the RTL to GDS, then the sign-off command on each level and the project's own checks
+SIGNOFF_LEVELS := dmac_tile dmac_top
+PROJECT_CHECKS := floorplan-check
+
+.PHONY: signoff
+signoff:
+	$(MAKE) cells-dmac_tile-final
+	$(MAKE) dmac_tile-abstract
+	$(MAKE) TILE_VIEW=abstract cells-dmac_top-final
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# CI
+# Steps run in order; a step whose prerequisite step failed is counted as failed without running.
+CI_STEPS := bench-dmac_top bench-dmac_tile cells-bad dmac_tile-place cells-dmac_tile-place \
+  equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check
+CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
+  early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place \
+  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo; echo "=== $$step"; \
+	  needs=""; for pair in $(CI_NEEDS); do [ "$${pair%%:*}" = $$step ] && needs=$${pair#*:}; done; \
+	  if [ -n "$$needs" ] && [[ " $$failures " == *" $$needs "* ]]; then \
+	    echo "not run: $$needs failed"; failed=$$((failed + 1)); failures="$$failures $$step"; continue; fi; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory TILE_VIEW=blackbox EQUIV_STAGE=place $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED in $$((SECONDS - start)) s"; fi; \
+	done; \
+	echo; [ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; for tool in $(TOOLS) $(SIGNOFF); do \
+	  if command -v $$tool > /dev/null; then echo "found $$tool: $$(command -v $$tool)"; \
+	  else echo "missing $$tool: it must be installed on the machine"; missing=1; fi; \
+	done; \
+	[ -n "$(FLOW_HOME)" ] && [ -d "$(PLATFORM)" ] || { echo "missing the ASAP7 platform under FLOW_HOME"; missing=1; }; \
+	exit $$missing
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/cells $(BUILD)/dmac_tile $(BUILD)/dmac_top

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import gzip
+import pathlib
+import re
+import sys
+
+FRACTIONAL = re.compile(r"x\d*p\d+[A-Za-z]*_ASAP7_")
+VT_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
+MAX_INPUTS = 6
+LIBERTY_STARTS = set("cdflps")
+SLVT_CAP = 32.0
+
+
+def open_text(path):
+    if str(path).endswith(".gz"):
+        return gzip.open(path, "rt", errors="replace")
+    return open(path, errors="replace")
+
+
+KINDS = (("flip-flops", r"^(DFF|SDF)"), ("latches", r"^(DHL|DLL)"), ("clock gates", r"^ICG"),
+         ("inverters, buffers", r"^(INV|BUF|CKINV|HB)"), ("adders", r"^(FA|HA|MAJ)"), ("ties", r"^TIE"),
+         ("other logic", r""))
+
+
+def kind_of(cell):
+    for kind, pattern in KINDS:
+        if re.match(pattern, cell):
+            return kind
+
+
+def vt_of(cell):
+    match = re.search(r"_ASAP7_75t_([A-Z]+)$", cell)
+    if match:
+        return VT_SUFFIX.get(match.group(1))
+    return None
+
+
+# LIBERTY READING
+
+def read_liberty(path, cells):
+    depth = 0
+    cell = None
+    cell_depth = 0
+    pin_depth = None
+    with open_text(path) as handle:
+        for line in handle:
+            if "/*" in line:
+                line = re.sub(r"/\*.*?\*/", "", line)
+            stripped = line.lstrip()
+            if stripped[:1] not in LIBERTY_STARTS:
+                pass
+            elif cell is None:
+                match = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', stripped)
+                if match:
+                    cell = match.group(1)
+                    cell_depth = depth
+                    cells.setdefault(cell, {"inputs": set(), "sequential": False})
+            else:
+                info = cells[cell]
+                if re.match(r"(ff|latch|ff_bank|latch_bank|statetable)\s*\(", stripped):
+                    info["sequential"] = True
+                if stripped.startswith("clock_gating_integrated_cell"):
+                    info["sequential"] = True
+                match = re.match(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', stripped)
+                if match:
+                    pin_name = match.group(1)
+                    pin_depth = depth
+                match = re.match(r"direction\s*:\s*\"?(\w+)", stripped)
+                if match and pin_depth is not None and match.group(1) == "input":
+                    info["inputs"].add(pin_name)
+            depth += line.count("{") - line.count("}")
+            if pin_depth is not None and depth <= pin_depth:
+                pin_depth = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+
+
+def read_lef_classes(paths):
+    classes = {}
+    for path in paths:
+        macro = None
+        with open_text(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 3 and words[0] == "CLASS":
+                    classes[macro] = " ".join(words[1:3]).rstrip(" ;")
+                elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    macro = None
+    return classes
+
+
+# DERIVE THE LISTS
+
+def derive(args):
+    cells = {}
+    for path in args.lib:
+        read_liberty(path, cells)
+    if not cells:
+        sys.exit("cell_list: no cell read from the Liberty files")
+
+    removed = {}
+    for name, info in sorted(cells.items()):
+        if FRACTIONAL.search(name):
+            removed[name] = "fractional drive strength"
+        elif info["sequential"] and vt_of(name) == "SLVT":
+            removed[name] = "SLVT flip-flop, latch or clock gate"
+        elif not info["sequential"] and len(info["inputs"]) > MAX_INPUTS:
+            removed[name] = "combinational with %d inputs" % len(info["inputs"])
+    approved = sorted(set(cells) - set(removed))
+
+    # Spacers and well taps have no Liberty view and no drive strength
+    classes = read_lef_classes(args.lef)
+    physical = sorted(name for name, kind in classes.items()
+                      if kind in ("CORE SPACER", "CORE WELLTAP") and name not in cells)
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "approved.txt").write_text("".join(name + "\n" for name in approved))
+    (out / "dont_use.txt").write_text("".join(name + "\n" for name in sorted(removed)))
+    (out / "physical.txt").write_text("".join(name + "\n" for name in physical))
+
+    reasons = collections.Counter(reason.split(" with ")[0] for reason in removed.values())
+    print("cells read      %5d from %d files" % (len(cells), len(args.lib)))
+    for reason, count in sorted(reasons.items()):
+        print("removed         %5d %s" % (count, reason))
+    print("approved        %5d" % len(approved))
+    print("physical only   %5d" % len(physical))
+
+
+# NETLIST READING
+
+VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
+                    "assign", "supply0", "supply1", "parameter", "localparam", "tri",
+                    "specify", "endspecify", "defparam", "function", "endfunction"}
+
+
+def read_verilog(path):
+    text = pathlib.Path(path).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    modules = {}
+    current = None
+    for statement in text.split(";"):
+        statement = statement.strip()
+        match = re.match(r"module\s+(\\\S+|\w+)", statement)
+        if match:
+            current = modules.setdefault(match.group(1), [])
+            continue
+        if statement.startswith("endmodule"):
+            statement = statement[len("endmodule"):].strip()
+            current = None
+            match = re.match(r"module\s+(\\\S+|\w+)", statement)
+            if match:
+                current = modules.setdefault(match.group(1), [])
+            continue
+        if current is None:
+            continue
+        match = re.match(r"(\\\S+|[A-Za-z_][\w$]*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*(\s*\[[^\]]*\])?)\s*\(",
+                         statement, flags=re.S)
+        if match and match.group(1) not in VERILOG_KEYWORDS:
+            current.append(match.group(1))
+    if not modules:
+        raise ValueError("no module in %s" % path)
+    return modules
+
+
+def flatten(modules, top):
+    counts = collections.Counter()
+
+    def walk(name, factor, trail):
+        if name in trail:
+            raise ValueError("recursive module %s" % name)
+        for master in modules[name]:
+            if master in modules:
+                walk(master, factor, trail | {name})
+            else:
+                counts[master] += factor
+
+    walk(top, 1, frozenset())
+    return counts
+
+
+def verilog_counts(path, top):
+    modules = read_verilog(path)
+    if top is None:
+        used = {master for masters in modules.values() for master in masters}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            raise ValueError("cannot tell the top module among %s; give --top" % ", ".join(sorted(tops)))
+        top = tops[0]
+    if top not in modules:
+        raise ValueError("module %s not in %s" % (top, path))
+    return flatten(modules, top)
+
+
+def def_counts(path):
+    counts = collections.Counter()
+    inside = False
+    declared = None
+    with open_text(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                inside = True
+                declared = int(words[1])
+                continue
+            if inside and words[0] == "END" and words[1:2] == ["COMPONENTS"]:
+                break
+            if inside and words[0] == "-" and len(words) >= 3:
+                counts[words[2]] += 1
+    if declared is None:
+        raise ValueError("no COMPONENTS section in %s" % path)
+    if sum(counts.values()) != declared:
+        raise ValueError("%s declares %d components and lists %d" % (path, declared, sum(counts.values())))
+    return counts
+
+
+# CHECK A NETLIST
+
+def load_list(path):
+    return {line.strip() for line in pathlib.Path(path).read_text().splitlines() if line.strip()}
+
+
+def check(args):
+    cells_dir = pathlib.Path(args.cells)
+    approved = load_list(cells_dir / "approved.txt")
+    dont_use = load_list(cells_dir / "dont_use.txt")
+    physical = load_list(cells_dir / "physical.txt")
+    if not approved:
+        sys.exit("cell_list: the approved list is empty")
+    blocks = set(args.block)
+
+    path = args.netlist
+    if re.search(r"\.def(\.gz)?$", path):
+        counts = def_counts(path)
+    else:
+        counts = verilog_counts(path, args.top)
+
+    by_vt = collections.Counter()
+    by_kind = collections.Counter()
+    off_list = collections.Counter()
+    kinds = collections.Counter()
+    for master, count in counts.items():
+        if master in blocks:
+            kinds["macros and blocks"] += count
+        elif master in physical:
+            kinds["physical"] += count
+        else:
+            if master not in approved:
+                off_list[master] += count
+            by_vt[vt_of(master) or "other"] += count
+            by_kind[kind_of(master)] += count
+            kinds["standard cells"] += count
+
+    logic = kinds["standard cells"]
+    if logic == 0:
+        print("cell_list: no standard cell instance in %s" % path)
+        return 1
+    slvt_share = 100.0 * by_vt["SLVT"] / logic
+
+    print("netlist             %s" % path)
+    for vt in ("LVT", "RVT", "SLVT", "SRAM", "other"):
+        print("%-19s %7d  %5.1f%%" % (vt, by_vt[vt], 100.0 * by_vt[vt] / logic))
+    for kind, pattern in KINDS:
+        print("%-19s %7d" % (kind, by_kind[kind]))
+    print("standard cells      %7d" % logic)
+    print("macros, blocks      %7d" % kinds["macros and blocks"])
+    print("physical            %7d" % kinds["physical"])
+    print("off-list            %7d" % sum(off_list.values()))
+    for master, count in off_list.most_common():
+        reason = "barred" if master in dont_use else "not in the libraries"
+        print("  %-32s %6d  %s" % (master, count, reason))
+
+    failed = False
+    if off_list:
+        print("FAIL: %d off-list instances" % sum(off_list.values()))
+        failed = True
+    if slvt_share > args.max_slvt:
+        print("FAIL: SLVT is %.1f%% of instances, over %.0f%%" % (slvt_share, args.max_slvt))
+        failed = True
+    if not failed:
+        print("PASS: no off-list instance, SLVT %.1f%%" % slvt_share)
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="cell_list.py")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    derive_parser = commands.add_parser("derive")
+    derive_parser.add_argument("--out", required=True)
+    derive_parser.add_argument("--lef", action="append", default=[])
+    derive_parser.add_argument("lib", nargs="+")
+
+    check_parser = commands.add_parser("check")
+    check_parser.add_argument("--cells", required=True)
+    check_parser.add_argument("--block", action="append", default=[])
+    check_parser.add_argument("--top")
+    check_parser.add_argument("--max-slvt", type=float, default=SLVT_CAP)
+    check_parser.add_argument("netlist")
+
+    args = parser.parse_args()
+    if args.command == "derive":
+        derive(args)
+        return 0
+    try:
+        return check(args)
+    except (OSError, ValueError) as error:
+        print("cell_list: %s" % error)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
