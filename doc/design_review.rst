@@ -123,6 +123,6 @@ are checks of the sign-off command, and the floorplan check runs in CI.
        the four tiles draw at least 96 mW of SRAM current through the
        top's mesh.
      - serious
-     - the top's power table loads each tile's M6 pins with the tile's
-       full power, its 24 mW of SRAMs plus its measured cell power
+     - the top's analysis loads each tile with the power of the tile's
+       own sign-off run, its 24 mW of SRAMs plus its measured cell power
      - ir at the top

@@ -448,8 +448,10 @@ the tile.
 The top's analysis loads each tile's M6 supply pins with the tile's full
 power. This is its 24 mW of macros (12 x 1.5 + 2 x 3.0) plus its measured
 cell power, and all of it flows through the top's M7 straps and M8 and M9
-mesh. The top's power table therefore has a ``dmac_tile`` entry beside
-those of the top's ten macros.
+mesh. The sign-off takes a hardened block's power from the block's own
+sign-off run, which already counts its macros and cells, so the top's
+power table lists only the top's ten macros and the tiles enter with their
+measured power.
 
 Cell list
 ---------

@@ -1,0 +1,40 @@
+# CLOCKS
+create_clock -name clk -period 909 [get_ports clk]
+
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so their delays carry 10% each way at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODE
+# Functional mode holds scan shift off at every scan flop and clock gate.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset bypass of scan capture off.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+# The timing views are written with no port drivers, because the abstract would add the clock driver's delay to every arc.
+if {![info exists ::tile_views] || !$::tile_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# BOUNDARY
+# Every port is registered on both sides. The top's register beside the tile and its channel wire take 60% of the period (545 ps), which leaves 337 ps, uncertainty included, for the port buffer, edge wiring and setup or clock to output inside the tile.
+set tile_inputs [get_ports {rst_n tile_id* bc_* cfg_* scan_in*}]
+set tile_outputs [get_ports {ro_valid ro_data* scan_out*}]
+set core_edge [at_mean_arrival clk]
+set_input_delay {*}$core_edge -max 545 $tile_inputs
+set_input_delay {*}$core_edge -min 0 $tile_inputs
+set_output_delay {*}$core_edge -max 545 $tile_outputs
+set_output_delay {*}$core_edge -min 0 $tile_outputs

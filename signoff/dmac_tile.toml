@@ -1,0 +1,59 @@
+include = "signoff/dmac_tile.limits.toml"
+design = "signoff/designs/dmac_tile.json"
+
+[files]
+synth = "build/dmac_tile/synth/netlist.v"
+def = "build/dmac_tile/final/final.def"
+gds = "build/dmac_tile/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dmac_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmac_tile/shift.sdc"]
+
+# PORT BUDGETS
+# Every port is registered on both sides. The top's register beside the tile and
+# its channel wire take 60% of the core period, and half of the shift period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# POWER
+[power]
+workload = "test=workload"
