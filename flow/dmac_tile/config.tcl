@@ -1,0 +1,51 @@
+# VIEWS
+set macro_masters {fakeregfile_64x64 fakeram_256x64}
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 0.89
+set core_margin 1.08
+set macro_halo 1.0
+set row_min_width 14.0
+
+# The south channels between SRAM pairs hold the bank adders, so each must
+# keep a tapped row of 14 um between the halos of its two walls.
+set logic_channel 17.0
+set port_clearance 8.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing 0.192
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set grid_pin_layer M6
+set rail_width 0.018
+# M5 straps at half the kit's pitch put two pairs over every SRAM and
+# halved the estimated drop.
+set grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set grid_connects {
+  {M1 M2} {}
+  {M2 M5} {}
+  {M5 M6} {}
+}
+
+# SCAN
+set scan_chains {0 clk 1 clk}
+set sync_first_stage {(^|[./])meta\M}
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+set place_pad 1
+
+# ABSTRACT
+set abstract_source place

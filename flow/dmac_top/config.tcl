@@ -1,0 +1,61 @@
+# VIEWS
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set block_masters {dmac_tile}
+
+# FLOORPLAN
+set core_margin 1.08
+set outline_aspect 1.5
+set notch_width 0.4
+set notch_height 0.5
+set tile_channel 12.0
+set macro_halo 1.0
+set row_min_width 14.0
+
+# The strip under the notch holds the register stages towards u_tile3, and
+# the strip along the notch's west edge holds the stream input unit.
+set notch_strip 20.0
+set stream_strip 16.0
+set top_region_utilization 0.5
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set grid_pin_layer M9
+set rail_width 0.018
+set grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+  M7 {-width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0}
+  M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+  M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+}
+set grid_connects {
+  {M1 M2} {}
+  {M2 M5} {}
+  {M5 M6} {}
+  {M6 M7} {-cut_pitch 0.078}
+  {M7 M8} {}
+  {M8 M9} {-cut_pitch 0.114}
+}
+# The tile's own drop analysis is fed where these straps cross its M6 pins:
+# every 10.8 um from 2.0 um (VSS) and 3.044 um (VDD) off the tile's origin.
+set block_straps {-width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0}
+
+# SCAN
+set scan_chains {8 clk 9 clk 10 clk 11 isp_clk}
+set sync_first_stage {(^|[./])meta\M}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+# The channel between the tiles carries every bus on its horizontal layers,
+# so the top's cells are spread thinner than the tile's. Of densities 0.35
+# to 0.6, 0.45 left the fewest overflows at a trial global route.
+set place_density 0.45
+set place_pad 1
