@@ -50,3 +50,12 @@ EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) PNR=$(PNR) \
   EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
   THREADS=$(THREADS) \
   $(PIN) bash $(EQUIV_SCRIPT) $(2) $(3)
+
+# SIMULATION
+# Four-state, compiled and run at once; a run exits non-zero on $error or $fatal.
+SIM_SEED ?= 1
+SIM_THREADS := 2
+
+# $(1) file list, $(2) bench module, $(3) log, $(4) include folders, $(5) defines
+SIM_RUN = $(SIM) sim -f $(1) --top $(2) $(addprefix -I ,$(4)) $(addprefix -D ,$(5)) \
+  --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1
