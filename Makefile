@@ -286,3 +286,104 @@ tools-check:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/dmac_tile $(BUILD)/dmac_top
+
+# SCAN SHIFT
+# Each chain of a level is traced from scan_in to scan_out in the netlist and its
+# DEF, then flushed in the simulator with the kit's cells and both clocks at the
+# shift period. The top's chains run through the tiles' own netlists.
+SCAN_STAGE ?= place
+SCAN_TILE_STAGE ?= $(SCAN_STAGE)
+SIM_CELLS := $(BUILD)/sim_cells/cells.v
+SIM_MODELS := rtl/models/ICGx2_ASAP7_75t_R.v $(MACROS:%=rtl/models/%.v)
+
+SCAN_NETLISTS_dmac_tile = $(BUILD)/dmac_tile/$(SCAN_STAGE)/netlist.v
+SCAN_DEFS_dmac_tile = $(BUILD)/dmac_tile/$(SCAN_STAGE)/$(SCAN_STAGE).def
+SCAN_NETLISTS_dmac_top = $(BUILD)/dmac_top/$(SCAN_STAGE)/netlist.v $(BUILD)/dmac_tile/$(SCAN_TILE_STAGE)/netlist.v
+SCAN_DEFS_dmac_top = $(BUILD)/dmac_top/$(SCAN_STAGE)/$(SCAN_STAGE).def $(BUILD)/dmac_tile/$(SCAN_TILE_STAGE)/$(SCAN_TILE_STAGE).def
+
+# Cell models from the Liberty files. The clock gate, which they leave out, is
+# modelled in rtl/models, and physical cells get empty modules.
+$(SIM_CELLS): $(SLOW_LIBS) $(CELLS)/done
+	@mkdir -p $(@D)
+	@yosys -q -l $(@D)/cells.log -p '$(foreach lib,$(SLOW_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
+	@sed 's/.*/module &; endmodule/' $(CELLS)/physical.txt >> $@.new
+	@mv $@.new $@
+
+# $(1) top module, $(2) netlists, $(3) DEFs, $(4) folder
+scan_shift = rm -rf $(4) && mkdir -p $(4) && \
+  python3 scripts/scan_chains.py --top $(1) $(addprefix --netlist ,$(2)) $(addprefix --def ,$(3)) \
+    --json $(4)/chains.json --include $(4)/scan_chains.svh | tee $(4)/trace.log && \
+  printf '%s\n' $(SIM_CELLS) $(SIM_MODELS) $(2) tb/scan_shift_tb.sv > $(4)/files.f && \
+  { $(call SIM_RUN,$(4)/files.f,scan_shift_tb,$(4)/sim.log,$(4),$(if $(filter dmac_top,$(1)),LEVEL_TOP)) \
+    || { tail -n 20 $(4)/sim.log; exit 1; }; } && \
+  grep '^SCAN SHIFT' $(4)/sim.log && grep -q '^SCAN SHIFT PASS' $(4)/sim.log
+
+.PHONY: scan-shift-dmac_tile scan-shift-dmac_top
+scan-shift-dmac_tile: dmac_tile-$(SCAN_STAGE)
+scan-shift-dmac_top: dmac_top-$(SCAN_STAGE) dmac_tile-$(SCAN_TILE_STAGE)
+scan-shift-dmac_tile scan-shift-dmac_top: scan-shift-%: $(SIM_CELLS)
+	@echo "scan shift of $* at $(SCAN_STAGE)"
+	@$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(SCAN_DEFS_$*),$(BUILD)/$*/scan_shift)
+
+# Each faulty copy of the tile's netlist must fail, for the reason that the case file gives.
+SCAN_BAD := tests/cases/scan_shift_bad
+
+.PHONY: scan-shift-bad
+scan-shift-bad: scan-shift-dmac_tile
+	@status=0; \
+	while read -r fault expected; do \
+	  folder=$(BUILD)/tests/scan_shift_bad/$$fault; mkdir -p $$folder; \
+	  python3 $(SCAN_BAD)/break.py --chains $(BUILD)/dmac_tile/scan_shift/chains.json --fault $$fault \
+	    $(SCAN_NETLISTS_dmac_tile) $$folder/netlist.v || { status=1; continue; }; \
+	  if ( $(call scan_shift,dmac_tile,$$folder/netlist.v,$(SCAN_DEFS_dmac_tile),$$folder/run) ) \
+	    > $$folder/check.log 2>&1; then \
+	    echo "FAIL $$fault: the scan shift check passed"; status=1; \
+	  elif grep -qF "$$expected" $$folder/check.log; then \
+	    echo "PASS $$fault: $$(grep -m 1 -F "$$expected" $$folder/check.log)"; \
+	  else \
+	    echo "FAIL $$fault: no '$$expected' in $$folder/check.log"; status=1; \
+	  fi; \
+	done < $(SCAN_BAD)/faults.txt; \
+	exit $$status
+
+# FOUR-STATE RESET
+# From an unknown start, both resets at their minimum length with both clocks
+# running. No control output may be unknown once the reset has acted.
+FOUR_STATE_MODELS := $(sort $(wildcard rtl/models/*.v))
+FOUR_STATE_STAGE ?= synth
+
+# $(1) design files, $(2) folder
+four_state = rm -rf $(2) && mkdir -p $(2) && \
+  printf '%s\n' $(1) tb/four_state_tb.sv > $(2)/files.f && \
+  { $(call SIM_RUN,$(2)/files.f,four_state_tb,$(2)/sim.log) || { tail -n 20 $(2)/sim.log; exit 1; }; } && \
+  grep '^FOUR STATE' $(2)/sim.log && grep -q '^FOUR STATE PASS' $(2)/sim.log
+
+.PHONY: four-state
+four-state:
+	@echo "four-state reset of dmac_top, RTL"
+	@$(call four_state,$(FOUR_STATE_MODELS) $(dmac_top_RTL),$(BUILD)/four_state/rtl)
+
+# The same bench on the netlists of both levels
+.PHONY: four-state-netlist
+four-state-netlist: $(SIM_CELLS) $(BUILD)/dmac_tile/$(FOUR_STATE_STAGE)/done $(BUILD)/dmac_top/$(FOUR_STATE_STAGE)/done
+	@echo "four-state reset of dmac_top, $(FOUR_STATE_STAGE) netlists"
+	@$(call four_state,$(SIM_CELLS) $(FOUR_STATE_MODELS) \
+	  $(BUILD)/dmac_tile/$(FOUR_STATE_STAGE)/netlist.v $(BUILD)/dmac_top/$(FOUR_STATE_STAGE)/netlist.v,\
+	  $(BUILD)/four_state/$(FOUR_STATE_STAGE))
+
+# A copy of the RTL whose output valid register has no reset must fail.
+FOUR_STATE_BAD := tests/cases/four_state_bad
+
+.PHONY: four-state-bad
+four-state-bad:
+	@folder=$(BUILD)/tests/four_state_bad; rm -rf $$folder; mkdir -p $$folder/rtl; \
+	patch -s --fuzz=0 -r - -o - rtl/top/dmac_readout.v $(FOUR_STATE_BAD)/no_valid_reset.patch > $$folder/rtl/dmac_readout.v \
+	  || { echo "FAIL: $(FOUR_STATE_BAD)/no_valid_reset.patch does not apply"; exit 1; }; \
+	files="$(FOUR_STATE_MODELS) $(filter-out rtl/top/dmac_readout.v,$(dmac_top_RTL)) $$folder/rtl/dmac_readout.v"; \
+	if ( $(call four_state,$$files,$$folder/run) ) > $$folder/check.log 2>&1; then \
+	  echo "FAIL no_valid_reset: the four-state check passed"; exit 1; \
+	elif grep -q 'm_axis_tvalid is x' $$folder/check.log; then \
+	  echo "PASS no_valid_reset: $$(grep -m 1 'm_axis_tvalid is x' $$folder/check.log)"; \
+	else \
+	  echo "FAIL no_valid_reset: no unknown m_axis_tvalid in $$folder/check.log"; exit 1; \
+	fi
