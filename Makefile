@@ -237,7 +237,7 @@ floorplan-check: dmac_tile-place
 
 # Every level from the RTL to GDS, then the sign-off command on each level and the project's own checks
 SIGNOFF_LEVELS := dmac_tile dmac_top
-PROJECT_CHECKS := floorplan-check
+PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-state four-state-netlist
 
 .PHONY: signoff
 signoff:
@@ -249,12 +249,18 @@ signoff:
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+.PHONY: floorplan-bad
+floorplan-bad: dmac_tile-place
+	sh tests/cases/floorplan_bad/run.sh
+
 # CI
 # Steps run in order; a step whose prerequisite step failed is counted as failed without running.
 CI_STEPS := bench-dmac_top bench-dmac_tile cells-bad dmac_tile-place cells-dmac_tile-place \
-  equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check
+  equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
+  floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
   early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place \
+  floorplan-bad:dmac_tile-place scan-shift-dmac_tile:dmac_tile-place scan-shift-bad:dmac_tile-place \
   cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth
 
 .PHONY: ci
