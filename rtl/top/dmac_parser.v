@@ -148,11 +148,20 @@ module dmac_parser (
   end
 
   // THRESHOLDS AND BASE
+  // One word per payload beat; a variable part-select here was mis-simulated
+  // after translation by the mutation flow, so the words are decoded by case.
   always @(posedge clk) begin
-    if (core_reset)
+    if (core_reset) begin
       thresholds <= 256'd0;
-    else if (threshold_write)
-      thresholds[{index[1:0], 6'd0} +: 64] <= beat_data;
+    end
+    else if (threshold_write) begin
+      case (index[1:0])
+        2'd0: thresholds[63:0] <= beat_data;
+        2'd1: thresholds[127:64] <= beat_data;
+        2'd2: thresholds[191:128] <= beat_data;
+        default: thresholds[255:192] <= beat_data;
+      endcase
+    end
   end
 
   always @(posedge clk) begin
