@@ -47,6 +47,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The tile is tested where it stands, so the top's delta store is simulated too.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,212 @@
+LANES = 8
+TILES = 4
+CHANNELS = 32
+POSITIONS = 256
+COLUMNS = 256
+FRAME_BEATS = 1024
+READOUT_BEATS = TILES * POSITIONS
+ACC_BITS = 24
+ACC_MASK = (1 << ACC_BITS) - 1
+
+OP_WEIGHT = 0x01
+OP_THRESHOLD = 0x02
+OP_BASE = 0x03
+OP_READOUT = 0x04
+OP_CLEAR = 0x05
+
+
+class UnknownState(Exception):
+    """A result was asked for that depends on state the specification leaves open."""
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def lanes_of(word):
+    return [signed8(word >> (8 * lane)) for lane in range(8)]
+
+
+def word_of(values):
+    word = 0
+    for lane, value in enumerate(values):
+        word |= (value & 0xFF) << (8 * lane)
+    return word
+
+
+def requantize(acc, shift):
+    if acc & (1 << (ACC_BITS - 1)):
+        return 0
+    return min(acc >> shift, 127)
+
+
+class DmacModel:
+    """Thresholds, weight base, weights, delta store and accumulators of the array.
+
+    Beats are fed in stream order with beat(). Every readout is returned as
+    a list of 1,024 output words. State that a reset leaves open is held as
+    None, and a result that depends on it raises UnknownState.
+    """
+
+    def __init__(self):
+        self.weights = [[None] * COLUMNS for _ in range(TILES)]
+        self.updates = 0
+        self.readouts = []
+        self.core_reset()
+
+    # RESETS
+
+    def core_reset(self):
+        """State after rst_n and its clear sequence, with no beat left in the input FIFO."""
+        self.thresholds = [0] * CHANNELS
+        self.base = 0
+        self.weights = [[None] * COLUMNS for _ in range(TILES)]
+        self._clear()
+        self._packet_end()
+
+    def stream_reset(self):
+        """State after isp_rst_n alone, with no beat left in the input FIFO."""
+        self._packet_end()
+
+    def forget(self):
+        """A reset whose effect on the state depends on timing: everything but the weights is open."""
+        self.thresholds = [None] * CHANNELS
+        self.base = None
+        self.store = None
+        self.acc = None
+        self.pending = {}
+        self._packet_end()
+
+    def forget_weights(self):
+        self.weights = [[None] * COLUMNS for _ in range(TILES)]
+
+    # STREAM
+
+    def beat(self, data, user, last):
+        data &= (1 << 64) - 1
+        if self.kind is None:
+            self._start(data, user & 1)
+        elif self.kind == "data":
+            self._data(data)
+        else:
+            self._payload(data)
+        if last:
+            self._finish()
+        return self
+
+    def _packet_end(self):
+        self.kind = None
+        self.index = 0
+        self.header = 0
+        self.payload = 0
+
+    def _start(self, data, user):
+        self.index = 0
+        self.payload = 0
+        if not user:
+            self.kind = "data"
+            self._data(data)
+            return
+        self.kind = "config"
+        self.header = data
+        self._flush()
+
+    def _payload(self, data):
+        opcode = self.header & 0xFF
+        number = self.payload
+        self.payload += 1
+        if opcode == OP_WEIGHT:
+            tile = (self.header >> 8) & 0x3
+            start = (self.header >> 16) & 0xFF
+            count = ((self.header >> 24) & 0xFF) + 1
+            if number < count:
+                self.weights[tile][(start + number) % COLUMNS] = lanes_of(data)[:LANES]
+        elif opcode == OP_THRESHOLD:
+            if number < CHANNELS // 8:
+                for lane in range(8):
+                    self.thresholds[8 * number + lane] = (data >> (8 * lane)) & 0xFF
+
+    def _finish(self):
+        if self.kind == "config":
+            opcode = self.header & 0xFF
+            if opcode == OP_WEIGHT:
+                self._clear()
+            elif opcode == OP_BASE:
+                self.base = (self.header >> 8) & 0xFF
+                self._clear()
+            elif opcode == OP_READOUT:
+                self.readouts.append(self._readout((self.header >> 8) & 0x1F))
+            elif opcode == OP_CLEAR:
+                self._clear()
+        self._packet_end()
+
+    # DATA PATH
+
+    def _data(self, data):
+        index = self.index % FRAME_BEATS
+        self.index += 1
+        channel = index >> 5
+        first = 8 * (index & 0x1F)
+        threshold = self.thresholds[channel]
+        for lane, value in enumerate(lanes_of(data)):
+            position = first + lane
+            if self.store is None or threshold is None:
+                self.store = None
+                self.acc = None
+                continue
+            delta = value - self.store[channel][position]
+            if abs(delta) <= threshold:
+                continue
+            self.store[channel][position] = value
+            self.updates += 1
+            if self.base is None or self.acc is None:
+                self.acc = None
+                continue
+            column = (channel + self.base) % COLUMNS
+            key = (position, column)
+            self.pending[key] = self.pending.get(key, 0) + delta
+
+    def survives(self, channel, position, value):
+        """Whether an activation would survive now; None where the state is open."""
+        if self.store is None or self.thresholds[channel] is None:
+            return None
+        return abs(value - self.store[channel][position]) > self.thresholds[channel]
+
+    def _flush(self):
+        if self.acc is None:
+            self.pending = {}
+            return
+        for (position, column), delta in self.pending.items():
+            for tile in range(TILES):
+                weights = self.weights[tile][column]
+                if weights is None:
+                    self.acc = None
+                    self.pending = {}
+                    return
+                row = self.acc[tile]
+                for lane in range(LANES):
+                    row[lane][position] = (row[lane][position] + delta * weights[lane]) & ACC_MASK
+        self.pending = {}
+
+    def _clear(self):
+        self.store = [[0] * POSITIONS for _ in range(CHANNELS)]
+        self.acc = [[[0] * POSITIONS for _ in range(LANES)] for _ in range(TILES)]
+        self.pending = {}
+
+    def _readout(self, shift):
+        self._flush()
+        if self.acc is None:
+            return None
+        words = []
+        for position in range(POSITIONS):
+            for tile in range(TILES):
+                words.append(word_of([requantize(self.acc[tile][lane][position], shift) for lane in range(LANES)]))
+        return words
+
+    def accumulator(self, tile, lane, position):
+        self._flush()
+        if self.acc is None:
+            raise UnknownState("accumulators are open after a reset")
+        value = self.acc[tile][lane][position]
+        return value - (1 << ACC_BITS) if value >> (ACC_BITS - 1) else value
