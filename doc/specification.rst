@@ -278,9 +278,15 @@ facing the logic.
 Size
 ----
 
-We estimate 27,000 cells per tile at ``LANES = 8`` and 12,000 at the top,
-about 120,000 placed cells in all. The estimates include the hold buffers
-that remain after the clock measures below.
+The plan estimated 27,000 cells per tile at ``LANES = 8`` and 12,000 at
+the top, about 120,000 placed cells in all, hold buffers included. The
+first synthesis of the full RTL counted 15,987 cells in the tile (4,109
+flip-flops) and 12,794 at the top with the tile as a black box (run R1 in
+runs/). ``LANES = 8`` is the largest legal value and the nearest to the
+old figure, so it stays, and the estimate is corrected to about 18,000
+placed cells per tile (18,115 after scan insertion and placement, run R2)
+and about 13,000 at the top, some 85,000 placed cells in all before the
+clock trees and hold repair.
 
 ``LANES`` sets the size, with ``8 x LANES`` multiply-accumulates per
 update. The statement of work accepts 6 to 10. A weight column of
@@ -378,15 +384,16 @@ between the clocks no lock-up latch is needed.
 Floorplan
 ---------
 
-These are first numbers. They are redone from the first synthesis.
+The plan's first numbers were redone from the first synthesis.
 
 Tile
 ~~~~
 
-The tile area is cells plus macros over 52% utilization. With about
-0.15 um2 per placed cell, 27,000 cells take about 4,100 um2. The 12 bank
-macros take 2,810 um2 and the two weight macros 1,400 um2. The sum of
-8,300 um2 at 52% gives about 16,000 um2, a rectangle of about 135 x 120 um.
+The tile area is cells plus macros over 52% utilization. The synthesized
+tile has 6,634 um2 of cells and macros, of which the 12 bank macros take
+2,810 um2 and the two weight macros 1,405 um2. At 52% this gives a core
+of about 14,200 um2. The die is 137.05 x 97.74 um, with the ports on the
+137 um edge (run R2).
 
 - The ports are on the north long edge.
 - The 12 bank macros stand along the south, west and east edges, each
@@ -399,13 +406,15 @@ macros take 2,810 um2 and the two weight macros 1,400 um2. The sum of
 Top
 ~~~
 
-The die is an L with a 1.5:1 bounding box of about 432 x 288 um and a
-notch of 40% of the width by 50% of the height (about 173 x 144 um) at
-the northeast corner, left for the ISP's line buffers.
+The die is an L with a 1.5:1 bounding box and a notch of 40% of the
+width by 50% of the height at the northeast corner, left for the ISP's
+line buffers. From the tile of run R2 the bounding box is 437.51 x
+291.60 um and the notch 175.00 x 145.80 um, a die area of 102,060 um2
+(run R3).
 
 - ``u_tile1``, ``u_tile2`` and ``u_tile3`` stand along the south edge from
-  west to east, 12 um apart. Three tiles and two channels take 429 um, so
-  the tile width sets the die width.
+  west to east, 12 um apart. Three tiles and two channels set the die
+  width.
 - ``u_tile0`` is mirrored (MX) above ``u_tile1`` across a 12 um channel,
   so the port edges of all four tiles face one east-west channel.
 - The top logic and its ten macros fill the region between ``u_tile0``
