@@ -7,6 +7,7 @@ FRAME_BEATS = 1024
 READOUT_BEATS = TILES * POSITIONS
 ACC_BITS = 24
 ACC_MASK = (1 << ACC_BITS) - 1
+LIST_ENTRIES = 64
 
 OP_WEIGHT = 0x01
 OP_THRESHOLD = 0x02
@@ -210,3 +211,55 @@ class DmacModel:
             raise UnknownState("accumulators are open after a reset")
         value = self.acc[tile][lane][position]
         return value - (1 << ACC_BITS) if value >> (ACC_BITS - 1) else value
+
+
+# THROUGHPUT
+
+def issue_rate(masks, beat_cycles, cycles=20000):
+    """Updates per 1,000 core cycles for data beats whose surviving lanes repeat masks.
+
+    One beat arrives every beat_cycles core cycles while there is room for
+    it. The compactor pushes at most two survivors per cycle, in lane order
+    and alternately to lists A and B. Each list sends its head once a cycle,
+    and when both heads hit one bank the arbiter sends one and holds the
+    other, taking turns. The list that takes the first survivor and the
+    arbiter's turn are left open, so the lowest rate over them is returned.
+    """
+    return min(_issue_rate(masks, beat_cycles, cycles, first_list, turn) for first_list in (0, 1) for turn in (0, 1))
+
+
+def _issue_rate(masks, beat_cycles, cycles, first_list, turn):
+    lists = ([], [])
+    queue = []
+    working = []
+    next_list = first_list
+    priority = turn
+    arrival = 0.0
+    beat = 0
+    issued = 0
+    for cycle in range(cycles):
+        if cycle >= arrival and len(queue) < 4:
+            mask = masks[beat % len(masks)]
+            queue.append([lane for lane in range(8) if mask >> lane & 1])
+            beat += 1
+            arrival += beat_cycles
+
+        heads = [entries[0] if entries else None for entries in lists]
+        send = [head is not None for head in heads]
+        if all(send) and heads[0] == heads[1]:
+            send[1 - priority] = False
+            priority = 1 - priority
+        for number in (0, 1):
+            if send[number]:
+                lists[number].pop(0)
+                issued += 1
+
+        if not working and queue:
+            working = queue.pop(0)
+        pair = working[:2]
+        if pair and all(len(lists[(next_list + number) % 2]) < LIST_ENTRIES for number in range(len(pair))):
+            for number, lane in enumerate(pair):
+                lists[(next_list + number) % 2].append(lane & 3)
+            next_list = (next_list + len(pair)) % 2
+            working = working[2:]
+    return issued * 1000 // cycles

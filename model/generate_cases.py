@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dmac_model import (CHANNELS, COLUMNS, FRAME_BEATS, OP_BASE, OP_CLEAR, OP_READOUT, OP_THRESHOLD, OP_WEIGHT,
-                        READOUT_BEATS, TILES, DmacModel, word_of)
+                        READOUT_BEATS, TILES, DmacModel, issue_rate, word_of)
 
 # BENCH OPERATIONS
 # Each stimulus word holds the operation in bits 103:96, its argument in 95:64 and the beat in 63:0.
@@ -22,6 +22,7 @@ HOLD_OUT = 0x07
 RANDOM_OUT = 0x08
 MARK = 0x09
 END = 0x0A
+TEST_MODE = 0x0B
 
 CORE = 1
 STREAM = 2
@@ -37,6 +38,7 @@ DRIFTING_ISP_PERIOD_PS = 1821
 FIGURE_NONE = 0
 FIGURE_WORKLOAD = 1
 FIGURE_PEAK = 2
+FIGURE_CONFLICT = 3
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -158,6 +160,9 @@ class Script:
         self.certain = True
         self.in_packet = False
 
+    def test_mode(self, on):
+        self.op(TEST_MODE, int(on))
+
     def end(self):
         self.op(END)
         self.cycles += 1000
@@ -176,15 +181,15 @@ class Script:
             self.beat(word_of(values), user, int(number == len(columns) - 1))
         self.cycles += 140
 
-    def threshold_write(self, thresholds, beats=4, payload_user=False):
-        self.beat(OP_THRESHOLD | self.junk(~0xFF), 1, 0)
+    def threshold_write(self, thresholds, beats=4, payload_user=False, gap=0):
+        self.beat(OP_THRESHOLD | self.junk(~0xFF), 1, 0, gap)
         for number in range(beats):
             values = thresholds[8 * number:8 * number + 8] if number < 4 else [self.rng.randrange(256) for _ in range(8)]
             user = int(payload_user and self.rng.random() < 0.5)
             self.beat(word_of(values), user, int(number == beats - 1))
 
-    def base_write(self, base):
-        self.beat(OP_BASE | (base << 8) | self.junk(~0xFFFF), 1, 1)
+    def base_write(self, base, gap=0):
+        self.beat(OP_BASE | (base << 8) | self.junk(~0xFFFF), 1, 1, gap)
         self.cycles += 140
 
     def readout(self, shift, payload=0, gap=0):
@@ -192,8 +197,8 @@ class Script:
         for number in range(payload):
             self.beat(self.rng.getrandbits(64), self.rng.randrange(2), int(number == payload - 1))
 
-    def clear(self):
-        self.beat(OP_CLEAR | self.junk(~0xFF), 1, 1)
+    def clear(self, gap=0):
+        self.beat(OP_CLEAR | self.junk(~0xFF), 1, 1, gap)
         self.cycles += 140
 
     def other_opcode(self, opcode, payload):
@@ -411,7 +416,49 @@ def short_frames(script):
     script.base_write(6)
     script.frame(1, lambda index: every)
     script.readout(script.fitting_shift())
+    barrier_cases(script, gaps=(0, 1, 2), bases=(5, 6))
+
+    # Eleven survivors every three beats shift the alternation between the
+    # lists, so their heads meet on one bank and the arbiter takes turns.
+    pattern = [0b10001110, 0b01111000, 0b10101000]
+    lanes = lambda index: [lane for lane in range(8) if pattern[index % len(pattern)] >> lane & 1]
+    script.frame(64, lanes)
+    script.mark(end=False)
+    script.frame(FRAME_BEATS, lanes)
+    script.mark(end=True)
+    script.frame(32, lanes)
+    script.readout(script.fitting_shift())
     script.end()
+    script.figure = FIGURE_CONFLICT
+    # The rate model has no list read latency, so 5% is left for it.
+    script.minimum_figure = issue_rate(pattern, script.isp_period_ps / (CORE_PERIOD_NS * 1000)) * 95 // 100
+
+
+def barrier_cases(script, gaps, bases):
+    """A configuration header right behind the last beat of a frame, whose survivors are still in the encoder."""
+    rng = script.rng
+    every = range(8)
+
+    def last_survives(length):
+        return lambda index: every if index == length - 1 else rng.sample(range(8), rng.randint(0, 8))
+
+    for gap in gaps:
+        for kind in ("base", "clear", "weight", "threshold", "readout"):
+            length = rng.randint(1, 3)
+            script.frame(length, last_survives(length))
+            if kind == "base":
+                script.base_write(bases[1] if script.model.base == bases[0] else bases[0], gap)
+            elif kind == "clear":
+                script.clear(gap)
+            elif kind == "weight":
+                script.weight_write(rng.randrange(TILES), script.model.base, script.random_weights(1), gap=gap)
+            elif kind == "threshold":
+                script.threshold_write([rng.randrange(0, 3) for _ in range(CHANNELS)], gap=gap)
+            else:
+                script.readout(script.fitting_shift(), gap=gap)
+            script.frame(1, lambda index: every)
+            if kind in ("base", "clear", "weight"):
+                script.readout(script.fitting_shift())
 
 
 def init_again(script, base=None, weights=True):
@@ -558,12 +605,27 @@ def reset_cross(script):
     rng = script.rng
     script.isp_period_ps = DRIFTING_ISP_PERIOD_PS
     script.setup(base=0)
+    barrier_cases(script, gaps=(0, 1), bases=(0, 1))
     for which in (CORE, STREAM, BOTH):
         for delay in range(12):
             script.segment()
             script.readout(1)
             script.reset(which, delay=delay, phase_ps=rng.randrange(50, 850))
             script.wait_reset()
+            script.readout(1)
+            script.resync(zero=True, least=1)
+            script.forget()
+
+    # test mode, where the reset pins bypass the synchronizers
+    for which in (CORE, STREAM, BOTH):
+        for delay in (5, 60, 250):
+            script.segment()
+            script.test_mode(True)
+            script.readout(1)
+            script.reset(which, delay=delay, phase_ps=rng.randrange(50, 850))
+            script.wait_reset()
+            script.idle(40, wait_output=False)
+            script.test_mode(False)
             script.readout(1)
             script.resync(zero=True, least=1)
             script.forget()

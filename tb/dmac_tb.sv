@@ -15,9 +15,10 @@ module dmac_tb;
   localparam int OP_RANDOM_OUT = 8'h08;
   localparam int OP_MARK = 8'h09;
   localparam int OP_END = 8'h0A;
+  localparam int OP_TEST_MODE = 8'h0B;
 
   localparam int STIMULUS_WORDS = 16384;
-  localparam int EXPECTED_WORDS = 16 * 1024;
+  localparam int EXPECTED_WORDS = 24 * 1024;
   localparam int READOUT_BEATS = 1024;
   localparam int ISP_OFFSET_PS = 137;  // odd phase against the core clock
   localparam int CLEAR_CYCLES = 128;
@@ -25,6 +26,11 @@ module dmac_tb;
   localparam int QUIET_CYCLES = 300;
   localparam int END_CYCLES = 1000;
   localparam int STALL_CYCLES = 100000;
+
+  // Edges after a reset pin falls by which the ready and valid outputs are
+  // low. In test mode the pins bypass the two synchronizer stages.
+  localparam int RESET_EDGES = 4;
+  localparam int TEST_RESET_EDGES = 2;
 
   // PORTS
   logic        clk = 1'b0;
@@ -341,6 +347,11 @@ module dmac_tb;
         pc++;
         return 1'b1;
       end
+      OP_TEST_MODE: begin
+        test_mode <= arg[0];
+        pc++;
+        return 1'b1;
+      end
       OP_END: begin
         if (out_index < expected_count)
           return 1'b0;
@@ -409,11 +420,13 @@ module dmac_tb;
     core_rise_ps = now_ps();
 
   always @(posedge isp_clk) begin
+    int bound;
+    bound = test_mode ? TEST_RESET_EDGES : RESET_EDGES;
     core_low_edges = rst_n ? 0 : core_low_edges + 1;
     stream_low_edges = isp_rst_n ? 0 : stream_low_edges + 1;
     stream_high_edges = isp_rst_n ? stream_high_edges + 1 : 0;
     if (s_axis_tready === 1'b1 && !finished) begin
-      if (core_low_edges > 4 || stream_low_edges > 4)
+      if (core_low_edges > bound || stream_low_edges > bound)
         fail($sformatf("s_axis_tready high %0d isp_clk edges after a reset pin fell", 
                        core_low_edges > stream_low_edges ? core_low_edges - 1 : stream_low_edges - 1));
       else if (rst_n && core_low_edges == 0 && now_ps() - core_rise_ps < longint'(CLEAR_CYCLES) * core_period_ps
@@ -486,7 +499,7 @@ module dmac_tb;
     previous_last = m_axis_tlast;
 
     // reset bound
-    if (core_edges > 3 && m_axis_tvalid !== 1'b0 && !finished)
+    if (core_edges > (test_mode ? TEST_RESET_EDGES : RESET_EDGES) && m_axis_tvalid !== 1'b0 && !finished)
       fail($sformatf("m_axis_tvalid not low %0d clk edges after rst_n fell", core_edges - 1));
 
     // ready pattern
@@ -530,8 +543,10 @@ module dmac_tb;
           $display("window of %0d updates in %0d cycles", window_updates, cycles);
           if (figure_kind == 1)
             $display("FIGURE deltas_per_kcycle %0d", figure);
-          else
+          else if (figure_kind == 2)
             $display("FIGURE peak_deltas_per_kcycle %0d", figure);
+          else
+            $display("FIGURE conflict_deltas_per_kcycle %0d", figure);
           if (figure < minimum_figure)
             fail($sformatf("%0d updates per 1000 cycles, at least %0d required", figure, minimum_figure));
         end
