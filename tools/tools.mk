@@ -59,3 +59,8 @@ SIM_THREADS := 2
 # $(1) file list, $(2) bench module, $(3) log, $(4) include folders, $(5) defines
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) $(addprefix -I ,$(4)) $(addprefix -D ,$(5)) \
   --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1
+
+# FLAT TIMING
+# The router's timer reads both levels and their parasitics in seconds, where
+# OpenSTA alone takes minutes. The scripts use only OpenROAD's commands.
+FLAT_TIMING_RUN = $(PNR) -exit -no_init -no_splash -threads $(FLAT_THREADS) $(1)
