@@ -150,18 +150,43 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # LAYOUT
 FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/*)) $(sort $(wildcard constraints/$(1)/*.sdc))
 
+# GDS
+# The final DEF is streamed with the kit's cell layouts and the platform's
+# layer map. The SRAMs have no layout and stay empty cells; the tile's own
+# GDS goes into the top's.
+PYTHON_EXE ?= python3
+KIT_CELL_LEFS := $(foreach vt,R L SL SRAM,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS := $(foreach vt,R L SL SRAM,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+dmac_tile_SRAMS := fakeregfile_64x64 fakeram_256x64
+dmac_top_SRAMS := fakeregfile_128x64 fakeregfile_64x64
+
+# $(1) level
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final/final.def --top $(1) \
+  --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix --lef ,$(KIT_CELL_LEFS) $($(1)_SRAMS:%=$(PLATFORM)/lef/%.lef) \
+    $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/abstract/$(block).lef)) \
+  $(addprefix --gds ,$(KIT_CELL_GDS) $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final/final.gds)) \
+  $(addprefix --blackbox ,$(sort $($(1)_SRAMS) $(foreach block,$($(1)_BLACKBOXES),$($(block)_SRAMS)))) \
+  --out $(BUILD)/$(1)/final/final.gds
+
+# The top's final stage streams the tile's layout, so it follows the tile's.
+dmac_top_final_NEEDS := $(BUILD)/dmac_tile/final/done
+dmac_top_final_INPUTS := $(BUILD)/dmac_tile/final/outputs.sha
+
 # $(1) level, $(2) stage, $(3) previous stage
 define layout_stage
-$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(BUILD)/$(1)/$(3)/done
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(BUILD)/$(1)/$(3)/done $($(1)_$(2)_NEEDS)
 	$$(call hash_inputs,$(call FLOW_INPUTS,$(1)) $(BUILD)/$(1)/$(3)/outputs.sha $(CELLS)/outputs.sha \
-	  $($(1)_BLOCK_VIEWS),$$(PNR_VERSION) $$(PNR) $$(PNR_FLAGS))
+	  $($(1)_BLOCK_VIEWS) $($(1)_$(2)_INPUTS) $(if $(filter final,$(2)),scripts/merge_gds.py),$$(PNR_VERSION) $$(PNR) $$(PNR_FLAGS))
 
 $(BUILD)/$(1)/$(2)/done: $(BUILD)/$(1)/$(2)/inputs.sha
 	@test -f flow/scripts/$(2).tcl || { echo "flow/scripts/$(2).tcl is not written yet"; exit 1; }
 	@echo "$(2) of $(1)"
 	@$$(call logged,$(BUILD)/$(1)/$(2)/run.log,LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
 	  $(PIN) $$(PNR) $$(PNR_FLAGS) -log $(BUILD)/$(1)/$(2)/$(2).log flow/scripts/$(2).tcl)
-	$$(call hash_outputs,$(BUILD)/$(1)/$(2)/*.odb $(BUILD)/$(1)/$(2)/*.def $(BUILD)/$(1)/$(2)/*.v)
+	$(if $(filter final,$(2)),@echo "GDS of $(1)"; $$(call logged,$(BUILD)/$(1)/final/gds.log,$$(call merge_gds,$(1))))
+	$$(call hash_outputs,$(BUILD)/$(1)/$(2)/*.odb $(BUILD)/$(1)/$(2)/*.def $(BUILD)/$(1)/$(2)/*.v \
+	  $(BUILD)/$(1)/$(2)/*.spef $(BUILD)/$(1)/$(2)/*.gds)
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(2)/done
@@ -176,7 +201,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),final,route)))
 # TILE ABSTRACT
 # Each corner's timing view is written in a session of its own, since a session
 # with several corners gives the fast view the slow clock-to-output.
-ABSTRACT_CORNERS := slow fast
+ABSTRACT_CORNERS := slow typical fast
 
 # The stage that the abstract is written from is a setting of the tile's flow.
 ABSTRACT_SOURCE := $(or $(shell sed -n 's/^set abstract_source  *//p' flow/dmac_tile/config.tcl 2>/dev/null),final)
@@ -197,6 +222,16 @@ $(BUILD)/dmac_tile/abstract/done: $(BUILD)/dmac_tile/abstract/inputs.sha
 .PHONY: dmac_tile-abstract
 dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 
+# PICTURES
+# A small picture of each level's final layout, drawn offscreen by OpenROAD's viewer
+.PHONY: pictures
+pictures: $(LEVELS:%=$(BUILD)/%/final/done)
+	@for level in $(LEVELS); do \
+	  echo "picture of $$level"; \
+	  $(call logged,$(BUILD)/$$level/final/picture.log,LEVEL=$$level BUILD=$(BUILD)/$$level STAGE=final \
+	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
+	done
+
 # EQUIVALENCE
 # The last netlist of the tile's flow against the RTL: the placed database after
 # scan insertion, EQUIV_STAGE=synth for the synthesized netlist.
@@ -209,11 +244,11 @@ equiv-dmac_tile: $(BUILD)/dmac_tile/$(EQUIV_STAGE)/done
 	@$(call EQUIV_RUN,dmac_tile,$(call equiv_netlist,dmac_tile),$(BUILD)/dmac_tile/equiv_$(EQUIV_STAGE))
 
 # SIGN-OFF
-SIGNOFF_CI_CHECKS := lock,design,bench
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: bench-dmac_tile bench-dmac_top
 bench-dmac_tile bench-dmac_top: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS)
 
 # Before routing: the tile from its placed DEF, the top from its synthesized netlist
 EARLY_dmac_tile := $(BUILD)/dmac_tile/place/place.def
@@ -237,7 +272,7 @@ floorplan-check: dmac_tile-place
 
 # Every level from the RTL to GDS, then the sign-off command on each level and the project's own checks
 SIGNOFF_LEVELS := dmac_tile dmac_top
-PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-state four-state-netlist
+PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-state four-state-netlist flat-timing
 
 .PHONY: signoff
 signoff:
@@ -393,3 +428,77 @@ four-state-bad:
 	else \
 	  echo "FAIL no_valid_reset: no unknown m_axis_tvalid in $$folder/check.log"; exit 1; \
 	fi
+
+# FLAT TIMING
+# Both levels' netlists and parasitics in one session a corner, with the top's
+# constraints: slack across the tile boundary and inside the tiles, the clock
+# latency of the registers on either side of the boundary, and the nets left
+# without parasitics. FLAT_STAGE=place (or cts, route) takes both levels from
+# that stage, with parasitics estimated from the placement, for early figures
+# only. FLAT_TILE_STAGE sets the tile's stage alone.
+FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_CORNERS := slow fast
+FLAT_THREADS := 2
+FLAT_STAGE ?= final
+FLAT_TILE_STAGE ?= $(FLAT_STAGE)
+
+# $(1) level, $(2) stage
+flat_netlist = $(BUILD)/$(1)/$(2)/$(if $(filter final,$(2)),final.v,netlist.v)
+
+# $(1) level, $(2) stage, $(3) corner
+flat_spef = $(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(3).spef,$(FLAT_BUILD)/estimate/$(1).spef)
+
+# $(1) corner
+flat_tile_spef = $(call flat_spef,dmac_tile,$(FLAT_TILE_STAGE),$(1))
+flat_top_spef = $(call flat_spef,dmac_top,$(FLAT_STAGE),$(1))
+
+# $(1) level, $(2) stage
+flat_estimate = $(if $(filter-out final,$(2)),@mkdir -p $(FLAT_BUILD)/estimate && \
+  $(call logged,$(FLAT_BUILD)/estimate/$(1).log,LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(FLAT_THREADS) \
+    FLAT_LAYOUT=$(BUILD)/$(1)/$(2)/$(2).odb FLAT_SPEF=$(call flat_spef,$(1),$(2)) \
+    $(PIN) $(call FLAT_TIMING_RUN,scripts/flat_timing_estimate.tcl)))
+
+# $(1) corner, $(2) tile parasitics, $(3) top parasitics, $(4) constraints, $(5) reports
+flat_run = FLAT_CORNER=$(1) FLAT_REPORTS=$(5) FLAT_SDC=$(4) \
+  FLAT_TILE_NETLIST=$(call flat_netlist,dmac_tile,$(FLAT_TILE_STAGE)) FLAT_TILE_SPEF=$(2) \
+  FLAT_TOP_NETLIST=$(call flat_netlist,dmac_top,$(FLAT_STAGE)) FLAT_TOP_SPEF=$(3) \
+  $(PIN) $(call FLAT_TIMING_RUN,scripts/flat_timing.tcl) > $(5).log 2>&1
+
+.PHONY: flat-timing
+flat-timing: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
+	@echo "flat timing of dmac_tile at $(FLAT_TILE_STAGE) and dmac_top at $(FLAT_STAGE)$(if \
+	  $(filter-out final,$(FLAT_TILE_STAGE) $(FLAT_STAGE)), (parasitics estimated from the placement))"
+	$(call flat_estimate,dmac_tile,$(FLAT_TILE_STAGE))
+	$(call flat_estimate,dmac_top,$(FLAT_STAGE))
+	@mkdir -p $(FLAT_BUILD); status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  start=$$SECONDS; \
+	  $(call flat_run,$$corner,$(call flat_tile_spef,$$corner),$(call flat_top_spef,$$corner),$(dmac_top_SDC),$(FLAT_BUILD)/$$corner) \
+	    || status=1; \
+	  grep '^FAIL\|^flat timing' $(FLAT_BUILD)/$$corner.log || tail -n 20 $(FLAT_BUILD)/$$corner.log; \
+	  echo "$$corner corner timed in $$((SECONDS - start)) s, reports in $(FLAT_BUILD)/$$corner"; \
+	done; \
+	exit $$status
+
+# Each fault, in a copy of the top's constraints or of the tile's parasitics,
+# must fail the check for the reason that the case file gives.
+FLAT_BAD := tests/cases/flat_timing_bad
+
+.PHONY: flat-timing-bad
+flat-timing-bad: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
+	$(call flat_estimate,dmac_tile,$(FLAT_TILE_STAGE))
+	$(call flat_estimate,dmac_top,$(FLAT_STAGE))
+	@status=0; \
+	while read -r fault corner expected; do \
+	  folder=$(FLAT_BUILD)/bad/$$fault; rm -rf $$folder; mkdir -p $$folder; \
+	  python3 $(FLAT_BAD)/break.py --fault $$fault --sdc $(dmac_top_SDC) \
+	    --spef $(call flat_tile_spef,$$corner) --out $$folder || { status=1; continue; }; \
+	  if $(call flat_run,$$corner,$$folder/tile.spef,$(call flat_top_spef,$$corner),$$folder/func.sdc,$$folder/run); then \
+	    echo "FAIL $$fault: the flat timing check passed"; status=1; \
+	  elif grep -qF "$$expected" $$folder/run.log; then \
+	    echo "PASS $$fault: $$(grep -m 1 -F "$$expected" $$folder/run.log)"; \
+	  else \
+	    echo "FAIL $$fault: no '$$expected' in $$folder/run.log"; status=1; \
+	  fi; \
+	done < $(FLAT_BAD)/faults.txt; \
+	exit $$status

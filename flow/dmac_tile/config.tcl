@@ -6,6 +6,7 @@ set core_utilization 0.52
 set core_aspect 0.89
 set core_margin 1.08
 set macro_halo 1.0
+set sram_spacing 0.1
 set row_min_width 14.0
 
 # The south channels between SRAM pairs hold the bank adders, so each must
@@ -47,5 +48,26 @@ set clock_layers M4-M6
 set place_density 0.60
 set place_pad 1
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 60
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_trials 6
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set route_adjustments {M2 0.2 M3 0.25 M4 0.15 M5 0.25 M6 0.15}
+set route_setup_margin 5
+set route_hold_margin 8
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # ABSTRACT
-set abstract_source place
+# The hand-off views come from the routed and extracted tile.
+set abstract_source final

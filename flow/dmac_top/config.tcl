@@ -8,7 +8,12 @@ set outline_aspect 1.5
 set notch_width 0.4
 set notch_height 0.5
 set tile_channel 12.0
+# The stretch of that channel, west of its east end, that the placer keeps
+# free of cells. Of 60 and 90 um, 60 left the fewest overflows at a trial
+# global route and kept the setup slack.
+set mouth_length 60.0
 set macro_halo 1.0
+set sram_spacing 0.1
 set row_min_width 14.0
 
 # The strip under the notch holds the register stages towards u_tile3, and
@@ -59,3 +64,28 @@ set clock_layers M4-M7
 # to 0.6, 0.45 left the fewest overflows at a trial global route.
 set place_density 0.45
 set place_pad 1
+
+# CLOCK TREE
+# The tree builder reads each tile's clock insertion from its timing view,
+# so the top's registers beside the tiles come out balanced to it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 60
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_trials 6
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# The top uses a tenth of its tracks, but the channel between u_tile0 and
+# u_tile1 carries its buses on M2, M4 and M6 alone, so the horizontal
+# layers keep more of their capacity than the vertical ones.
+set route_adjustments {M2 0.1 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.15}
+set route_setup_margin 5
+set route_hold_margin 8
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -13,9 +13,18 @@ source flow/scripts/read_views.tcl
 # Each corner is written in a session of its own, and from constraints
 # without port drivers: with several corners loaded every view takes the slow
 # clock to output, and a driver on the clock port adds its delay to every arc.
+# Behind the tree the clocks are propagated, and the port budgets count from
+# the registers' mean clock arrival.
 set ::tile_views 1
+if {$abstract_source in {cts route final}} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
-estimate_parasitics -placement
+if {$abstract_source eq "final"} {
+  read_spef $build/final/$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model \

@@ -55,12 +55,13 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 
 # MACRO PLACEMENT
-# Stacked and paired SRAMs step by their size rounded up to the placement
-# grid, from the core's lower left corner.
+# Stacked and paired SRAMs step by their size and a spacing rounded up to
+# the placement grid, from the core's lower left corner. SRAMs that stand a
+# few nm apart break the wide-metal spacing between their obstructions.
 set x0 $core_margin
 set y0 $core_margin
-set stack_pitch [expr {ceil($sram_height / $track_pitch) * $track_pitch}]
-set pair_step [expr {ceil($sram_width / $site_width) * $site_width}]
+set stack_pitch [expr {ceil(($sram_height + $sram_spacing) / $track_pitch) * $track_pitch}]
+set pair_step [expr {ceil(($sram_width + $sram_spacing) / $site_width) * $site_width}]
 
 # Bank 0 stands on the west edge facing east and bank 3 on the east edge
 # facing west, each stacked from the south corner.
@@ -93,7 +94,7 @@ foreach bank {1 2} {
 # multipliers in the west half and list B in the east half.
 set weight_y [expr {$y0 + $core_height - $port_clearance - $weight_height}]
 place_on_grid [dict get $weights a] [expr {$x0 + $core_width / 2 - $weight_width}] $weight_y R0
-place_on_grid [dict get $weights b] [expr {$x0 + $core_width / 2 - $weight_width + ceil($weight_width / $site_width) * $site_width}] $weight_y MY
+place_on_grid [dict get $weights b] [expr {$x0 + $core_width / 2 - $weight_width + ceil(($weight_width + $sram_spacing) / $site_width) * $site_width}] $weight_y MY
 
 # PIN PLACEMENT
 # Every port is on the north edge, in five groups that follow the data flow

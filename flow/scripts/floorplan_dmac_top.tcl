@@ -88,6 +88,16 @@ dict for {index tile} $tiles {
   $tile setPlacementStatus FIRM
 }
 
+# CHANNEL MOUTH
+# Every bus to u_tile0 and u_tile1, and the readout of u_tile2 and u_tile3,
+# enters the channel between them at its east end. Cells placed there take
+# the lower layers that those buses need, so the placer keeps them out of
+# the channel's east stretch.
+set channel_east [expr {$tile_x0 + $tile_width}]
+set mouth [list [expr {$channel_east - $mouth_length}] [expr {$tile_y0 + $tile_height}] \
+  [expr {$channel_east + $tile_channel}] [expr {$tile_y0 + $tile_rise}]]
+create_blockage -region $mouth -soft
+
 # TOP SRAMS
 # Two columns between u_tile0 and the notch, each a list SRAM at the channel
 # and four delta store SRAMs above it. The west column faces east and the
@@ -97,8 +107,8 @@ dict for {index tile} $tiles {
 set column_south [expr {$tile_y0 + $tile_rise + 2 * $macro_halo}]
 set west_column [expr {$tile_x0 + $tile_width + 2 * $macro_halo}]
 set east_column [expr {$notch_x - $stream_strip - $store_width}]
-set store_pitch [expr {ceil($store_height / $track_pitch) * $track_pitch}]
-set list_pitch [expr {ceil($list_height / $track_pitch) * $track_pitch}]
+set store_pitch [expr {ceil(($store_height + $sram_spacing) / $track_pitch) * $track_pitch}]
+set list_pitch [expr {ceil(($list_height + $sram_spacing) / $track_pitch) * $track_pitch}]
 if {$column_south + $list_pitch + 4 * $store_pitch > $die_height - $m} {
   error "the SRAM columns do not fit under the north edge"
 }
@@ -112,9 +122,12 @@ foreach index {0 1 2 3} {
 
 # PIN PLACEMENT
 # Pins are placed one by one on tracks along a stretch of the outline, the
-# shape reaching inwards from the edge.
+# shape reaching inwards from the edge. The router takes the notch as an
+# obstruction, so pins on its edges stop a wide-metal spacing short of it.
+set notch_pin_clearance 0.1
 proc place_pin_row {ports edge from to} {
   global die_width die_height notch_x notch_y pin_layer_horizontal pin_layer_vertical track_pitch
+  global notch_pin_clearance
   set count [llength $ports]
   set step [expr {($to - $from) / $count}]
   set index 0
@@ -122,8 +135,8 @@ proc place_pin_row {ports edge from to} {
     set along [expr {round(($from + ($index + 0.5) * $step) / $track_pitch) * $track_pitch + 0.012}]
     switch $edge {
       west {set location [list 0.1 $along]; set layer $pin_layer_horizontal}
-      notch_west {set location [list [expr {$notch_x - 0.1}] $along]; set layer $pin_layer_horizontal}
-      notch_south {set location [list $along [expr {$notch_y - 0.1}]]; set layer $pin_layer_vertical}
+      notch_west {set location [list [expr {$notch_x - 0.1 - $notch_pin_clearance}] $along]; set layer $pin_layer_horizontal}
+      notch_south {set location [list $along [expr {$notch_y - 0.1 - $notch_pin_clearance}]]; set layer $pin_layer_vertical}
       north {set location [list $along [expr {$die_height - 0.1}]]; set layer $pin_layer_vertical}
     }
     set size [expr {$layer eq $pin_layer_horizontal ? {0.2 0.024} : {0.024 0.2}}]
