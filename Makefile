@@ -502,3 +502,8 @@ flat-timing-bad: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
 	  fi; \
 	done < $(FLAT_BAD)/faults.txt; \
 	exit $$status
+
+# SUPPLY FEED POINTS
+.PHONY: power-sources
+power-sources: dmac_top-final dmac_tile-final
+	python3 scripts/power_sources.py $(BUILD)/dmac_top/final/final.def $(BUILD)/dmac_tile/final/final.def

@@ -32,6 +32,9 @@ set grid_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
+set sram_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3}
+}
 set grid_connects {
   {M1 M2} {}
   {M2 M5} {}
@@ -61,7 +64,10 @@ set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-set route_adjustments {M2 0.2 M3 0.25 M4 0.15 M5 0.25 M6 0.15}
+# Global routes overflowed at the corners of the weight SRAMs' pin edges:
+# first on the horizontal layers, so M4 and M6 keep more of their tracks,
+# then, once each SRAM had M5 straps of its own, on the vertical ones.
+set route_adjustments {M2 0.2 M3 0.2 M4 0.15 M5 0.2 M6 0.15}
 set route_setup_margin 5
 set route_hold_margin 8
 

@@ -40,6 +40,9 @@ set grid_straps {
   M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
   M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 }
+set sram_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3}
+}
 set grid_connects {
   {M1 M2} {}
   {M2 M5} {}
