@@ -64,5 +64,51 @@ rest on the typical-only SRAM views are estimates too.
      - not run
      - die 102,060
      - 21,017 (16,258 without taps)
+   * - R4
+     - 9fb29ee
+     - dmac_tile
+     - routed, extracted, GDS
+     - +29.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - cells 7,522 (58%)
+     - 23,251
+   * - R4
+     - 9fb29ee
+     - dmac_top
+     - routed, extracted, GDS
+     - +67.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - cells and macros 60,021 (48%)
+     - 29,070
+   * - R5
+     - a873cf0
+     - dmac_tile
+     - sign-off, clean checkout
+     - +33.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 13,395
+     - 21,203 placed
+   * - R5
+     - a873cf0
+     - dmac_top
+     - sign-off, clean checkout
+     - +71.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - die 102,060
+     - 24,295 placed
 
-Records of the runs that decided something are in records/.
+Records of the runs that decided something are in records/. Flat timing
+across both levels at R4 is in records/r4_routing.rst. Cell counts of
+the routed stages exclude fill.
