@@ -439,6 +439,17 @@ Power grid
   pitch and offset and join its M6 pins to an M8 and M9 mesh. Bump sources
   at a fixed pitch per rail feed the mesh and are given to the sign-off as
   its feed points.
+- The M7 straps are 0.544 um wide every 10.8 um, at 2.0 um (VSS) and
+  3.044 um (VDD) from each tile's origin. The M8 and M9 straps are 1.6 um
+  wide every 21.6 um.
+- Each rail has a bump on every M9 strap of its net, every 21.6 um along
+  it, so bumps of one rail stand 21.6 um apart both ways and 11.3 um from
+  the nearest bump of the other rail. VDD bumps start at (5.08, 21.6) um
+  and VSS bumps at (8.28, 10.8) um, and none stands in the notch. An 8 um
+  pad is modelled as three feed points 4 um apart. This pitch is at
+  hybrid-bond scale and must be confirmed by the package.
+- Each macro of either level has M5 straps of its own at a 1.08 um pitch
+  over its M4 supply pins.
 - Signal routing uses M1 to M6 in the tile and M1 to M7 at the top. M8 and
   M9 carry only power.
 
@@ -461,6 +472,12 @@ mesh. The sign-off takes a hardened block's power from the block's own
 sign-off run, which already counts its macros and cells, so the top's
 power table lists only the top's ten macros and the tiles enter with their
 measured power.
+
+The sign-off adds these macro powers to the macros' own Liberty power,
+which for the typical-only views is about 6 mW per ``fakeregfile_64x64``
+at the workload. A tile then counts with 113 mW instead of the 34 mW that
+the assumed macro powers and its cell power give, so the top's figure
+overstates the drop that the specification budgets for (run R5).
 
 Cell list
 ---------
@@ -516,3 +533,27 @@ Targets
      - no off-list instance, SLVT at most 32% at each level
    * - throughput
      - ``deltas_per_kcycle`` at least 1,500 in the workload run
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. From then
+on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. The final outline is part of
+the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - width x height
+     - die area
+   * - dmac_top
+     - L-shaped, notch 175.01 x 145.80 um at the northeast
+     - bounding box 437.51 x 291.60 um
+     - 102,060 um2 (bounding box 127,577 um2)
+   * - dmac_tile
+     - rectangle, ports on the north edge
+     - 137.05 x 97.74 um
+     - 13,395 um2
