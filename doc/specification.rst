@@ -537,7 +537,7 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it in the README. From then
+The RTL is frozen as it stands at commit 9071eef, its last change. From then
 on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message. The final outline is part of
 the freeze:

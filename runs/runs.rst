@@ -108,6 +108,17 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - die 102,060
      - 24,295 placed
+   * - R6
+     - c42dbc0
+     - dmac_tile
+     - sign-off with recorded figures, SIGNOFF PASS
+     - +33.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 13,395
+     - 21,203 placed
 
 Records of the runs that decided something are in records/. Flat timing
 across both levels at R4 is in records/r4_routing.rst. Cell counts of
