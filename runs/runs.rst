@@ -119,6 +119,17 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - die 13,395
      - 21,203 placed
+   * - R7
+     - 1522ab1
+     - dmac_top
+     - sign-off with recorded figures, misses only ir (pending)
+     - +71.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - die 102,060
+     - 24,295 placed
 
 Records of the runs that decided something are in records/. Flat timing
 across both levels at R4 is in records/r4_routing.rst. Cell counts of

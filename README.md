@@ -16,7 +16,7 @@ with four hardened tiles (`dmac_tile`), 66 SRAM macros in all, at
 
 Both levels are built from RTL to GDS and run through the whole sign-off.
 `dmac_tile` gives SIGNOFF PASS (run R6). `dmac_top` is **not signed off**:
-its static IR drop reads 7.0% against its 2.0% share (run R5), and the
+its static IR drop reads 7.0% against its 2.0% share (runs R5 and R7), and every other check passes, and the
 miss stands in `signoff/pending` with its cause. The RTL is frozen as it
 stands at commit 9071eef, its last change; a later RTL change names the
 report, review finding or failing test that asks for it.
@@ -42,7 +42,7 @@ report, review finding or failing test that asks for it.
 | static IR drop, top | 2.0% | 7.02% (open) | R5 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, tile 27 of 30 and 15 of 20 | CI at 2b38c65 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 2b38c65 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS, top FAIL on ir | R5, R6 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top open on ir alone, every other check passing | R6, R7 |
 
 Runs, their records and excerpts of the sign-off reports are in `runs/`.
 
