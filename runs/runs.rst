@@ -130,6 +130,17 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - die 102,060
      - 24,295 placed
+   * - R8
+     - cece18c
+     - dmac_top
+     - sign-off, SIGNOFF OPEN (ir pending)
+     - +71.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - die 102,060
+     - 24,295 placed
 
 Records of the runs that decided something are in records/. Flat timing
 across both levels at R4 is in records/r4_routing.rst. Cell counts of

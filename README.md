@@ -42,7 +42,7 @@ report, review finding or failing test that asks for it.
 | static IR drop, top | 2.0% | 7.02% (open) | R5 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, tile 27 of 30 and 15 of 20 | CI at 2b38c65 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 2b38c65 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top open on ir alone, every other check passing | R6, R7 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN on ir alone | R6, R8 |
 
 Runs, their records and excerpts of the sign-off reports are in `runs/`.
 
