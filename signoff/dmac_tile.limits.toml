@@ -1,7 +1,7 @@
 # Tile partition (four identical copies). Statement of work, sections 4 and 6.
 kind = "block"
 kit = "asap7"
-cells = 54000                      # twice the 27,000-cell estimate
+cells = 36000                      # twice the 18,000-cell estimate of the specification, corrected at first synthesis
 
 [[timing.clock]]
 name = "clk"
@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeram_256x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"             # outline at 52% starting utilization of the frozen RTL (137.05 x 97.74 um)
+max = 13400

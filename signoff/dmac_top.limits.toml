@@ -68,3 +68,7 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_deltas_per_kcycle"  # FIGURE deltas_per_kcycle of the workload run
 min = 1500                          # 1.5 deltas a cycle sustained, positions spread evenly
+
+[[goal]]
+figure = "die_area_um2"             # bounding box of the L outline around the four tiles (437.51 x 291.60 um)
+max = 127600
