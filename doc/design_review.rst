@@ -126,3 +126,25 @@ are checks of the sign-off command, and the floorplan check runs in CI.
      - the top's analysis loads each tile with the power of the tile's
        own sign-off run, its 24 mW of SRAMs plus its measured cell power
      - ir at the top
+   * - DR-16
+     - A stream reset cut a weight write after seven of its sixteen payload
+       beats, and the next frame came without a resend. The specification
+       did not say whether the clear comes before the first weight change
+       or after a cut, and the model dropped the cut packet without the
+       clear, so it predicted a static frame against stale accumulators.
+     - serious
+     - a weight write runs the clear once when it ends, at ``tlast`` or at
+       the cut, after the columns it has written. The specification states
+       this and the model predicts the partly written columns.
+     - reset_packet_cut
+   * - DR-17
+     - After a stream reset the source sent the rest of a cut weight write.
+       The Interface gave no duty for the source, and the block read the
+       rest as a new packet, so a weight word with ``s_axis_tuser[0]``
+       high became a weight base write or a readout.
+     - minor
+     - the Interface states that the source abandons a cut packet and
+       starts again with the first beat of a new one, and gives the
+       outcome when it does not. The RTL is unchanged because the port
+       carries no start flag that could tell a rest from a new packet.
+     - reset_packet_cut

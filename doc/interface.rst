@@ -197,7 +197,7 @@ The weight base, clear and readout act at the header, and a weight write
 and a threshold write act beat by beat. Header bits not named are ignored. Any other opcode, and payload beats
 beyond those listed, are read and dropped up to ``tlast``. A weight write
 with fewer payload beats than its count writes the beats it has, and one
-cut by a stream reset still runs the clear sequence. Lanes
+cut by a stream reset still runs the clear sequence (section Resets). Lanes
 ``j >= LANES`` of a weight word are ignored.
 
 Barrier
@@ -447,7 +447,8 @@ handshake sets the input FIFO's pointers.
      - discarded by handshake
    * - packet in progress, beat index
      - dropped; the parser waits for the next packet start
-     - dropped; the next beat starts a packet at ``n = 0``
+     - ended at the last beat taken, as given below; the next beat
+       starts a packet at ``n = 0``
    * - thresholds, weight base
      - set to 0
      - kept
@@ -489,6 +490,38 @@ and, one cycle later, drops the request. The core resets its read
 pointer, resets the parser to wait for a packet start, and drops the
 acknowledge. The stream side accepts beats again once the acknowledge has
 fallen.
+
+Packets cut by a stream reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet cut by a stream reset ends at the last beat that the parser took
+before the handshake emptied the FIFO, as if that beat had carried
+``tlast``. The beats still in the FIFO are discarded. What the packet did up
+to that beat stands:
+
+- thresholds and weight columns already written keep their new values, and
+  the other columns of a weight write keep their old ones;
+- a weight base, clear or readout acted on at its header is done;
+- a weight write runs the clear sequence, even when the parser took only
+  its header, so the next frame is sent in full against the weights as
+  they now stand;
+- a header that the parser had not yet taken is discarded with the FIFO
+  and has no effect.
+
+The source must abandon a packet that a stream reset cuts. Its first
+transfer after the reset must be the first beat of a new packet, that is
+beat 0 of a data frame or a header with ``s_axis_tuser[0] = 1``, and the
+stream side marks that beat with the start-of-packet bit. A cut weight
+write must be sent again in full if all of its columns are wanted.
+
+A source that sends the rest of the cut packet instead has that rest read
+as a packet of its own, because the block cannot tell it from a new one.
+Its first beat opens a data frame at ``n = 0`` if its ``s_axis_tuser[0]``
+is 0, or else a configuration packet whose opcode is its bits 7:0, and
+the beats up to its ``tlast`` act as beats of that packet. A weight word can
+then be taken as activations, as a weight base, as a readout or as a new
+weight write. The cut packet still ends as above, and every packet after
+the rest's ``tlast`` is read correctly.
 
 ``test_mode = 1`` selects the reset pins in place of the synchronizer
 outputs, so that scan capture controls every reset. It is 0 in functional

@@ -350,6 +350,16 @@ Interface, section Resets.
 - A core reset runs the clear sequence. A stream reset empties the input
   FIFO by the handshake of the Interface and leaves the core registers as
   they are.
+- A weight write starts the clear sequence once, when the packet ends, and
+  never at its header. It ends when the parser takes its ``tlast``, or when
+  the stream-reset handshake reaches the parser while the packet is open.
+  The clear then starts in the next cycle, after the weight writes of every
+  payload beat taken, so it always follows the packet's first weight
+  change. A cut after the header alone still runs it, with no column
+  changed. The parser reads no later beat until the clear has finished, so
+  no update is made between the first weight change and the clear, and
+  every update after it uses the weights as they then stand, partly new
+  and partly old after a cut (Interface, section Resets).
 - ``test_mode`` selects the reset pins in place of the synchronizer
   outputs, so that scan capture controls the resets. In the tile it
   selects the ``rst_n`` port in place of its edge register. It is 0 in

@@ -67,8 +67,12 @@ class DmacModel:
         self._packet_end()
 
     def stream_reset(self):
-        """State after isp_rst_n alone, with no beat left in the input FIFO."""
-        self._packet_end()
+        """State after isp_rst_n alone, with no beat left in the input FIFO.
+
+        A packet that the reset cuts ends at the last beat fed, as if that beat had carried tlast, so a cut
+        weight write keeps the columns it has written and still runs the clear.
+        """
+        self._finish()
 
     def forget(self):
         """A reset whose effect on the state depends on timing: everything but the weights is open."""

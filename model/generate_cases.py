@@ -32,6 +32,11 @@ NO_WAIT = 0xFFFF
 MIN_RESET_NS = 8
 CORE_PERIOD_NS = 0.909
 
+# A stream reset that cuts a packet falls 30 core cycles after the last beat sent, long after the parser has
+# taken it, and the next beat waits 100 stream cycles, long after the reset pin has fallen.
+CUT_DELAY = 30
+CUT_GAP = 100
+
 # A stream clock 0.2% slow walks its phase through a whole core period in about 300 cycles.
 DRIFTING_ISP_PERIOD_PS = 1821
 
@@ -107,14 +112,15 @@ class Script:
     def random_output(self, percent):
         self.op(RANDOM_OUT, percent)
 
-    def reset(self, which, delay=0, length_ns=MIN_RESET_NS, phase_ps=300, drained=False, exact=False):
+    def reset(self, which, delay=0, length_ns=MIN_RESET_NS, phase_ps=300, drained=False, exact=False, keep=False):
         """Schedule a reset delay core cycles from now.
 
         Drained means that the input FIFO is empty and no packet is open. Exact means that the beats it may
-        cut have no effect on the state, so the model goes on as if there were no reset.
+        cut have no effect on the state, so the model goes on as if there were no reset. Keep means that the
+        source goes on with a packet that the reset cuts, in place of abandoning it.
         """
         assert length_ns >= MIN_RESET_NS and phase_ps < 900
-        self.op(RESET, ((phase_ps // 10) << 24) | (length_ns << 16) | (delay << 8) | which)
+        self.op(RESET, ((phase_ps // 10) << 24) | (length_ns << 16) | (delay << 8) | (int(keep) << 2) | which)
         self.cycles += delay + int(length_ns / CORE_PERIOD_NS) + 140
         if drained:
             assert self.certain and not self.in_packet
@@ -205,6 +211,27 @@ class Script:
         self.beat(opcode | self.junk(~0xFF), 1, int(payload == 0))
         for number in range(payload):
             self.beat(self.rng.getrandbits(64), 1, int(number == payload - 1))
+
+    def stream_cut(self, packet, taken, rest_sent):
+        """A stream reset after the parser has taken the first beats of a packet of (data, user, last) beats.
+
+        A source that abandons the packet sends none of the rest, so the bench skips it. One that sends the
+        rest has it read as a new packet.
+        """
+        assert self.certain and not self.in_packet and 0 < taken < len(packet)
+        self.idle()
+        for data, user, last in packet[:taken]:
+            self.beat(data, user, last)
+        self.reset(STREAM, delay=CUT_DELAY, exact=True, keep=rest_sent)
+        self.model.stream_reset()
+        self.in_packet = False
+        for number, (data, user, last) in enumerate(packet[taken:]):
+            gap = CUT_GAP if number == 0 else 0
+            if rest_sent:
+                self.beat(data, user, last, gap)
+            else:
+                self.op(BEAT, (gap << 8) | (last << 1) | user, data)
+        self.wait_reset()
 
     def random_weights(self, count):
         return [[self.rng.randrange(-128, 128) for _ in range(8)] for _ in range(count)]
@@ -657,6 +684,59 @@ def reset_start(script):
     script.end()
 
 
+def reset_packet_cut(script):
+    rng = script.rng
+    script.setup(base=0, extra_columns=8)
+    static = [rng.getrandbits(64) for _ in range(FRAME_BEATS)]
+
+    def static_frame():
+        for index in range(FRAME_BEATS):
+            script.beat(static[index], 0, int(index == FRAME_BEATS - 1))
+
+    def weight_packet(tile, start, count, payload):
+        header = OP_WEIGHT | (tile << 8) | (start << 16) | ((count - 1) << 24) | script.junk(0xFFFFFFFF0000FC00)
+        words = [word_of(values) for values in script.random_weights(payload)]
+        return [(header, 1, 0)] + [(word, 0, int(number == payload - 1)) for number, word in enumerate(words)]
+
+    static_frame()
+    script.readout(script.fitting_shift())
+
+    # The source abandons the cut weight write and sends no weight again. The
+    # readout right after the cut shows the clear, and the static frame is
+    # then sent in full against the partly written columns.
+    cuts = (
+        (2, 4, 16, 16, 8),   # columns 4 to 10 new, 11 to 19 old
+        (0, 20, 8, 8, 1),    # header alone
+        (3, 24, 8, 8, 8),    # every payload beat but the last
+        (1, 12, 4, 6, 6),    # count reached, cut in the surplus beats
+    )
+    for tile, start, count, payload, taken in cuts:
+        script.stream_cut(weight_packet(tile, start, count, payload), taken, rest_sent=False)
+        script.readout(0)
+        static_frame()
+        script.readout(script.fitting_shift())
+    script.frame(FRAME_BEATS // 2)
+    script.readout(script.fitting_shift())
+
+    # The source sends the rest of the cut packet, and its first beat opens a
+    # new packet: a data frame, a weight base write or a readout.
+    rests = (
+        (1, 8, 5, None),                    # rest read as a data frame
+        (2, 16, 3, OP_BASE | (5 << 8)),     # weight base of 5
+        (0, 30, 2, OP_READOUT | (2 << 8)),  # readout with shift 2
+    )
+    for tile, start, taken, header in rests:
+        packet = weight_packet(tile, start, 10, 10)
+        if header is not None:
+            data, user, last = packet[taken]
+            packet[taken] = ((data & ~0xFFFF) | header, 1, last)
+        script.stream_cut(packet, taken, rest_sent=True)
+        script.readout(script.fitting_shift())
+        static_frame()
+        script.readout(script.fitting_shift())
+    script.end()
+
+
 RUNS = {
     "workload": (workload, 1),
     "peak": (peak, 2),
@@ -668,6 +748,7 @@ RUNS = {
     "reset_cross": (reset_cross, 8),
     "reset_random": (reset_start, 9),
     "reset_ones": (reset_start, 10),
+    "reset_packet_cut": (reset_packet_cut, 11),
 }
 
 

@@ -224,6 +224,7 @@ module dmac_tb;
   int          gap_left = 0;
   bit          in_packet = 1'b0;
   bit          abandon = 1'b0;
+  bit          keep_packet = 1'b0;  // source goes on with a cut packet
   longint      wait_until = -1;
   int          accepted = 0;
   bit          mark_start = 1'b0;
@@ -285,6 +286,7 @@ module dmac_tb;
         reset_delay = int'(arg[15:8]);
         reset_length_ps = int'(arg[23:16]) * 1000;
         reset_phase_ps = int'(arg[31:24]) * 10;
+        keep_packet = arg[2];
         reset_requests = reset_requests + 1;
         pc++;
         return 1'b1;
@@ -366,6 +368,7 @@ module dmac_tb;
   endfunction
 
   // A stream reset also resets the image signal processor, which drops the packet it was sending.
+  // A reset with the keep bit stands for a source that sends the rest of it instead.
   always @(posedge isp_clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
       accepted++;
@@ -385,7 +388,7 @@ module dmac_tb;
       input_stalls++;
     if (!isp_rst_n) begin
       s_axis_tvalid <= 1'b0;
-      if (in_packet)
+      if (in_packet && !keep_packet)
         abandon = 1'b1;
       in_packet = 1'b0;
     end else if (loaded && !finished) begin

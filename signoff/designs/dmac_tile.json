@@ -55,7 +55,8 @@
       "+test=reset_stream",
       "+test=reset_cross",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_ones +verilator+rand+reset+1"
+      "+test=reset_ones +verilator+rand+reset+1",
+      "+test=reset_packet_cut"
     ]
   },
   "spec": "doc/specification.rst",
