@@ -81,6 +81,24 @@ FORCE:
 .PHONY: all
 all: dmac_tile-final dmac_top-final
 
+# SRAM POWER VIEWS
+# The sign-off counts each SRAM at the specification's power alone, so it reads
+# copies of the kit's views without their placeholder power tables. The flow
+# keeps the kit's views, whose timing is the same.
+SRAM_VIEWS := $(BUILD)/sram_views
+SRAM_VIEW_SCRIPT := scripts/sram_power_views.py
+
+$(SRAM_VIEWS)/inputs.sha: FORCE
+	$(call hash_inputs,$(SRAM_VIEW_SCRIPT) $(MACRO_LIBS))
+
+$(SRAM_VIEWS)/done: $(SRAM_VIEWS)/inputs.sha
+	@$(call logged,$(SRAM_VIEWS)/run.log,python3 $(SRAM_VIEW_SCRIPT) --out $(SRAM_VIEWS) $(MACRO_LIBS))
+	@cat $(SRAM_VIEWS)/run.log
+	$(call hash_outputs,$(MACROS:%=$(SRAM_VIEWS)/%.lib))
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)/done
+
 # CELL LIST
 CELL_SCRIPT := scripts/cell_list.py
 
@@ -247,7 +265,7 @@ equiv-dmac_tile: $(BUILD)/dmac_tile/$(EQUIV_STAGE)/done
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: bench-dmac_tile bench-dmac_top
-bench-dmac_tile bench-dmac_top: bench-%:
+bench-dmac_tile bench-dmac_top: bench-%: $(SRAM_VIEWS)/done
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS)
 
 # Before routing: the tile from its placed DEF, the top from its synthesized netlist
@@ -257,7 +275,7 @@ EARLY_dmac_top := $(BUILD)/dmac_top/synth/netlist.v
 .PHONY: early-dmac_tile early-dmac_top
 early-dmac_tile: dmac_tile-place
 early-dmac_top: dmac_top-synth
-early-dmac_tile early-dmac_top: early-%:
+early-dmac_tile early-dmac_top: early-%: $(SRAM_VIEWS)/done
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
 
 .PHONY: floorplan-check
@@ -276,6 +294,7 @@ PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-
 
 .PHONY: signoff
 signoff:
+	$(MAKE) sram-views
 	$(MAKE) cells-dmac_tile-final
 	$(MAKE) dmac_tile-abstract
 	$(MAKE) TILE_VIEW=abstract cells-dmac_top-final

@@ -35,23 +35,25 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # MACROS
+# The SRAMs' views are the kit's without their placeholder power tables
+# (make sram-views), so each counts at the specification's power alone.
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+lib = "build/sram_views/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+lib = "build/sram_views/fakeram_256x64.lib"
 model = ["rtl/models/fakeram_256x64.v"]
 
 # The tile is tested where it stands, so the top's delta store is simulated too.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+lib = "build/sram_views/fakeregfile_128x64.lib"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 # SCAN
