@@ -240,6 +240,61 @@ $(BUILD)/dmac_tile/abstract/done: $(BUILD)/dmac_tile/abstract/inputs.sha
 .PHONY: dmac_tile-abstract
 dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 
+# HAND-OFF VIEWS
+# Every view of a level comes from its final database. The GDS, netlist and
+# parasitics are the final stage's own files. The LEF and the timing views are
+# written as the tile's abstract is, one corner a session, and the constraints
+# of each mode as they resolve on the final layout. The views are rebuilt only
+# when the final stage's outputs or the scripts that write them change.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/scripts/abstract.tcl flow/scripts/views.tcl flow/scripts/read_views.tcl
+
+# The top's views read the tile's timing views, as its own flow does.
+dmac_top_VIEW_NEEDS := $(BUILD)/dmac_tile/abstract/done
+dmac_top_VIEW_INPUTS := $(BUILD)/dmac_tile/abstract/outputs.sha
+
+# $(1) level
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(VIEW_MODES:%=_%.sdc))
+
+# $(1) level
+define views_level
+$(VIEWS)/$(1)/inputs.sha: FORCE $(BUILD)/$(1)/final/done $(CELLS)/done $($(1)_VIEW_NEEDS)
+	$$(call hash_inputs,$(VIEW_SCRIPTS) flow/$(1)/config.tcl $(VIEW_MODES:%=constraints/$(1)/%.sdc) $(CELL_SCRIPT) \
+	  $(BUILD)/$(1)/final/outputs.sha $(CELLS)/outputs.sha $($(1)_VIEW_INPUTS),$$(PNR_VERSION) $(VIEW_CORNERS) $(VIEW_MODES))
+
+$(VIEWS)/$(1)/done: $(VIEWS)/$(1)/inputs.sha
+	@echo "hand-off views of $(1)"
+	@find $(VIEWS)/$(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+	@cp $(BUILD)/$(1)/final/final.gds $(VIEWS)/$(1)/$(1).gds
+	@cp $(BUILD)/$(1)/final/final.v $(VIEWS)/$(1)/$(1).v
+	@for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/$(1)/final/$$$$corner.spef $(VIEWS)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	  $(call logged,$(VIEWS)/$(1)/abstract_$$$$corner.log,LEVEL=$(1) BUILD=$(BUILD)/$(1) CORNER=$$$$corner \
+	    ABSTRACT_SOURCE=final ABSTRACT_FOLDER=$(VIEWS)/$(1) THREADS=$(THREADS) \
+	    $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  $(call logged,$(VIEWS)/$(1)/sdc_$$$$mode.log,LEVEL=$(1) BUILD=$(BUILD)/$(1) MODE=$$$$mode \
+	    VIEWS_FOLDER=$(VIEWS)/$(1) THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl) || exit 1; \
+	done
+	@for file in $(call view_files,$(1)); do \
+	  test -s $$$$file || { echo "view $$$$file is missing or empty"; exit 1; }; \
+	done
+	@$$(call cell_check,$(VIEWS)/$(1)/$(1).v,$(VIEWS)/$(1)/cells.txt)
+	$$(call hash_outputs,$(call view_files,$(1)))
+
+.PHONY: views-$(1)
+views-$(1): $(VIEWS)/$(1)/done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
+
+.PHONY: views
+views: $(LEVELS:%=views-%)
+
 # PICTURES
 # A small picture of each level's final layout, drawn offscreen by OpenROAD's viewer
 .PHONY: pictures

@@ -2,80 +2,174 @@ Integration notes
 =================
 
 The chip integrates ``dmac_top`` as one hard block. It contains the four
-``dmac_tile`` blocks, whose views are handed off as well for flat timing
+``dmac_tile`` blocks, whose views are handed off as well, for flat timing
 and for checks across the hierarchy. The ports and their behaviour are
 given in the Interface, and the targets in the specification, section
 Targets.
 
-Hand-off views
---------------
+The figures in this note are read from the final databases of the current
+build, which are those of run R6 for the tile and run R8 for the top, from
+the views that ``make views`` writes from them, and from the sign-off
+reports of those two runs. ``dmac_tile`` is signed off (R6). ``dmac_top``
+is not signed off: its static IR drop misses its share (R8, see Power), and
+every other check of it passes.
 
-The Makefile builds these views for both levels from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - ``dmac_top``
-     - ``dmac_tile``
-   * - GDS
-     - merged with the tiles and the macros
-     - with the macros
-   * - LEF
-     - abstract with outline, pins and obstructions
-     - abstract, used inside ``dmac_top``
-   * - Liberty
-     - one per corner (SS and FF), for each mode
-     - one per corner (SS and FF), for each mode
-   * - netlist
-     - gate level, tiles as instances
-     - gate level
-   * - SPEF
-     - extracted from the final layout, per corner
-     - extracted from the final layout, per corner
-   * - SDC
-     - func and shift
-     - func and shift
-
-The macro views are typical-only. Timing in the Liberty views and power
-figures that rest on them are estimates.
-
-Clocks and resets
------------------
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - function
+   * - level
+     - outline
+     - size
+     - area
+   * - ``dmac_top``
+     - L-shaped, notch at the northeast corner
+     - bounding box 437.51 x 291.60 um, notch 175.01 x 145.80 um
+     - 102,060 um2
+   * - ``dmac_tile``
+     - rectangle
+     - 137.05 x 97.74 um
+     - 13,395 um2
+
+The corners of ``dmac_top`` are (0, 0), (0, 291.60), (262.49, 291.60),
+(262.49, 145.80), (437.51, 145.80) and (437.51, 0) um, as the die area of
+its final DEF gives them. The notch is 40% of the width by 50% of the
+height and is left for the ISP's line buffers.
+
+A LEF outline is a rectangle. The top's LEF therefore has the size of the
+whole bounding box and closes every layer from M1 to Pad over it, the notch
+included. With that LEF alone the notch looks occupied, so the chip's
+floorplan must take the outline above and open the notch for its own
+cells. The chip cannot route across ``dmac_top``.
+
+The tile's LEF closes M1 to M6 over its whole outline, so the top routes
+across a tile on M7 alone. The tile is placed only inside ``dmac_top``.
+
+Pins
+----
+
+Positions are in um from the block's origin, as the final LEF gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins of ``dmac_top``
+     - edge
+     - layer
+     - position
+   * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - west
+     - M4
+     - y 98.93 to 110.74, at the channel between ``u_tile1`` and
+       ``u_tile0``
+   * - ``s_axis_tdata[63:0]``
+     - south edge of the notch (y 145.80)
+     - M5
+     - x 262.80 to 302.16
+   * - ``s_axis_tvalid``, ``s_axis_tuser[0]``, ``s_axis_tlast``,
+       ``s_axis_tready``, ``isp_clk``, ``isp_rst_n``
+     - west edge of the notch (x 262.49)
+     - M4
+     - y 146.64 to 154.94
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[11:0]``,
+       ``scan_out[11:0]``
+     - north
+     - M5
+     - x 150.10 to 236.54
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - 20 upright straps a rail, 1.6 um wide, every 21.6 um, VDD
+       centred from x 5.08 and VSS from x 8.28
+
+Every signal pin of ``dmac_tile`` is on its north edge on M5, between
+x 29.33 and 107.66 um. Its supply pins are 18 M6 straps a rail across the
+tile, 0.288 um wide every 5.4 um, VDD centred from y 1.593 um and VSS from
+y 1.977 um.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
      - functional
      - shift
+     - insertion, slow
+     - insertion, typical
+     - insertion, fast
    * - ``clk``
-     - core clock
      - 909 ps
      - 10 ns
-   * - ``isp_clk``
-     - stream clock, asynchronous to ``clk``
+     - 320 to 359 ps
+     - 240 to 270 ps
+     - 195 to 223 ps
+   * - ``isp_clk``, asynchronous to ``clk``
      - 1,818 ps
      - 10 ns
-   * - ``rst_n``
-     - core reset, active low, asynchronous
-     -
-     -
-   * - ``isp_rst_n``
-     - stream reset, active low, asynchronous
-     -
-     -
+     - 78 to 88 ps
+     - 58 to 66 ps
+     - 47 to 54 ps
+   * - ``clk`` of ``dmac_tile``
+     - 909 ps
+     - 10 ns
+     - 153 to 178 ps
+     - 114 to 133 ps
+     - 92 to 109 ps
 
-``s_axis`` is timed on ``isp_clk`` and ``m_axis`` on ``clk``, with the
-port budgets of the specification, section Targets. Every crossing
-between the two clocks is inside the block.
+The insertion delays are the clock tree arcs (earliest and latest) of the
+Liberty views at zero clock slew. The sign-off of R8 puts the mean clock
+arrival at the top's port registers at 351.8, 263.1 and 213.6 ps on
+``clk`` and at 102.3, 73.7 and 58.3 ps on ``isp_clk`` (SS, TT, FF), with
+every port register within 7.0 ps of the mean.
 
-The resets are synchronized inside the block, so both clocks must run
-while a reset is held. The minimum length of each reset, and what each
-one clears alone, are given in the Interface, section Resets.
+The clock-to-output arcs of the views count from the clock pin and include
+the insertion. At zero clock slew and the smallest load of each table they
+read as follows.
 
-Scan and modes
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - slow
+     - typical
+     - fast
+   * - ``m_axis_tvalid`` from ``clk``
+     - 513.3 ps
+     - 374.2 ps
+     - 295.9 ps
+   * - ``s_axis_tready`` from ``isp_clk``
+     - 324.6 ps
+     - 221.7 ps
+     - 164.5 ps
+   * - ``ro_valid`` of ``dmac_tile`` from ``clk``
+     - 266.4 ps
+     - 190.3 ps
+     - 148.2 ps
+
+The port budgets of the specification count from the mean arrival at the
+port registers, not from the pin. They hold when the chip's tree clocks the
+ISP's and the fabric bridge's registers at the block's insertion, as the
+top's tree does for each tile.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are synchronized inside the
+block, so both clocks must run while a reset is held. Each reset's minimum
+length, what each clears alone, and the bounds on ``s_axis_tready`` and
+``m_axis_tvalid`` are given in the Interface, section Resets. Both pins
+must be asserted together at power-up.
+
+The reset pins reach only synchronizer first stages, and in test mode the
+reset bypass. Their paths are bounded to one core period (909 ps) and have
+no hold requirement.
+
+Modes and scan
 --------------
 
 .. list-table::
@@ -98,43 +192,206 @@ Scan and modes
      - 1
      - both at or below their functional frequencies
 
-``scan_in[11:0]`` and ``scan_out[11:0]`` carry twelve chains. Chains 0 to
-10 shift on ``clk`` and chain 11 on ``isp_clk`` (specification, section
-Scan). No chain crosses between the clocks, and the scan ports have the
-shift budget of the specification, section Targets. In test mode the
-reset pins drive the block's resets directly.
+The sign-off times the functional and the shift modes. Capture has no
+timing of its own: its data paths are those of the functional mode, and the
+reset bypass is timed in shift.
+
+``scan_in[11:0]`` and ``scan_out[11:0]`` carry twelve chains, each within
+one clock domain, so no chain needs a lock-up latch. The scan ports have the
+shift budget of the specification, section Targets. We traced the chains on
+the final netlists and DEFs of R6 and R8 with ``scripts/scan_chains.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - where
+     - flip-flops
+     - at ``scan_out``
+   * - 0, 2, 4, 6
+     - ``clk``
+     - first chain of ``u_tile0`` to ``u_tile3``
+     - 2,054 each
+     - as shifted in
+   * - 1, 3, 5, 7
+     - ``clk``
+     - second chain of ``u_tile0`` to ``u_tile3``
+     - 2,055 each
+     - inverted
+   * - 8
+     - ``clk``
+     - top
+     - 1,401
+     - inverted
+   * - 9, 10
+     - ``clk``
+     - top
+     - 1,402 each
+     - as shifted in
+   * - 11
+     - ``isp_clk``
+     - top
+     - 623
+     - inverted
+
+The chains hold 21,264 flip-flops. The 14 first stages of the top's
+synchronizers are not scanned. The longest chain takes 2,055 shift cycles,
+20.6 us at 100 MHz. Inside ``dmac_tile`` the same two chains run from
+``scan_in[1:0]`` to ``scan_out[1:0]``.
 
 Power
 -----
 
-- The supplies are ``VDD`` and ``VSS``.
-- ``dmac_top`` is fed through its M8 and M9 mesh at bump points of a fixed
-  pitch per rail, set in the top's power-grid script. Its signals use M1
-  to M7, and M8 and M9 carry only power.
-- ``dmac_tile`` has its supply pins on M6 and uses M1 to M6. The top's M7
-  straps land on them.
-- The static drop budget of 3% per rail is spent inside ``dmac_top``
-  (specification, section IR drop), measured from the bump points. The
-  chip's supply must therefore hold the nominal voltage at those points.
+The supplies are ``VDD`` and ``VSS``. ``dmac_top`` is fed through its M8
+and M9 mesh. Its signals use M1 to M7, and M8 and M9 carry only power.
+``dmac_tile`` uses M1 to M6 and is fed by the top's M7 straps, which cross
+each tile every 10.8 um (VSS at 2.0 um and VDD at 3.044 um from its origin)
+and land on its M6 pins.
 
-Outline and pins
-----------------
+The sign-off feeds the top's mesh at bump points, and its drop figures hold
+only for that feed. We therefore state it as a requirement on the chip:
 
-``dmac_top`` is an L-shaped block with a bounding box of about 432 x
-288 um and a notch at its northeast corner for the ISP's line buffers
-(specification, section Floorplan). The final size is in its LEF.
+- each rail has a bump on every M9 strap of its net, every 21.6 um along
+  it, VDD from (5.08, 21.6) um and VSS from (8.28, 10.8) um;
+- that gives 204 VDD and 212 VSS bumps, none of them in the notch;
+- each bump has a pad of 8 um on its strap, taken in the analysis as three
+  feed points 4 um apart;
+- the chip holds the nominal supply at the bumps.
 
-- The ``s_axis`` pins are on the notch edges, facing the ISP.
-- The ``m_axis`` pins are on the west edge.
-- ``dmac_tile`` is a rectangle of about 135 x 120 um with every pin on its
-  north edge. It is placed only inside ``dmac_top``.
+This pitch is at hybrid-bond scale and must be confirmed by the package.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add (specification, section IR drop). The tile's analysis is
+fed at the landing points of the top's M7 straps, so that the drop along
+its M6 between them is counted in the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - measured
+     - run
+   * - ``dmac_tile``
+     - 1.0%
+     - 0.96%
+     - R6
+   * - ``dmac_top``
+     - 2.0%
+     - 7.02% on VSS, 6.79% on VDD (open)
+     - R8
+
+The top's figure counts each tile at the 113 mW of the tile's own sign-off
+run, most of it the typical-only SRAM views' own power. The drop figures of
+both levels are estimates for that reason.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels, and ``make views-dmac_tile``
+and ``make views-dmac_top`` those of one level. Each lands in
+``build/views/LEVEL/`` and is made from that level's final database. The
+views are rebuilt only when the final stage's outputs, or the scripts that
+write the views, change. They are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/views/LEVEL/``
+     - made from
+   * - GDS
+     - ``LEVEL.gds``
+     - a copy of the final stage's GDS: the final DEF merged with the
+       kit's cell layouts and, at the top, the tile's own GDS. The SRAMs
+       have no layout in the kit and stay empty cells.
+   * - LEF
+     - ``LEVEL.lef``
+     - written from the final database, every layer in use closed over the
+       outline
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - written from the final database and the final stage's parasitics,
+       one corner per session, with the functional constraints less their
+       port drivers
+   * - netlist
+     - ``LEVEL.v``
+     - the final stage's Verilog netlist, physical cells included; the top's
+       holds the tiles as instances of ``dmac_tile``
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the final stage's extraction with the platform's rules
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints, read on the final database and written out
+   * - cell count
+     - ``cells.txt``
+     - the cell-list script on the netlist
+
+Notes on the views:
+
+- The SRAM timing inside every view rests on the kit's typical-only SRAM
+  views, used at every corner with a 10% derate each way. The timing of the
+  Liberty views, and the insertion and clock-to-output figures above, are
+  therefore estimates.
+- The kit has one set of extraction rules, so the three SPEF files of a
+  level hold the same values. Only the cells differ between corners.
+- Each corner's Liberty view is written in a session of its own, because
+  with several corners loaded the fast view gets the slow clock-to-output.
+  The views have no port driver, since a driving cell on the clock port
+  would add its delay to every arc.
+- The constraints in ``constraints/`` source the sign-off command's SDC
+  helper and set the port budgets against the layout's mean clock arrival,
+  which only a built layout resolves. We hand off the SDC as written from
+  the final database instead: plain SDC with propagated clocks, every
+  budget against one register clock pin, and the drivers and loads that
+  the sign-off used. The reasons for the exceptions stay as comments in
+  ``constraints/``. The reference pin is chosen at the slow corner alone,
+  while the sign-off chooses it over all corners, so the two can name
+  different registers near the mean arrival.
+- The tile's LEF and Liberty views are the same files as the tile abstract
+  that the top was built and signed off with (compared byte for byte on
+  the current build).
+
+The cell count of the final netlists (``make views`` on R6 and R8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LVT
+     - RVT
+     - SLVT
+     - macros and blocks
+     - physical
+     - off-list
+   * - ``dmac_tile``
+     - 4,059
+     - 16,022
+     - 1,122 (5.3%)
+     - 14
+     - 168,372
+     - 0
+   * - ``dmac_top``
+     - 2,128
+     - 20,749
+     - 1,418 (5.8%)
+     - 14 (4 tiles, 10 SRAMs)
+     - 1,197,166
+     - 0
+
+``make signoff`` leaves the same count of each final DEF in
+``build/LEVEL/final/cells.txt``.
 
 What the chip provides
 ----------------------
 
-- Both reset pins asserted together at power-up, with both clocks
-  running.
+- Both reset pins asserted together at power-up, with both clocks running.
 - ``test_mode`` and ``scan_en`` held at 0 in functional operation.
 - The image signal processor next to the notch, within the ``s_axis``
-  budget, and the fabric bridge within the ``m_axis`` budget.
-- Bumps at the feed points of the top's mesh.
+  budget, and the fabric bridge within the ``m_axis`` budget, with their
+  registers clocked at the block's insertion.
+- An opening in the block's LEF obstruction over the notch, taken from the
+  L outline.
+- Bumps at the feed points given under Power.

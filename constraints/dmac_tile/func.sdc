@@ -21,10 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-# The timing views are written with no port drivers, because the abstract would add the clock driver's delay to every arc.
-if {![info exists ::tile_views] || !$::tile_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -4,22 +4,38 @@ set corner $::env(CORNER)
 set block_masters {}
 source flow/$level/config.tcl
 set_thread_count $::env(THREADS)
-file mkdir $build/abstract
+
+# The hand-off views of either level come from its final database, into a
+# folder of their own.
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set abstract_source $::env(ABSTRACT_SOURCE)
+}
+set folder $build/abstract
+if {[info exists ::env(ABSTRACT_FOLDER)]} {
+  set folder $::env(ABSTRACT_FOLDER)
+}
+file mkdir $folder
 
 # DESIGN
 read_db $build/$abstract_source/$abstract_source.odb
 source flow/scripts/read_views.tcl
 
-# Each corner is written in a session of its own, and from constraints
-# without port drivers: with several corners loaded every view takes the slow
-# clock to output, and a driver on the clock port adds its delay to every arc.
-# Behind the tree the clocks are propagated, and the port budgets count from
-# the registers' mean clock arrival.
-set ::tile_views 1
+# Each corner is written in a session of its own, and from a copy of the
+# constraints without port drivers: with several corners loaded every view
+# takes the slow clock to output, and a driver on the clock port adds its
+# delay to every arc. Behind the tree the clocks are propagated, and the port
+# budgets count from the registers' mean clock arrival.
 if {$abstract_source in {cts route final}} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc_file
+set sdc_stream [open $sdc_file]
+set sdc_lines [split [read $sdc_stream] \n]
+close $sdc_stream
+set model_sdc_file $folder/${level}_no_drivers.sdc
+set model_sdc_stream [open $model_sdc_file w]
+puts $model_sdc_stream [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\M}] \n]
+close $model_sdc_stream
+read_sdc $model_sdc_file
 if {$abstract_source eq "final"} {
   read_spef $build/final/$corner.spef
 } else {
@@ -30,11 +46,12 @@ if {$abstract_source eq "final"} {
 write_timing_model \
   -library_name ${level}_$corner \
   -cell_name $level \
-  $build/abstract/${level}_$corner.lib
+  $folder/${level}_$corner.lib
 
 # PHYSICAL VIEW
 # Every layer the block uses is closed over its whole outline, so the top
-# routes across it on M7 alone.
+# routes across a tile on M7 alone. A LEF outline is a rectangle, so the top's
+# view closes its notch as well.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }
