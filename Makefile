@@ -99,6 +99,39 @@ $(SRAM_VIEWS)/done: $(SRAM_VIEWS)/inputs.sha
 .PHONY: sram-views
 sram-views: $(SRAM_VIEWS)/done
 
+# The copies must time exactly as the kit's views: the same report of the
+# paths into and out of the SRAMs, on each level's final layout at each corner.
+SRAM_TIMING := $(BUILD)/sram_timing
+SRAM_TIMING_CORNERS := slow typical fast
+
+# $(1) level, $(2) corner, $(3) SRAM view folder, $(4) report
+sram_timing_run = $(call logged,$(4).log,LEVEL=$(1) BUILD=$(BUILD)/$(1) CORNER=$(2) SRAM_LIB_DIR=$(3) \
+  REPORT=$(4) $(PIN) $(PNR) $(PNR_FLAGS) scripts/sram_view_timing.tcl)
+
+# $(1) level, $(2) corner, $(3) view folder under test, as shell words; fails when the reports differ
+sram_timing_compare = { kit=$(SRAM_TIMING)/$(1)_$(2)_kit.rpt; copy=$(SRAM_TIMING)/$(1)_$(2)_$$(basename $(3)).rpt; \
+  $(call sram_timing_run,$(1),$(2),$(LIB_DIR),$$kit) && $(call sram_timing_run,$(1),$(2),$(3),$$copy) && \
+  if cmp -s <(tail -n +2 $$kit) <(tail -n +2 $$copy); then \
+    echo "$(1) $(2): same SRAM timing, $$(grep -m 1 'worst slack max' $$kit)"; \
+  else echo "$(1) $(2): SRAM timing differs from the kit's views"; false; fi; }
+
+.PHONY: sram-view-timing
+sram-view-timing: $(SRAM_VIEWS)/done dmac_tile-final dmac_top-final
+	@mkdir -p $(SRAM_TIMING); status=0; \
+	for level in $(LEVELS); do for corner in $(SRAM_TIMING_CORNERS); do \
+	  $(call sram_timing_compare,$$level,$$corner,$(SRAM_VIEWS)) || status=1; \
+	done; done; exit $$status
+
+# The comparison must fail on a view whose setup and hold constraints were changed.
+.PHONY: sram-view-timing-bad
+sram-view-timing-bad: $(SRAM_VIEWS)/done dmac_tile-final
+	@mkdir -p $(SRAM_TIMING)/bad_views
+	@cp $(MACROS:%=$(SRAM_VIEWS)/%.lib) $(SRAM_TIMING)/bad_views
+	@sed -i 's/"0.050, 0.050"/"0.250, 0.250"/' $(SRAM_TIMING)/bad_views/fakeregfile_64x64.lib
+	@if $(call sram_timing_compare,dmac_tile,slow,$(SRAM_TIMING)/bad_views); then \
+	  echo "the comparison passed a changed view"; exit 1; \
+	else echo "the comparison refused the changed view, as it must"; fi
+
 # CELL LIST
 CELL_SCRIPT := scripts/cell_list.py
 
