@@ -376,19 +376,25 @@ floorplan-check: dmac_tile-place
 	  *) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile bash $$script ;; \
 	esac
 
-# Every level from the RTL to GDS, then the sign-off command on each level and the project's own checks
-SIGNOFF_LEVELS := dmac_tile dmac_top
-PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-state four-state-netlist flat-timing
+# Every level from the RTL to GDS, then the sign-off command on each level and the project's own checks.
+# The tile's sign-off runs beside the top's flow. Every make call gets the same
+# thread count, because the stages' results and hashes depend on it.
+SIGNOFF_THREADS := 8
+SIGNOFF_JOBS := 6
+PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-state four-state-netlist flat-timing \
+  sram-view-timing views
 
 .PHONY: signoff
 signoff:
-	$(MAKE) sram-views
-	$(MAKE) cells-dmac_tile-final
-	$(MAKE) dmac_tile-abstract
-	$(MAKE) TILE_VIEW=abstract cells-dmac_top-final
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) sram-views cells-dmac_tile-final
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(SIGNOFF) run signoff/dmac_tile.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/dmac_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final || status=1; \
+	wait $$tile || status=1; \
+	cat $(BUILD)/signoff/dmac_tile.log; \
+	if [ $$status -eq 0 ]; then $(SIGNOFF) run signoff/dmac_top.toml -j $(SIGNOFF_JOBS) || status=1; fi; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $$check || status=1; done; \
 	exit $$status
 
 .PHONY: floorplan-bad
@@ -611,6 +617,10 @@ flat-timing-bad: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
 	exit $$status
 
 # SUPPLY FEED POINTS
+# The top's bumps per rail, and the tile's landing points under the top's M7
+# straps; both files are committed and read by the sign-off.
+BUMP_PITCH := 43.2
+
 .PHONY: power-sources
 power-sources: dmac_top-final dmac_tile-final
-	python3 scripts/power_sources.py $(BUILD)/dmac_top/final/final.def $(BUILD)/dmac_tile/final/final.def
+	python3 scripts/power_sources.py --bump-pitch $(BUMP_PITCH) $(BUILD)/dmac_top/final/final.def $(BUILD)/dmac_tile/final/final.def

@@ -9,7 +9,7 @@ dmac_tile,excepted_endpoints,0
 dmac_tile,exceptions,4
 dmac_tile,hold_slack_ns,0.007142
 dmac_tile,period_ns,0.909
-dmac_tile,power_mw,113.05
+dmac_tile,power_mw,34.12
 dmac_tile,setup_slack_ns,0.033723
 dmac_tile,synth_cells,15973
 dmac_tile,timed_endpoints,18770

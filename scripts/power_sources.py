@@ -1,84 +1,130 @@
 #!/usr/bin/env python3
+import argparse
 import re
-import sys
 
 # BUMP PLAN
-# Each top rail has a bump on every M9 strap of its net, every 21.6 um along
-# it, modelled as three points 4 um apart over its 8 um pad.
-BUMP_PITCH = 21.6
+# Each rail has its bumps on a square array of the given pitch, on its own M9
+# straps, and the other rail's array is offset by half a pitch in both
+# directions. A bump feeds its strap over its 8 um pad, given as three points
+# 4 um apart along the strap.
 PAD_POINTS = (-4.0, 0.0, 4.0)
-M9_HALF_WIDTH = 0.8
-TOP_RAILS = {"VDD": (5.08, 21.6), "VSS": (8.28, 10.8)}
-
-# TILE LANDING POINTS
-# The top's M7 straps cross each tile every 10.8 um and land on its M6 pins,
-# which repeat every 5.4 um.
-M7_PITCH = 10.8
-M6_PITCH = 5.4
-TILE_RAILS = {"VDD": (3.044, 1.593), "VSS": (2.0, 1.977)}
+NETS = ("VDD", "VSS")
 
 
-def die_outline(def_path):
-    text = open(def_path).read()
+def read_def(path):
+    text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     area = re.search(r"DIEAREA (.*?);", text).group(1)
-    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
-    return points
+    outline = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
+    special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.MULTILINE | re.DOTALL).group(0)
+    stripes = {net: [] for net in NETS}
+    for block in re.split(r"^\s*- ", special, flags=re.MULTILINE)[1:]:
+        net = block.split()[0]
+        if net not in stripes:
+            continue
+        pattern = r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)"
+        for layer, width, x1, y1, x2, y2 in re.findall(pattern, block):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            if int(width) == 0:
+                continue
+            stripes[net].append((layer, int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units))
+    instances = {}
+    for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.MULTILINE):
+        instances[name] = (master, int(x) / units, int(y) / units, orient)
+    return outline, stripes, instances
 
 
-def top_ceiling(points, x):
-    # Height of the L at x: the notch lowers it east of its west edge
-    width = max(p[0] for p in points)
-    height = max(p[1] for p in points)
-    notch = [p for p in points if 0 < p[0] < width and 0 < p[1] < height]
-    if notch and x >= notch[0][0]:
-        return notch[0][1]
-    return height
+def vertical(stripes, layer):
+    # x, y_low, y_high of each upright stripe on the layer
+    return sorted((x1, min(y1, y2), max(y1, y2)) for name, x1, y1, x2, y2 in stripes if name == layer and x1 == x2)
+
+
+def horizontal(stripes, layer):
+    return sorted((y1, min(x1, x2), max(x1, x2)) for name, x1, y1, x2, y2 in stripes if name == layer and y1 == y2)
 
 
 def steps(start, pitch, limit):
     value = start
-    while value <= limit:
+    while value <= limit + 1e-6:
         yield round(value, 3)
         value += pitch
 
 
-def top_sources(def_path):
-    points = die_outline(def_path)
-    width = max(p[0] for p in points)
+def top_sources(top_def, pitch):
+    outline, stripes, _ = read_def(top_def)
+    width = max(p[0] for p in outline)
+    first_vdd = vertical(stripes["VDD"], "M9")[0][0]
     sources = {}
-    for net, (x_start, y_start) in TOP_RAILS.items():
+    for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
+        straps = vertical(stripes[net], "M9")
         rows = []
-        for x in steps(x_start, BUMP_PITCH, width - M9_HALF_WIDTH):
-            ceiling = top_ceiling(points, x)
-            for y in steps(y_start, BUMP_PITCH, ceiling - PAD_POINTS[-1]):
-                rows.extend(["M9", x, round(y + d, 3)] for d in PAD_POINTS)
+        for target in steps(first_vdd + shift, pitch, width):
+            x, low, high = min(straps, key=lambda strap: abs(strap[0] - target))
+            if abs(x - target) > pitch / 2:
+                continue
+            for y in steps(pitch - shift, pitch, high):
+                if y + PAD_POINTS[0] >= low and y + PAD_POINTS[-1] <= high:
+                    rows.extend(["M9", round(x, 3), round(y + d, 3)] for d in PAD_POINTS)
         sources[net] = rows
     return sources
 
 
-def tile_sources(def_path):
-    points = die_outline(def_path)
-    width = max(p[0] for p in points)
-    height = max(p[1] for p in points)
+def tile_sources(top_def, tile_def):
+    # The top's M7 straps land on the tile's M6 pins. Every copy must be fed
+    # at the same points, or the tile's own analysis holds for none of them.
+    _, top_stripes, instances = read_def(top_def)
+    tile_outline, tile_stripes, _ = read_def(tile_def)
+    tile_width = max(p[0] for p in tile_outline)
+    tile_height = max(p[1] for p in tile_outline)
     sources = {}
-    for net, (x_start, y_start) in TILE_RAILS.items():
-        sources[net] = [["M6", x, y] for x in steps(x_start, M7_PITCH, width) for y in steps(y_start, M6_PITCH, height)]
+    for net in NETS:
+        pins = horizontal(tile_stripes[net], "M6")
+        landings = None
+        for name, (master, x0, y0, orient) in sorted(instances.items()):
+            if master != "dmac_tile":
+                continue
+            if orient not in ("N", "FS"):
+                raise SystemExit(f"{name} is placed {orient}, which moves its pins in x")
+            points = set()
+            for x, low, high in vertical(top_stripes[net], "M7"):
+                if not x0 < x < x0 + tile_width:
+                    continue
+                for y, left, right in pins:
+                    y_top = y0 + (y if orient == "N" else tile_height - y)
+                    if low <= y_top <= high and left <= x - x0 <= right:
+                        points.add((round(x - x0, 3), round(y, 3)))
+            if landings is None:
+                landings = points
+            elif points != landings:
+                raise SystemExit(f"{name} gets other M7 landing points on {net} than the first tile")
+        if not landings:
+            raise SystemExit(f"no M7 strap of {net} lands on a tile")
+        sources[net] = [["M6", x, y] for x, y in sorted(landings)]
     return sources
 
 
-def write(path, sources, source_def):
+def write(path, sources, note):
     with open(path, "w") as out:
-        out.write(f"# Generated by scripts/power_sources.py from the outline of {source_def}.\n")
+        out.write(f"# Generated by scripts/power_sources.py {note}.\n")
         out.write("[power]\n")
         for net, rows in sources.items():
             out.write(f"sources.{net} = [\n")
             for row in rows:
                 out.write(f'  ["{row[0]}", {row[1]}, {row[2]}],\n')
             out.write("]\n")
+        print(f"{path}: " + ", ".join(f"{len(rows)} points on {net}" for net, rows in sources.items()))
 
 
 if __name__ == "__main__":
-    top_def, tile_def = sys.argv[1], sys.argv[2]
-    write("signoff/dmac_top.sources.toml", top_sources(top_def), "the top's final DEF")
-    write("signoff/dmac_tile.sources.toml", tile_sources(tile_def), "the tile's final DEF")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bump-pitch", type=float, required=True)
+    parser.add_argument("--top-out", default="signoff/dmac_top.sources.toml")
+    parser.add_argument("--tile-out", default="signoff/dmac_tile.sources.toml")
+    parser.add_argument("top_def")
+    parser.add_argument("tile_def")
+    args = parser.parse_args()
+    write(args.top_out, top_sources(args.top_def, args.bump_pitch),
+          f"from the M9 straps of the top's final DEF, a bump every {args.bump_pitch} um per rail")
+    write(args.tile_out, tile_sources(args.top_def, args.tile_def),
+          "from the top's M7 straps over each tile and the tile's M6 pins in the final DEFs")

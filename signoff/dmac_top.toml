@@ -111,12 +111,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 workload = "test=workload"
 # BUMPS
-# Each rail has a bump on every M9 strap of its net, every 21.6 um along it,
-# so its bumps stand 21.6 um apart both ways. VDD bumps sit on the VDD
-# straps from x = 5.08 um at y = 21.6 um, VSS bumps on the VSS straps from
-# x = 8.28 um at y = 10.8 um, so the rails interleave and a bump of one rail
-# is 11.3 um from the nearest of the other. A bump feeds its strap over the
-# 8 um of its pad, given as three points 4 um apart. None stands in the
-# notch. The points are in signoff/dmac_top.sources.toml, written by
-# scripts/power_sources.py (make power-sources). At twice this pitch the tiles' 113 mW each, carried on 1.6 um M9
-# straps from fewer bumps, dropped 11.2% (VDD) and 13.2% (VSS).
+# Each rail has its bumps on a square array of 43.2 um on its own M9 straps,
+# and the two arrays are offset by half a pitch both ways: 51 VDD bumps from
+# (5.08, 43.2) um and 54 VSS bumps from (23.08, 21.6) um, none in the notch.
+# A bump feeds its strap over its 8 um pad, given as three points 4 um
+# apart. The points are in signoff/dmac_top.sources.toml, written by
+# scripts/power_sources.py from the final DEF (make power-sources).

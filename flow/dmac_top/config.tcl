@@ -37,8 +37,8 @@ set grid_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
   M7 {-width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0}
-  M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
-  M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+  M8 {-width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0}
+  M9 {-width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0}
 }
 set sram_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3}
@@ -51,9 +51,10 @@ set grid_connects {
   {M7 M8} {}
   {M8 M9} {-cut_pitch 0.114}
 }
-# The tile's own drop analysis is fed where these straps cross its M6 pins:
-# every 10.8 um from 2.0 um (VSS) and 3.044 um (VDD) off the tile's origin.
-set block_straps {-width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0}
+# The tile's own drop analysis is fed where these straps cross its M6 pins
+# (make power-sources). A tile's current enters the top's grid on its M6
+# pins, so its M7 straps stand twice as dense over the tiles as elsewhere.
+set block_straps {-width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0}
 
 # SCAN
 set scan_chains {8 clk 9 clk 10 clk 11 isp_clk}
