@@ -62,7 +62,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(1) output files, as shell patterns; the next stage hashes outputs.sha
+# $(1) output files, as shell patterns. The next stage hashes outputs.sha.
 define hash_outputs
 	@shopt -s nullglob; outputs=($(1)); \
 	if [ $${#outputs[@]} -eq 0 ]; then echo "no output in $(@D)"; exit 1; fi; \
@@ -72,7 +72,7 @@ define hash_outputs
 	@touch $@
 endef
 
-# $(1) log, $(2) command; the log's end is shown when it fails
+# $(1) log, $(2) command. The log's end is shown when it fails.
 logged = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo "FAILED: see $(1)"; exit 1; }
 
 .PHONY: FORCE
@@ -203,7 +203,7 @@ FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/*)) $(sort $(wildca
 
 # GDS
 # The final DEF is streamed with the kit's cell layouts and the platform's
-# layer map. The SRAMs have no layout and stay empty cells; the tile's own
+# layer map. The SRAMs have no layout and stay empty cells. The tile's own
 # GDS goes into the top's.
 PYTHON_EXE ?= python3
 KIT_CELL_LEFS := $(foreach vt,R L SL SRAM,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -402,7 +402,7 @@ floorplan-bad: dmac_tile-place
 	sh tests/cases/floorplan_bad/run.sh
 
 # CI
-# Steps run in order; a step whose prerequisite step failed is counted as failed without running.
+# Steps run in order. A step whose prerequisite step failed is counted as failed without running.
 CI_STEPS := bench-dmac_top bench-dmac_tile cells-bad dmac_tile-place cells-dmac_tile-place \
   equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
   floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad
@@ -618,7 +618,7 @@ flat-timing-bad: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
 
 # SUPPLY FEED POINTS
 # The top's bumps per rail, and the tile's landing points under the top's M7
-# straps; both files are committed and read by the sign-off.
+# straps. Both files are committed and read by the sign-off.
 BUMP_PITCH := 43.2
 
 .PHONY: power-sources

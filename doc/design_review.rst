@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was read against the statement of work for ordinary operation,
-for limits and resets, and for the budgets of area, pins, timing, hold and
-the power grid. Each finding was shown by working a concrete case through
-the plan step by step. The plan was then fixed, and the specification
-describes the fixed design. The last column names the testbench run or
+The architecture was read against the statement of work for ordinary
+operation, for limits and resets, and for the budgets of area, pins,
+timing, hold and the power grid. Each finding was shown by working a
+concrete case through the architecture step by step. The architecture was
+then fixed, and the specification describes the fixed design. The last column names the testbench run or
 the check that covers each case. Timing, ir, grid, macros and structure
 are checks of the sign-off command, and the floorplan check runs in CI.
 

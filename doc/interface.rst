@@ -1,11 +1,12 @@
 Interface
 =========
 
-This note gives what is seen at the ports of dmac_top and dmac_tile, the
-stream formats, the configuration opcodes, the pipeline depths and the
-behaviour under reset. It is written so that a testbench and a reference
-model can be built from it alone. ``LANES`` is the number of output
-channels per tile (8 unless stated).
+``dmac_top`` takes activation frames and configuration packets on one
+AXI4-Stream input in the ``isp_clk`` domain and sends readout results on a
+second AXI4-Stream in the ``clk`` domain. Each ``dmac_tile`` takes the
+broadcast updates and configuration from the top and returns its readout
+rows. ``LANES`` is the number of output channels per tile (8 unless
+stated).
 
 Top-level ports
 ---------------
@@ -131,9 +132,9 @@ Delta rule
 The delta store holds, for every (channel, position), the last value sent
 ``L[c][p]``, a signed INT8. For each activation ``a``:
 
-- ``d = a - L[c][p]``, a 9-bit signed value (-255 to 255);
+- ``d = a - L[c][p]``, a 9-bit signed value (-255 to 255)
 - the activation survives when ``|d| > T[c]``, with ``T[c]`` the unsigned
-  8-bit threshold of channel ``c``;
+  8-bit threshold of channel ``c``
 - a survivor sets ``L[c][p] = a`` and becomes one update
   ``(p, col, d)`` with weight column ``col = (c + B) mod 256``, where ``B``
   is the weight base. A non-survivor leaves ``L`` unchanged.
@@ -154,7 +155,7 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet is a packet whose first beat (the header) has
-``s_axis_tuser[0] = 1``. Only the first beat's ``tuser`` is read; later
+``s_axis_tuser[0] = 1``. Only the first beat's ``tuser`` is read, and later
 beats of the packet are payload whatever their ``tuser``. The header's
 bits 7:0 are the opcode.
 
@@ -171,7 +172,7 @@ bits 7:0 are the opcode.
      - tile 9:8, start column 23:16, count-1 31:24
      - one beat per column
      - payload beat ``i`` (for ``i`` below the count) is written as column
-       ``(start + i) mod 256`` of the tile; then the clear sequence runs
+       ``(start + i) mod 256`` of the tile, and then the clear sequence runs
    * - 0x02
      - threshold write
      - none
@@ -181,7 +182,7 @@ bits 7:0 are the opcode.
      - weight base
      - base 15:8
      - none
-     - ``B`` takes the new value; then the clear sequence runs
+     - ``B`` takes the new value, and then the clear sequence runs
    * - 0x04
      - readout
      - shift 12:8
@@ -194,25 +195,26 @@ bits 7:0 are the opcode.
      - the clear sequence runs
 
 The weight base, clear and readout act at the header, and a weight write
-and a threshold write act beat by beat. Header bits not named are ignored. Any other opcode, and payload beats
-beyond those listed, are read and dropped up to ``tlast``. A weight write
-with fewer payload beats than its count writes the beats it has, and one
-cut by a stream reset still runs the clear sequence (section Resets). Lanes
-``j >= LANES`` of a weight word are ignored.
+and a threshold write act beat by beat. Header bits not named are ignored.
+Any other opcode, and payload beats beyond those listed, are read and
+dropped up to ``tlast``. A weight write with fewer payload beats than its
+count writes the beats it has, and one cut by a stream reset still runs
+the clear sequence (section Resets). Lanes ``j >= LANES`` of a weight word
+are ignored.
 
 Barrier
 ~~~~~~~
 
 Every configuration packet is a barrier. Its header is acted on only
 after every update from earlier beats has been written to the
-accumulators, and no later beat is read until the packet is done:
+accumulators, and no later beat is read until the packet is done. A
+packet is done as follows:
 
-- threshold write: done at ``tlast``;
-- weight write: done when the clear sequence after ``tlast`` has finished;
-- weight base and clear: done when the clear sequence has finished;
-- readout: done when the last bank row read of the readout is issued. The
-  readout then still drains through the output FIFO while later packets
-  proceed.
+- a threshold write at ``tlast``
+- a weight write when the clear sequence after ``tlast`` has finished
+- a weight base write and a clear when the clear sequence has finished
+- a readout when its last bank row read is issued. The readout then still
+  drains through the output FIFO while later packets proceed.
 
 Clear sequence
 ~~~~~~~~~~~~~~
@@ -257,9 +259,9 @@ Requests that meet
        flight), so each beat compares against the value sent by the beat
        before it
    * - readout against updates
-     - cannot meet: the readout is a barrier
+     - cannot meet, because the readout is a barrier
    * - weight write against weight reads
-     - cannot meet: the weight write is a barrier
+     - cannot meet, because the weight write is a barrier
    * - configuration against data in flight
      - the configuration waits until every earlier update is written
 
@@ -306,13 +308,13 @@ list SRAM samples the read address of an update (edge 0).
      - tile input registers
    * - 5
      - tile
-     - weight SRAMs sample the column; per-bank select register
+     - weight SRAMs sample the column, per-bank select registered
    * - 6
      - tile
-     - weight word captured; bank SRAM samples the row
+     - weight word captured, bank SRAM samples the row
    * - 7
      - tile
-     - products captured; bank row captured
+     - products and bank row captured
    * - 8
      - tile
      - forwarded sum captured
@@ -432,9 +434,9 @@ Resets
 
 ``rst_n`` and ``isp_rst_n`` are asynchronous at the pins and are
 synchronized by two flip-flops in each clock domain that uses them. Each
-pin must be held low for at least 8 ns (four ``isp_clk`` cycles, which is
-also eight ``clk`` cycles). At power-up both must be asserted together, because only the stream-reset
-handshake sets the input FIFO's pointers.
+pin must be held low for at least 8 ns, which covers four ``isp_clk``
+cycles and eight ``clk`` cycles (7.27 ns each) in functional operation. At power-up both must be asserted together,
+because only the stream-reset handshake sets the input FIFO's pointers.
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +445,12 @@ handshake sets the input FIFO's pointers.
      - ``rst_n`` alone
      - ``isp_rst_n`` alone
    * - input FIFO contents
-     - kept; processed after the clear from the next packet start
+     - kept, and processed after the clear from the next packet start
      - discarded by handshake
    * - packet in progress, beat index
-     - dropped; the parser waits for the next packet start
-     - ended at the last beat taken, as given below; the next beat
-       starts a packet at ``n = 0``
+     - dropped, and the parser waits for the next packet start
+     - ended at the last beat taken, as given below. The next beat
+       starts a packet at ``n = 0``.
    * - thresholds, weight base
      - set to 0
      - kept
@@ -456,13 +458,13 @@ handshake sets the input FIFO's pointers.
      - cleared by the clear sequence
      - kept
    * - weights
-     - kept in SRAM but not promised; rewrite them
+     - kept in SRAM but not promised, so they must be rewritten
      - kept
    * - lists, pipelines, updates in flight
      - emptied
      - kept and completed
    * - readout in progress
-     - cut off; ``m_axis_tvalid`` falls and no ``tlast`` is sent
+     - cut off. ``m_axis_tvalid`` falls and no ``tlast`` is sent.
      - kept and completed
    * - ``s_axis_tready``
      - low
@@ -500,11 +502,11 @@ before the handshake emptied the FIFO, as if that beat had carried
 to that beat stands:
 
 - thresholds and weight columns already written keep their new values, and
-  the other columns of a weight write keep their old ones;
-- a weight base, clear or readout acted on at its header is done;
+  the other columns of a weight write keep their old ones
+- a weight base, clear or readout acted on at its header is done
 - a weight write runs the clear sequence, even when the parser took only
   its header, so the next frame is sent in full against the weights as
-  they now stand;
+  they now stand
 - a header that the parser had not yet taken is discarded with the FIFO
   and has no effect.
 

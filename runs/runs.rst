@@ -142,6 +142,7 @@ rest on the typical-only SRAM views are estimates too.
      - die 102,060
      - 24,295 placed
 
-Records of the runs that decided something are in records/. Flat timing
-across both levels at R4 is in records/r4_routing.rst. Cell counts of
-the routed stages exclude fill.
+Each run that decided something has a record of its own under the run's
+name. Flat timing across both levels at R4 is in the record of R4, section
+Flat timing across both levels. Cell counts of the routed stages exclude
+fill.

@@ -11,8 +11,8 @@ set block_masters {}
 source flow/$level/config.tcl
 
 # TARGETS
-# Statement of work, section 4, and the plan's Floorplan section. Start
-# utilization may differ from its target by the rounding of the core to
+# Statement of work, section 4, and the specification, section Floorplan.
+# Start utilization may differ from its target by the rounding of the core to
 # whole rows and site pairs.
 set utilization_target 0.52
 set utilization_tolerance 0.01

@@ -1,4 +1,4 @@
-// Four-state reset check: from an unknown start, no control output stays unknown once the resets have acted.
+// Four-state check that no control output stays unknown once the resets have acted.
 `timescale 1ns/1ps
 
 module four_state_tb;

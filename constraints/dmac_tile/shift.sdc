@@ -27,7 +27,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # BOUNDARY
-# The top's scan ports take 2 ns of the 10 ns period, and its wiring to the tile up to 3 ns more, so half of the period is left outside every tile port.
+# The top's scan ports take 2 ns of the 10 ns period, and its wiring to the tile up to 3 ns more, so half of the period is budgeted outside every tile port.
 set tile_inputs [get_ports {rst_n tile_id* bc_* cfg_* scan_in*}]
 set tile_outputs [get_ports {ro_valid ro_data* scan_out*}]
 set core_edge [at_mean_arrival clk]

@@ -59,7 +59,7 @@ set_output_delay {*}$core_edge -max 455 [get_ports {m_axis_tdata* m_axis_tvalid 
 set_output_delay {*}$core_edge -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # RESETS
-# Both reset pins are asynchronous to the tester's clocks and reach synchronizers and the reset bypass, so each path is bounded to one core period.
+# Both reset pins are asynchronous to the tester's clocks and reach synchronizers and the reset bypass, so each path is bounded to one functional core period.
 set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n isp_rst_n}]
 

@@ -20,10 +20,10 @@ file mkdir $folder
 read_db $build/$abstract_source/$abstract_source.odb
 source flow/scripts/read_views.tcl
 
-# Each corner is written in a session of its own, and from a copy of the
-# constraints without port drivers: with several corners loaded every view
-# takes the slow clock to output, and a driver on the clock port adds its
-# delay to every arc. Behind the tree the clocks are propagated, and the port
+# Each corner is written in a session of its own, because with several
+# corners loaded every view takes the slow clock to output. The constraints
+# are read from a copy without port drivers, because a driver on the clock
+# port adds its delay to every arc. Behind the tree the clocks are propagated, and the port
 # budgets count from the registers' mean clock arrival.
 if {$abstract_source in {cts route final}} {
   set ::clock_tree_built 1

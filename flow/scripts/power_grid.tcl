@@ -19,8 +19,8 @@ foreach {layers options} $grid_connects {
 # Each SRAM gets M5 straps of its own, finer than the core's, with vias onto
 # its M4 supply pins and up to the core's M6. The sign-off takes an SRAM's
 # current at its centre, so the length of thin M4 pin to the nearest strap
-# sets most of the drop: at the core's pitch of 2.7 um the tile read 1.26%,
-# at 1.08 um 0.96%.
+# sets most of the drop. The tile read 1.26% at the core's pitch of 2.7 um
+# and 0.96% at 1.08 um.
 define_pdn_grid -macro -name sram -cells $macro_masters -halo $macro_halo
 foreach {layer options} $sram_straps {
   add_pdn_stripe -grid sram -layer $layer {*}$options

@@ -48,8 +48,9 @@ if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
 
-# The repair stages time both modes at both corners: shift mode adds the
-# scan paths and the reset bypass, which functional mode holds still. The
+# The repair stages time both modes at both corners, because shift mode
+# adds the scan paths and the reset bypass, which functional mode holds
+# still. The
 # functional mode stays the mode of commands. Each call reads the files
 # again, as after the clock tree.
 set shift_sdc_file constraints/$level/shift.sdc

@@ -96,7 +96,7 @@ proc output_net {flop} {
 }
 
 # The scan outputs leave the netlist tied low behind a port buffer. The
-# buffer is kept and now takes the chain's last flop; any other driver is
+# buffer is kept and now takes the chain's last flop. Any other driver is
 # replaced by a new buffer.
 proc drive_scan_out {name net} {
   set block [ord::get_db_block]

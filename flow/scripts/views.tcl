@@ -8,8 +8,8 @@ set_thread_count $::env(THREADS)
 file mkdir $folder
 
 # DESIGN
-# One corner only: with several loaded, every driving cell is written with
-# the slow corner's library. The reference pin of the port budgets is then
+# Only the slow corner is loaded, because with several loaded every driving
+# cell is written with the slow corner's library. The reference pin of the port budgets is then
 # chosen at the slow corner, where the sign-off chooses it over all corners.
 read_db $build/final/final.odb
 set corner slow
@@ -20,7 +20,7 @@ read_spef $build/final/$corner.spef
 # The mode's own file is read behind the built tree and written out as plain
 # SDC: clocks propagated, and each port budget against the register clock pin
 # that it resolved to. Integration then needs neither the sign-off command's
-# helper nor the layout to read it.
+# SDC procedures nor the layout to read it.
 set ::clock_tree_built 1
 read_sdc constraints/$level/$mode.sdc
 write_sdc -digits 4 $folder/${level}_$mode.sdc

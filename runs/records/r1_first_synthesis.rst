@@ -37,8 +37,9 @@ Report lines, tile::
     area 6634.336
     PASS: no off-list instance, SLVT 9.1%
 
-Decision: the tile is at 59% of the plan's 27,000 cells with ``LANES = 8``,
-which is already the largest value that keeps the 66 macros. ``LANES``
+Decision: the tile is at 59% of the 27,000 cells that the statement of
+work estimates, with ``LANES = 8``, which is already the largest value that
+keeps the 66 macros. ``LANES``
 stays at 8 and the estimate in the specification (section Size) was
 corrected instead. No logic was added.
 

@@ -29,7 +29,7 @@ the four tiles 11.99 um apart and its ten macros in two columns between
      - 0
      - 46 to 292
 
-Worst tile path, as planned the bank's add stage::
+Worst tile path, in the bank's add stage as expected::
 
     Startpoint: u_bank_pipeline1.stage7_list$_DFF_P_
     Endpoint: u_bank_pipeline1.stage8_sum[95]$_DFF_P_
@@ -45,5 +45,5 @@ estimate until the tile is routed.
 Open after these runs: the top's overflow sits in the 12 um channel
 between ``u_tile0`` and ``u_tile1`` on the horizontal layers, where all
 four tiles' buses meet. Lowering the top's placement density to 0.45
-helped; a partial placement blockage there failed legalization and was
+helped. A partial placement blockage there failed legalization and was
 dropped. Hold and detailed routing were not run.

@@ -69,7 +69,7 @@ M6 18.0 mV, M7 35.2, M8 34.1 and M9 44.5.
      - worst drop
    * - bumps every 43.2 um per rail
      - 13.2%
-   * - bumps every 21.6 um per rail (adopted)
+   * - bumps every 21.6 um per rail (adopted at R5, replaced at R9)
      - 7.0%
    * - and M7 straps every 5.4 um over the tiles
      - 5.3% (37.1 mV)
@@ -77,4 +77,4 @@ M6 18.0 mV, M7 35.2, M8 34.1 and M9 44.5.
      - 3.7% (26.2 mV)
 
 None meets 2.0%. The last two change the tile's landing points and the
-grid plan and were not adopted. The miss stands in signoff/pending.
+specified grid, so they were not adopted. The miss stands in signoff/pending.

@@ -132,9 +132,9 @@ has finished.
 
 - Tile 101. Bank 3 writes ``stage8_sum`` to ``stage8_row`` in each reset
   cycle and at the first edge after. In a trace of ``reset_random`` on a
-  copy of the RTL with this change in every bank, the last such write (row 12) fell one
-  edge before the clear wrote row 0, and rows 0 to 63 were then cleared in
-  order. Every row is zero when the clear ends, as in the design.
+  copy of the RTL with this change in every bank, the last such write
+  (row 12) fell one edge before the clear wrote row 0, and rows 0 to 63
+  were then cleared in order. Every row is zero when the clear ends, as in the design.
 - Tile 103. ``stage9_valid`` stays high in reset and one cycle after. It
   feeds only the stage 9 forward compare of an update at stage 6, and
   there is none, and the stage 10 gate.
@@ -243,8 +243,9 @@ Open points
   a header to its effect. Top 19 shows only there.
 - Without the encoder and compactor terms, the drain count ends in the
   same cycle in which the lists report the last beat's survivors, so
-  ``drain`` alone covers the encoder and the compactor with no margin. A stage added between the encoder and
-  the lists would need ``encoder_busy`` and ``compactor_busy``.
+  ``drain`` alone covers the encoder and the compactor with no margin. A
+  stage added between the encoder and the lists would need
+  ``encoder_busy`` and ``compactor_busy``.
 - The reasons above rest on reading the RTL and on the traces named. No
   formal proof on the uncut design was made. They assume ``scan_en`` at
   0, as the sign-off holds it.
