@@ -11,7 +11,7 @@ file mkdir $out
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# Standard cells first, since the first file sets the units; macros and hardened blocks last.
+# Standard cells go first, since the first file sets the units. Macros and hardened blocks go last.
 read_liberty [env_list SYNTH_LIBS]
 foreach lib [env_list SYNTH_BLOCK_LIBS] {
   read_liberty $lib

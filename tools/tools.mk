@@ -15,10 +15,10 @@ export TMPDIR := /tmp
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 
-# The constraints source the sign-off command's SDC helper from its install folder.
+# The constraints source the sign-off command's SDC procedures from its install folder.
 SYNTH_SDC_DIR := /opt/signoff
 
-# $(1) level; the level's variables come from the Makefile
+# $(1) level. The level's variables come from the Makefile.
 SYNTH_RUN = SYNTH_TOP=$(1) \
   SYNTH_RTL="$($(1)_RTL)" \
   SYNTH_LIBS="$(SLOW_LIBS)" \
@@ -52,7 +52,7 @@ EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) PNR=$(PNR) \
   $(PIN) bash $(EQUIV_SCRIPT) $(2) $(3)
 
 # SIMULATION
-# Four-state, compiled and run at once; a run exits non-zero on $error or $fatal.
+# Four-state, compiled and run at once. A run exits non-zero on $error or $fatal.
 SIM_SEED ?= 1
 SIM_THREADS := 2
 
