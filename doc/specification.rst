@@ -278,23 +278,22 @@ facing the logic.
 Size
 ----
 
-The plan estimated 27,000 cells per tile at ``LANES = 8`` and 12,000 at
-the top, about 120,000 placed cells in all, hold buffers included. The
-first synthesis of the full RTL counted 15,987 cells in the tile (4,109
-flip-flops) and 12,794 at the top with the tile as a black box (run R1 in
-runs/). ``LANES = 8`` is the largest legal value and the nearest to the
+The statement of work estimated 27,000 cells per tile at ``LANES = 8``
+and 12,000 at the top, about 120,000 placed cells in all, hold buffers
+included. The first synthesis of the full RTL counted 15,987 cells in the
+tile (4,109 flip-flops) and 12,794 at the top with the tile as a black box
+(run R1). ``LANES = 8`` is the largest legal value and the nearest to the
 old figure, so it stays, and the estimate is corrected to about 18,000
-placed cells per tile (18,115 after scan insertion and placement, run R2)
-and about 13,000 at the top, some 85,000 placed cells in all before the
-clock trees and hold repair.
+placed cells per tile (18,066 without taps after scan insertion and
+placement, run R2) and about 13,000 at the top. With the clock trees and
+hold repair, the routed levels hold 21,203 cells per tile and 24,295 at
+the top (run R5), about 109,000 placed cells in all.
 
 ``LANES`` sets the size, with ``8 x LANES`` multiply-accumulates per
 update. The statement of work accepts 6 to 10. A weight column of
 ``LANES`` bytes must fit the 64-bit weight word, and ``LANES`` 24-bit
 accumulators must fit the 192-bit bank row, so only 6 to 8 keep the 66
-macros. The first synthesis counts cells at ``LANES = 8``. If a tile is
-still far from 27,000 with ``LANES`` in that range, the estimate in this
-section is corrected. Logic is not added to reach it.
+macros. Logic is never added to reach an estimate.
 
 Clocking
 --------
@@ -394,7 +393,7 @@ between the clocks no lock-up latch is needed.
 Floorplan
 ---------
 
-The plan's first numbers were redone from the first synthesis.
+Both floorplans are sized from the first synthesis.
 
 Tile
 ~~~~
@@ -402,8 +401,8 @@ Tile
 The tile area is cells plus macros over 52% utilization. The synthesized
 tile has 6,634 um2 of cells and macros, of which the 12 bank macros take
 2,810 um2 and the two weight macros 1,405 um2. At 52% this gives a core
-of about 14,200 um2. The die is 137.05 x 97.74 um, with the ports on the
-137 um edge (run R2).
+of about 12,760 um2, which is 12,893 um2 once rounded to rows and sites.
+The die is 137.05 x 97.74 um, with the ports on the 137 um edge (run R2).
 
 - The ports are on the north long edge.
 - The 12 bank macros stand along the south, west and east edges, each
@@ -419,7 +418,7 @@ Top
 The die is an L with a 1.5:1 bounding box and a notch of 40% of the
 width by 50% of the height at the northeast corner, left for the ISP's
 line buffers. From the tile of run R2 the bounding box is 437.51 x
-291.60 um and the notch 175.00 x 145.80 um, a die area of 102,060 um2
+291.60 um and the notch 175.01 x 145.80 um, a die area of 102,060 um2
 (run R3).
 
 - ``u_tile1``, ``u_tile2`` and ``u_tile3`` stand along the south edge from
@@ -445,49 +444,118 @@ Power grid
 - The tile has M1 and M2 rails, M5 and M6 straps and its power pins on
   M6. An M5 strap runs over each macro to reach its M4 supply pins.
 - The top has the same M1, M2, M5 and M6 grid in the top region, with M5
-  over each of its ten macros. Above it M7 straps cross each tile at a fixed
-  pitch and offset and join its M6 pins to an M8 and M9 mesh. Bump sources
-  at a fixed pitch per rail feed the mesh and are given to the sign-off as
-  its feed points.
-- The M7 straps are 0.544 um wide every 10.8 um, at 2.0 um (VSS) and
-  3.044 um (VDD) from each tile's origin. The M8 and M9 straps are 1.6 um
-  wide every 21.6 um.
-- Each rail has a bump on every M9 strap of its net, every 21.6 um along
-  it, so bumps of one rail stand 21.6 um apart both ways and 11.3 um from
-  the nearest bump of the other rail. VDD bumps start at (5.08, 21.6) um
-  and VSS bumps at (8.28, 10.8) um, and none stands in the notch. An 8 um
-  pad is modelled as three feed points 4 um apart. This pitch is at
-  hybrid-bond scale and must be confirmed by the package.
+  over each of its ten macros. M7 straps join M6 to an M8 and M9 mesh, and
+  bumps feed the mesh from above.
+- Over each tile the M7 straps are 0.544 um wide every 5.4 um per rail,
+  from the tile's own origin, so that every copy is fed at the same points
+  of its M6 pins. Over the top region they are every 10.8 um.
+- M8 and M9 carry only power. Their straps are 2.0 um wide, the widest
+  that the kit allows, every 7.2 um per rail.
+- Each rail has a bump on a square array of 43.2 um, on one of its own M9
+  straps, and the other rail's array is offset by half a pitch in both
+  directions. This gives 51 VDD and 54 VSS bumps, none in the notch. A
+  bump's 8 um pad is given to the sign-off as three feed points 4 um apart
+  along its strap.
 - Each macro of either level has M5 straps of its own at a 1.08 um pitch
   over its M4 supply pins.
-- Signal routing uses M1 to M6 in the tile and M1 to M7 at the top. M8 and
-  M9 carry only power.
+- Signal routing uses M1 to M6 in the tile and M1 to M7 at the top.
 
 IR drop
 ~~~~~~~
 
 The static drop limit is 3% per rail. Because the drops of the two levels
-add, it is split into 1.0% inside the tile and 2.0% at the top. The macro
-powers are 1.5 mW per ``fakeregfile_64x64``, 2.0 mW per
-``fakeregfile_128x64`` and 3.0 mW per ``fakeram_256x64``.
+add, it is split into 1.0% inside the tile and 2.0% at the top, 7.0 mV and
+14.0 mV of the 0.7 V supply.
 
-The tile's analysis is fed at the points where the top's M7 straps
-land on its M6 pins, so that the drop along M6 between them is counted in
-the tile.
+The specification fixes each SRAM's power for this analysis: 1.5 mW per
+``fakeregfile_64x64``, 2.0 mW per ``fakeregfile_128x64`` and 3.0 mW per
+``fakeram_256x64``. The sign-off adds that figure to the power that the
+macro's Liberty view states, and the kit's views carry placeholder tables
+(1.345 pJ on each clock edge, accessed or not, about 6 mW per
+``fakeregfile_64x64`` at the workload). The sign-off therefore reads
+copies of the views with every power group removed and the same timing,
+pins and areas, made at build time. Each SRAM then counts its stated power
+alone.
 
-The top's analysis loads each tile's M6 supply pins with the tile's full
-power. This is its 24 mW of macros (12 x 1.5 + 2 x 3.0) plus its measured
-cell power, and all of it flows through the top's M7 straps and M8 and M9
-mesh. The sign-off takes a hardened block's power from the block's own
-sign-off run, which already counts its macros and cells, so the top's
-power table lists only the top's ten macros and the tiles enter with their
-measured power.
+The tile's own analysis is fed where the top's M7 straps cross its M6
+pins, so the drop along M6 between two straps is counted in the tile. At
+the top each tile counts with the power of its own sign-off run.
 
-The sign-off adds these macro powers to the macros' own Liberty power,
-which for the typical-only views is about 6 mW per ``fakeregfile_64x64``
-at the workload. A tile then counts with 113 mW instead of the 34 mW that
-the assumed macro powers and its cell power give, so the top's figure
-overstates the drop that the specification budgets for (run R5).
+.. list-table:: Current at the workload
+   :header-rows: 1
+
+   * - part
+     - SRAMs (mW)
+     - cells (mW)
+     - total (mW)
+     - current per rail (mA)
+   * - one tile
+     - 24.1
+     - 10.0
+     - 34.1
+     - 48.7
+   * - top region
+     - 19.0
+     - 8.0
+     - 27.0
+     - 38.6
+   * - whole block
+     - 115.4
+     - 48.1
+     - 163.5
+     - 233.6
+
+The block averages 1.6 W/mm2 over its 102,060 um2, so a bump of the
+43.2 um array carries 4.6 mA on average. The sign-off takes a tile's
+current at its centre, on the M6 pins there, so the grid must carry a whole
+tile's 48.7 mA from a point to the four or so bumps around it. We spend
+the 14.0 mV share along that path as follows:
+
+.. list-table:: Budget of the top's share per rail
+   :header-rows: 1
+
+   * - part of the path
+     - budget (mV)
+     - sized by
+   * - tile's M6 pins to the nearest top M7 straps
+     - 3
+     - M7 pitch over the tile, 5.4 um
+   * - M7 to the M8 crossings
+     - 3
+     - M8 pitch, 7.2 um
+   * - M8 and M9 to the bumps
+     - 6
+     - strap width 2.0 um, M9 pitch 7.2 um, bump pitch 43.2 um
+   * - margin
+     - 2
+     -
+
+The first plan (M7 every 10.8 um, M8 and M9 1.6 um wide every 21.6 um)
+spent most of the share on the spread from the tile's centre and on the
+M8 and M9 mesh. Trial grids on the routed top gave these drops at the
+stated powers (run R9):
+
+.. list-table:: Top drop per rail, VDD / VSS
+   :header-rows: 1
+
+   * - grid
+     - bumps every 21.6 um
+     - bumps every 43.2 um
+   * - first plan
+     - 2.05% / 2.12%
+     - 3.83% / 4.24%
+   * - M7 over tiles 5.4 um, M8 and M9 2.0 um every 10.8 um
+     -
+     - 1.99% / 1.92%
+   * - same, with M7 over tiles 0.8 um wide
+     -
+     - 1.74% / 1.86%
+   * - M7 over tiles 5.4 um, M8 and M9 2.0 um every 7.2 um (adopted)
+     -
+     - 1.53% / 1.60%
+
+The coarser bump array meets the share with the adopted grid, so we keep
+it. The 21.6 um array was not tried on the adopted grid.
 
 Cell list
 ---------
