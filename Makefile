@@ -397,6 +397,23 @@ signoff:
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $$check || status=1; done; \
 	exit $$status
 
+# RELEASE
+# The release bars on both levels, after make signoff in the same checkout.
+# Each level writes to a folder of its own, so the top's run still reads the
+# tile's sign-off run under build/signoff.
+RELEASE := $(BUILD)/release
+
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE); status=0; \
+	$(SIGNOFF) run signoff/dmac_tile.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_tile \
+	  > $(RELEASE)/dmac_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/dmac_top.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_top \
+	  > $(RELEASE)/dmac_top.log 2>&1 || status=1; \
+	wait $$tile || status=1; \
+	tail -n 2 $(RELEASE)/dmac_tile.log $(RELEASE)/dmac_top.log; \
+	exit $$status
+
 .PHONY: floorplan-bad
 floorplan-bad: dmac_tile-place
 	sh tests/cases/floorplan_bad/run.sh

@@ -9,7 +9,7 @@ dmac_tile,excepted_endpoints,0
 dmac_tile,exceptions,4
 dmac_tile,hold_slack_ns,0.007142
 dmac_tile,period_ns,0.909
-dmac_tile,power_mw,34.12
+dmac_tile,power_mw,34.1199
 dmac_tile,setup_slack_ns,0.033723
 dmac_tile,synth_cells,15973
 dmac_tile,timed_endpoints,18770
@@ -17,16 +17,16 @@ dmac_tile,wire_length_um,177589
 dmac_top,bench_conflict_deltas_per_kcycle,1833
 dmac_top,bench_deltas_per_kcycle,1872
 dmac_top,bench_peak_deltas_per_kcycle,2000
-dmac_top,cell_area_um2,3585.09
+dmac_top,cell_area_um2,3498.94
 dmac_top,core_area_um2,82986
 dmac_top,die_area_um2,127577
 dmac_top,excepted_endpoints,1704
 dmac_top,exceptions,17
-dmac_top,hold_slack_ns,0.008434
+dmac_top,hold_slack_ns,0.0079
 dmac_top,max_delays_ns,0.909
 dmac_top,period_ns,0.909
-dmac_top,power_mw,539.663
-dmac_top,setup_slack_ns,0.071714
+dmac_top,power_mw,163.364
+dmac_top,setup_slack_ns,0.059583
 dmac_top,synth_cells,13598
 dmac_top,timed_endpoints,23182
-dmac_top,wire_length_um,265652
+dmac_top,wire_length_um,265328
