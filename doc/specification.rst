@@ -533,7 +533,7 @@ the 14.0 mV share along that path as follows:
 The first plan (M7 every 10.8 um, M8 and M9 1.6 um wide every 21.6 um)
 spent most of the share on the spread from the tile's centre and on the
 M8 and M9 mesh. Trial grids on the routed top gave these drops at the
-stated powers (run R9):
+stated powers (run R10):
 
 .. list-table:: Top drop per rail, VDD / VSS
    :header-rows: 1

@@ -69,7 +69,7 @@ M6 18.0 mV, M7 35.2, M8 34.1 and M9 44.5.
      - worst drop
    * - bumps every 43.2 um per rail
      - 13.2%
-   * - bumps every 21.6 um per rail (adopted at R5, replaced at R9)
+   * - bumps every 21.6 um per rail (adopted at R5, replaced at R10)
      - 7.0%
    * - and M7 straps every 5.4 um over the tiles
      - 5.3% (37.1 mV)
