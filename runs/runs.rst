@@ -141,6 +141,50 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - die 102,060
      - 24,295 placed
+   * - R9
+     - 4f0954d
+     - both
+     - mutants checks only, with the bench run reset_packet_cut
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top 26 of 30 and 18 of 20 caught, tile 27 of 30 and 15 of 20
+   * - R10
+     - cfbb8e3
+     - dmac_top
+     - trial grids on the routed top, power and drop checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - drop 1.53% VDD and 1.60% VSS on the adopted grid
+   * - R11
+     - be3b243
+     - dmac_tile
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +33.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 13,395
+     - 21,203 placed
+   * - R11
+     - be3b243
+     - dmac_top
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +59.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - die 127,577 (bounding box)
+     - 23,431 placed
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
