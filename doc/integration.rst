@@ -7,12 +7,11 @@ and for checks across the hierarchy. The ports and their behaviour are
 given in the Interface, and the targets in the specification, section
 Targets.
 
-The figures in this note are read from the final databases of the current
-build, which are those of run R6 for the tile and run R8 for the top, from
-the views that ``make views`` writes from them, and from the sign-off
-reports of those two runs. ``dmac_tile`` is signed off (R6). ``dmac_top``
-is not signed off: its static IR drop misses its share (R8, see Power), and
-every other check of it passes.
+The figures in this note are read from run R11, which is ``make signoff``
+from a clean checkout at commit be3b243. They come from its final
+databases, from the views that it wrote from them, and from its sign-off
+reports. Both levels are signed off in R11, and the sign-off gave SIGNOFF
+PASS for ``dmac_tile`` and for ``dmac_top``.
 
 Outline
 -------
@@ -27,7 +26,7 @@ Outline
    * - ``dmac_top``
      - L-shaped, notch at the northeast corner
      - bounding box 437.51 x 291.60 um, notch 175.01 x 145.80 um
-     - 102,060 um2
+     - 127,577 um2 bounding box, 102,060 um2 inside the L
    * - ``dmac_tile``
      - rectangle
      - 137.05 x 97.74 um
@@ -37,6 +36,10 @@ The corners of ``dmac_top`` are (0, 0), (0, 291.60), (262.49, 291.60),
 (262.49, 145.80), (437.51, 145.80) and (437.51, 0) um, as the die area of
 its final DEF gives them. The notch is 40% of the width by 50% of the
 height and is left for the ISP's line buffers.
+
+The die area of the sign-off is the bounding box at both levels. At the top
+it is 127,577 um2 against a goal of at most 127,600 um2, and the L itself
+covers 102,060 um2. The tile's 13,395 um2 has a goal of at most 13,400 um2.
 
 A LEF outline is a rectangle. The top's LEF therefore has the size of the
 whole bounding box and closes every layer from M1 to Pad over it, the notch
@@ -82,8 +85,8 @@ Positions are in um from the block's origin, as the final LEF gives them.
    * - ``VDD``, ``VSS``
      - over the block
      - M9
-     - 20 upright straps a rail, 1.6 um wide, every 21.6 um, VDD
-       centred from x 5.08 and VSS from x 8.28
+     - 60 upright straps a rail, 2.0 um wide, every 7.2 um, VDD
+       centred from x 5.08 and VSS from x 8.68
 
 Every signal pin of ``dmac_tile`` is on its north edge on M5, between
 x 29.33 and 107.66 um. Its supply pins are 18 M6 straps a rail across the
@@ -105,15 +108,15 @@ Clocks
    * - ``clk``
      - 909 ps
      - 10 ns
-     - 320 to 359 ps
-     - 240 to 270 ps
-     - 195 to 223 ps
+     - 358 to 409 ps
+     - 268 to 305 ps
+     - 218 to 247 ps
    * - ``isp_clk``, asynchronous to ``clk``
      - 1,818 ps
      - 10 ns
-     - 78 to 88 ps
-     - 58 to 66 ps
-     - 47 to 54 ps
+     - 83 to 94 ps
+     - 63 to 71 ps
+     - 51 to 58 ps
    * - ``clk`` of ``dmac_tile``
      - 909 ps
      - 10 ns
@@ -122,10 +125,10 @@ Clocks
      - 92 to 109 ps
 
 The insertion delays are the clock tree arcs (earliest and latest) of the
-Liberty views at zero clock slew. The sign-off of R8 puts the mean clock
-arrival at the top's port registers at 351.8, 263.1 and 213.6 ps on
-``clk`` and at 102.3, 73.7 and 58.3 ps on ``isp_clk`` (SS, TT, FF), with
-every port register within 7.0 ps of the mean.
+Liberty views at zero clock slew. The sign-off of R11 puts the mean clock
+arrival at the top's port registers at 402.2, 300.7 and 243.7 ps on
+``clk`` and at 108.9, 79.1 and 63.2 ps on ``isp_clk`` (SS, TT, FF), with
+every port register within 5.4 ps of the mean.
 
 The clock-to-output arcs of the views count from the clock pin and include
 the insertion. At zero clock slew and the smallest load of each table they
@@ -139,13 +142,13 @@ read as follows.
      - typical
      - fast
    * - ``m_axis_tvalid`` from ``clk``
-     - 513.3 ps
-     - 374.2 ps
-     - 295.9 ps
+     - 584.6 ps
+     - 424.1 ps
+     - 333.7 ps
    * - ``s_axis_tready`` from ``isp_clk``
-     - 324.6 ps
-     - 221.7 ps
-     - 164.5 ps
+     - 314.6 ps
+     - 216.6 ps
+     - 161.5 ps
    * - ``ro_valid`` of ``dmac_tile`` from ``clk``
      - 266.4 ps
      - 190.3 ps
@@ -198,8 +201,10 @@ reset bypass is timed in shift.
 
 ``scan_in[11:0]`` and ``scan_out[11:0]`` carry twelve chains, each within
 one clock domain, so no chain needs a lock-up latch. The scan ports have the
-shift budget of the specification, section Targets. We traced the chains on
-the final netlists and DEFs of R6 and R8 with ``scripts/scan_chains.py``.
+shift budget of the specification, section Targets. The scan shift check
+of R11 traced the chains on the placed netlists and DEFs with
+``scripts/scan_chains.py``. We traced the final netlists and DEFs of R11
+with the same script and found the same chains.
 
 .. list-table::
    :header-rows: 1
@@ -246,45 +251,48 @@ Power
 The supplies are ``VDD`` and ``VSS``. ``dmac_top`` is fed through its M8
 and M9 mesh. Its signals use M1 to M7, and M8 and M9 carry only power.
 ``dmac_tile`` uses M1 to M6 and is fed by the top's M7 straps, which cross
-each tile every 10.8 um (VSS at 2.0 um and VDD at 3.044 um from its origin)
-and land on its M6 pins.
+each tile every 5.4 um per rail and land on its M6 pins.
 
 The sign-off feeds the top's mesh at bump points, and its drop figures hold
 only for that feed. We therefore state it as a requirement on the chip:
 
-- each rail has a bump on every M9 strap of its net, every 21.6 um along
-  it, VDD from (5.08, 21.6) um and VSS from (8.28, 10.8) um;
-- that gives 204 VDD and 212 VSS bumps, none of them in the notch;
+- each rail has its bumps on a square array of 43.2 um, each bump on an M9
+  strap of its own net, and the two rails' arrays are offset by half a
+  pitch in both directions;
+- VDD bumps start at (5.08, 43.2) um and VSS bumps at (23.08, 21.6) um,
+  51 VDD and 54 VSS bumps in all, none of them in the notch;
 - each bump has a pad of 8 um on its strap, taken in the analysis as three
   feed points 4 um apart;
 - the chip holds the nominal supply at the bumps.
 
-This pitch is at hybrid-bond scale and must be confirmed by the package.
+The exact points are in ``signoff/dmac_top.sources.toml``. The package must
+confirm this pitch and pad size.
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add (specification, section IR drop). The tile's analysis is
-fed at the landing points of the top's M7 straps, so that the drop along
-its M6 between them is counted in the tile.
+their drops add: 1.0% for the tile and 2.0% for the top (specification,
+section IR drop). The tile's analysis is fed at the landing points of the
+top's M7 straps, so that the drop along its M6 between them is counted in
+the tile. Each SRAM counts at the power that the specification states for
+it, and each tile enters the top with the power of its own sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share of the 3%
-     - measured
+     - measured, VDD / VSS
      - run
    * - ``dmac_tile``
      - 1.0%
-     - 0.96%
-     - R6
+     - 0.42% / 0.42%
+     - R11
    * - ``dmac_top``
      - 2.0%
-     - 7.02% on VSS, 6.79% on VDD (open)
-     - R8
+     - 1.53% / 1.60%
+     - R11
 
-The top's figure counts each tile at the 113 mW of the tile's own sign-off
-run, most of it the typical-only SRAM views' own power. The drop figures of
-both levels are estimates for that reason.
+The SRAM powers are the specification's assumption and the SRAM views are
+typical only, so both figures are estimates.
 
 Hand-off views
 --------------
@@ -352,9 +360,9 @@ Notes on the views:
   different registers near the mean arrival.
 - The tile's LEF and Liberty views are the same files as the tile abstract
   that the top was built and signed off with (compared byte for byte on
-  the current build).
+  R11).
 
-The cell count of the final netlists (``make views`` on R6 and R8):
+The cell count of the final netlists, from the views of R11:
 
 .. list-table::
    :header-rows: 1
@@ -374,11 +382,11 @@ The cell count of the final netlists (``make views`` on R6 and R8):
      - 168,372
      - 0
    * - ``dmac_top``
-     - 2,128
-     - 20,749
-     - 1,418 (5.8%)
+     - 1,891
+     - 19,759
+     - 1,781 (7.6%)
      - 14 (4 tiles, 10 SRAMs)
-     - 1,197,166
+     - 1,200,080
      - 0
 
 ``make signoff`` leaves the same count of each final DEF in
