@@ -185,6 +185,17 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - die 127,577 (bounding box)
      - 23,431 placed
+   * - R12
+     - be3b243
+     - both
+     - release bars after R11, SIGNOFF PASS at both levels
+     - +33.7 tile, +59.6 top
+     - 0
+     - +7.1 tile, +7.9 top
+     - 0
+     - 0
+     - as R11
+     - as R11
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
