@@ -18,24 +18,30 @@ SYNTH_SCRIPT := tools/synth.tcl
 # The constraints source the sign-off command's SDC procedures from its install folder.
 SYNTH_SDC_DIR := /opt/signoff
 
-# $(1) level. The level's variables come from the Makefile.
-SYNTH_RUN = SYNTH_TOP=$(1) \
-  SYNTH_RTL="$($(1)_RTL)" \
+# $(1) level, $(2) RTL files, $(3) output folder. The level's other variables come from the Makefile.
+SYNTH_RUN_FILES = SYNTH_TOP=$(1) \
+  SYNTH_RTL="$(2)" \
   SYNTH_LIBS="$(SLOW_LIBS)" \
   SYNTH_BLOCK_LIBS="$(MACRO_LIBS) $($(1)_BLOCK_LIBS)" \
   SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
   SYNTH_SDC=$($(1)_SDC) \
   SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
   SYNTH_DONT_USE=$(CELLS)/dont_use.txt \
-  SYNTH_OUT=$(BUILD)/$(1)/synth \
+  SYNTH_OUT=$(3) \
   THREADS=$(THREADS) \
   $(SYNTH) $(SYNTH_SCRIPT)
+
+# $(1) level
+SYNTH_RUN = $(call SYNTH_RUN_FILES,$(1),$($(1)_RTL),$(BUILD)/$(1)/synth)
 
 # The figure of merit of a run: cells, area and slack by the layout estimate
 SYNTH_ESTIMATE = grep -h '\[FLOW-040\]' $(BUILD)/$(1)/synth/synth.log
 
 # LAYOUT
 PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
+
+# The ECO's netlist step, sourced by eco/eco_tile.tcl
+ECO_UPDATE_STEP := tools/eco_update.tcl
 
 # EQUIVALENCE
 EQUIV_SCRIPT := tools/equiv.sh
