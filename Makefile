@@ -15,6 +15,10 @@ SIGNOFF := signoff
 
 LEVELS := dmac_tile dmac_top
 
+# The level databases that the project's checks and the hand-off views read:
+# release 1.0's by default, those of release 1.1 with LAYOUT=build/eco.
+LAYOUT ?= $(BUILD)
+
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -105,7 +109,7 @@ SRAM_TIMING := $(BUILD)/sram_timing
 SRAM_TIMING_CORNERS := slow typical fast
 
 # $(1) level, $(2) corner, $(3) SRAM view folder, $(4) report
-sram_timing_run = $(call logged,$(4).log,LEVEL=$(1) BUILD=$(BUILD)/$(1) CORNER=$(2) SRAM_LIB_DIR=$(3) \
+sram_timing_run = $(call logged,$(4).log,LEVEL=$(1) BUILD=$(LAYOUT)/$(1) CORNER=$(2) SRAM_LIB_DIR=$(3) \
   REPORT=$(4) $(PIN) $(PNR) $(PNR_FLAGS) scripts/sram_view_timing.tcl)
 
 # $(1) level, $(2) corner, $(3) view folder under test, as shell words; fails when the reports differ
@@ -116,7 +120,7 @@ sram_timing_compare = { kit=$(SRAM_TIMING)/$(1)_$(2)_kit.rpt; copy=$(SRAM_TIMING
   else echo "$(1) $(2): SRAM timing differs from the kit's views"; false; fi; }
 
 .PHONY: sram-view-timing
-sram-view-timing: $(SRAM_VIEWS)/done dmac_tile-final dmac_top-final
+sram-view-timing: $(SRAM_VIEWS)/done $(LEVELS:%=$(LAYOUT)/%/final/done)
 	@mkdir -p $(SRAM_TIMING); status=0; \
 	for level in $(LEVELS); do for corner in $(SRAM_TIMING_CORNERS); do \
 	  $(call sram_timing_compare,$$level,$$corner,$(SRAM_VIEWS)) || status=1; \
@@ -124,7 +128,7 @@ sram-view-timing: $(SRAM_VIEWS)/done dmac_tile-final dmac_top-final
 
 # The comparison must fail on a view whose setup and hold constraints were changed.
 .PHONY: sram-view-timing-bad
-sram-view-timing-bad: $(SRAM_VIEWS)/done dmac_tile-final
+sram-view-timing-bad: $(SRAM_VIEWS)/done $(LAYOUT)/dmac_tile/final/done
 	@mkdir -p $(SRAM_TIMING)/bad_views
 	@cp $(MACROS:%=$(SRAM_VIEWS)/%.lib) $(SRAM_TIMING)/bad_views
 	@sed -i 's/"0.050, 0.050"/"0.250, 0.250"/' $(SRAM_TIMING)/bad_views/fakeregfile_64x64.lib
@@ -211,14 +215,14 @@ KIT_CELL_GDS := $(foreach vt,R L SL SRAM,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 dmac_tile_SRAMS := fakeregfile_64x64 fakeram_256x64
 dmac_top_SRAMS := fakeregfile_128x64 fakeregfile_64x64
 
-# $(1) level
-merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final/final.def --top $(1) \
+# $(1) level, $(2) layout folder, by default the build folder
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(or $(2),$(BUILD))/$(1)/final/final.def --top $(1) \
   --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(addprefix --lef ,$(KIT_CELL_LEFS) $($(1)_SRAMS:%=$(PLATFORM)/lef/%.lef) \
-    $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/abstract/$(block).lef)) \
-  $(addprefix --gds ,$(KIT_CELL_GDS) $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final/final.gds)) \
+    $(foreach block,$($(1)_BLACKBOXES),$(or $(2),$(BUILD))/$(block)/abstract/$(block).lef)) \
+  $(addprefix --gds ,$(KIT_CELL_GDS) $(foreach block,$($(1)_BLACKBOXES),$(or $(2),$(BUILD))/$(block)/final/final.gds)) \
   $(addprefix --blackbox ,$(sort $($(1)_SRAMS) $(foreach block,$($(1)_BLACKBOXES),$($(block)_SRAMS)))) \
-  --out $(BUILD)/$(1)/final/final.gds
+  --out $(or $(2),$(BUILD))/$(1)/final/final.gds
 
 # The top's final stage streams the tile's layout, so it follows the tile's.
 dmac_top_final_NEEDS := $(BUILD)/dmac_tile/final/done
@@ -273,6 +277,141 @@ $(BUILD)/dmac_tile/abstract/done: $(BUILD)/dmac_tile/abstract/inputs.sha
 .PHONY: dmac_tile-abstract
 dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 
+# ECO: RELEASE 1.1
+# Release 1.0 builds as above and is the ECO's start. The patch in eco/
+# brings the RTL, model and bench of release 1.1 into a copy under
+# build/eco/source, where the copy's generator writes every case anew. The
+# ECO takes the changed cones of the new synthesis into the tile's routed
+# database. The top keeps its database and takes the new tile's layout and views.
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/source
+ECO_PATCH := eco/release_1_1.patch
+ECO_COPIED := rtl tb model tests
+ECO_COPIED_FILES := $(sort $(wildcard rtl/*/*.v tb/*.sv model/*.py tests/cases/*/*))
+ECO_START := $(BUILD)/dmac_tile/route/route.odb
+dmac_tile_ECO_RTL := $(dmac_tile_RTL:%=$(ECO_SOURCE)/%)
+dmac_top_ECO_RTL := $(dmac_top_RTL:%=$(ECO_SOURCE)/%)
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES))
+
+$(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs.sha
+	@echo "release 1.1 sources in $(ECO_SOURCE)"
+	@cd $(ECO_SOURCE) && rm -rf $(ECO_COPIED)
+	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@patch -s -p1 --fuzz=0 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	@$(call logged,$(ECO_SOURCE)/cases.log,python3 $(ECO_SOURCE)/model/generate_cases.py)
+	$(call hash_outputs,$(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/tests/cases/*/*)
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/done
+
+# The ECO's tree reads the kit's cell list and SRAM views where release 1.0 does.
+$(ECO)/cells $(ECO)/sram_views:
+	@mkdir -p $(ECO)
+	@ln -sfn ../$(@F) $@
+
+# SYNTHESIS OF RELEASE 1.1
+$(ECO)/dmac_tile/synth/inputs.sha: FORCE $(CELLS)/done $(ECO_SOURCE)/done
+	$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $(dmac_tile_ECO_RTL) $(dmac_tile_SDC) $(CELLS)/outputs.sha \
+	  $(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(call SYNTH_RUN_FILES,dmac_tile,$(dmac_tile_ECO_RTL),$(ECO)/dmac_tile/synth))
+
+$(ECO)/dmac_tile/synth/done: $(ECO)/dmac_tile/synth/inputs.sha
+	@rm -rf $(@D)/stages
+	@echo "synthesis of dmac_tile, release 1.1"
+	@$(call logged,$(@D)/synth.log,$(PIN) env $(call SYNTH_RUN_FILES,dmac_tile,$(dmac_tile_ECO_RTL),$(@D)))
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+	$(call hash_outputs,$(@D)/netlist.v)
+
+# TARGET NETLIST
+# The new synthesis with the start database's scan flops and chains
+$(ECO)/dmac_tile/target/inputs.sha: FORCE $(ECO)/dmac_tile/synth/done $(BUILD)/dmac_tile/route/done $(ECO)/cells
+	$(call hash_inputs,eco/scan_map.tcl eco/target_netlist.tcl flow/dmac_tile/config.tcl flow/scripts/read_views.tcl \
+	  $(ECO)/dmac_tile/synth/outputs.sha $(BUILD)/dmac_tile/route/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION))
+
+$(ECO)/dmac_tile/target/done: $(ECO)/dmac_tile/target/inputs.sha
+	@echo "target netlist of the ECO"
+	@$(call logged,$(@D)/scan_map.log,BUILD=$(ECO)/dmac_tile ECO_START=$(ECO_START) ECO_OUT=$(@D) \
+	  $(PIN) $(PNR) $(PNR_FLAGS) eco/scan_map.tcl)
+	@$(call logged,$(@D)/target.log,BUILD=$(ECO)/dmac_tile ECO_NETLIST=$(ECO)/dmac_tile/synth/netlist.v ECO_OUT=$(@D) \
+	  $(PIN) $(PNR) $(PNR_FLAGS) eco/target_netlist.tcl)
+	@tail -n 1 $(@D)/target.log
+	$(call hash_outputs,$(@D)/target.v)
+
+# ECO ON THE ROUTED TILE
+$(ECO)/dmac_tile/route/inputs.sha: FORCE $(ECO)/dmac_tile/target/done
+	$(call hash_inputs,eco/eco_tile.tcl $(ECO_UPDATE_STEP) $(call FLOW_INPUTS,dmac_tile) $(ECO)/dmac_tile/target/outputs.sha \
+	  $(BUILD)/dmac_tile/route/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
+
+$(ECO)/dmac_tile/route/done: $(ECO)/dmac_tile/route/inputs.sha
+	@echo "ECO of dmac_tile"
+	@$(call logged,$(@D)/run.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile ECO_START=$(ECO_START) \
+	  ECO_UPDATE_STEP=$(ECO_UPDATE_STEP) ECO_TARGET=$(ECO)/dmac_tile/target/target.v THREADS=$(THREADS) \
+	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/route.log eco/eco_tile.tcl)
+	@grep -h '^changes:' $(@D)/run.log
+	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v)
+
+# Fill, parasitics and GDS as in release 1.0
+$(ECO)/dmac_tile/final/inputs.sha: FORCE $(ECO)/dmac_tile/route/done
+	$(call hash_inputs,$(call FLOW_INPUTS,dmac_tile) scripts/merge_gds.py $(ECO)/dmac_tile/route/outputs.sha \
+	  $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
+
+$(ECO)/dmac_tile/final/done: $(ECO)/dmac_tile/final/inputs.sha
+	@echo "final of dmac_tile, release 1.1"
+	@$(call logged,$(@D)/run.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile THREADS=$(THREADS) \
+	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log flow/scripts/final.tcl)
+	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_tile,$(ECO)))
+	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
+
+$(ECO)/dmac_tile/abstract/inputs.sha: FORCE $(ECO)/dmac_tile/final/done
+	$(call hash_inputs,$(call FLOW_INPUTS,dmac_tile) $(ECO)/dmac_tile/final/outputs.sha,\
+	  $(PNR_VERSION) $(PNR) $(PNR_FLAGS) $(ABSTRACT_CORNERS))
+
+$(ECO)/dmac_tile/abstract/done: $(ECO)/dmac_tile/abstract/inputs.sha
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  echo "abstract of dmac_tile, release 1.1, $$corner corner"; \
+	  $(call logged,$(@D)/run_$$corner.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile ABSTRACT_SOURCE=final \
+	    THREADS=$(THREADS) CORNER=$$corner $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
+	done
+	$(call hash_outputs,$(@D)/*.lef $(@D)/*.lib)
+
+# The top's database, netlist and parasitics are release 1.0's. Only its GDS
+# is streamed again, with the new tile's layout. The DEF gets a comment line
+# that names the release, because the sign-off refuses a frozen start whose
+# file equals the final one, and compares nothing then.
+ECO_TOP_FILES := final.odb final.v slow.spef typical.spef fast.spef
+
+$(ECO)/dmac_top/final/inputs.sha: FORCE $(BUILD)/dmac_top/final/done $(ECO)/dmac_tile/abstract/done
+	$(call hash_inputs,scripts/merge_gds.py $(BUILD)/dmac_top/final/outputs.sha $(ECO)/dmac_tile/final/outputs.sha \
+	  $(ECO)/dmac_tile/abstract/outputs.sha)
+
+$(ECO)/dmac_top/final/done: $(ECO)/dmac_top/final/inputs.sha
+	@echo "final of dmac_top, release 1.1: the 1.0 database with the new tile"
+	@cp $(ECO_TOP_FILES:%=$(BUILD)/dmac_top/final/%) $(@D)/
+	@{ echo "# release 1.1: the database of release 1.0 with the tile of the ECO"; \
+	  cat $(BUILD)/dmac_top/final/final.def; } > $(@D)/final.def
+	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_top,$(ECO)))
+	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
+
+.PHONY: eco eco-dmac_tile eco-dmac_top
+eco-dmac_tile: $(ECO)/dmac_tile/abstract/done
+eco-dmac_top: $(ECO)/dmac_top/final/done
+eco: eco-dmac_tile eco-dmac_top
+
+# The bench and cases of release 1.1 on the RTL of release 1.0: the run
+# rounding must fail on a readout beat.
+.PHONY: eco-rounding-bad
+eco-rounding-bad: $(ECO_SOURCE)/done
+	@folder=$(BUILD)/tests/eco_rounding_bad; rm -rf $$folder; mkdir -p $$folder; \
+	printf '%s\n' $(FOUR_STATE_MODELS) $(dmac_top_RTL) $(ECO_SOURCE)/tb/dmac_tb.sv +test=rounding > $$folder/files.f; \
+	if ( $(call SIM_RUN,$$folder/files.f,dmac_tb,$$folder/sim.log) ); then \
+	  echo "FAIL rounding: the release 1.0 RTL passed the rounding run"; exit 1; \
+	elif grep -q '^BENCH FAIL readout' $$folder/sim.log; then \
+	  echo "PASS rounding: $$(grep -m 1 '^BENCH FAIL readout' $$folder/sim.log)"; \
+	else \
+	  echo "FAIL rounding: no readout mismatch in $$folder/sim.log"; exit 1; \
+	fi
+
 # HAND-OFF VIEWS
 # Every view of a level comes from its final database. The GDS, netlist and
 # parasitics are the final stage's own files. The LEF and the timing views are
@@ -285,8 +424,8 @@ VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/scripts/abstract.tcl flow/scripts/views.tcl flow/scripts/read_views.tcl
 
 # The top's views read the tile's timing views, as its own flow does.
-dmac_top_VIEW_NEEDS := $(BUILD)/dmac_tile/abstract/done
-dmac_top_VIEW_INPUTS := $(BUILD)/dmac_tile/abstract/outputs.sha
+dmac_top_VIEW_NEEDS := $(LAYOUT)/dmac_tile/abstract/done
+dmac_top_VIEW_INPUTS := $(LAYOUT)/dmac_tile/abstract/outputs.sha
 
 # $(1) level
 view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
@@ -294,23 +433,23 @@ view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(VIEW_CORNERS:%=_%.lib
 
 # $(1) level
 define views_level
-$(VIEWS)/$(1)/inputs.sha: FORCE $(BUILD)/$(1)/final/done $(CELLS)/done $($(1)_VIEW_NEEDS)
+$(VIEWS)/$(1)/inputs.sha: FORCE $(LAYOUT)/$(1)/final/done $(CELLS)/done $($(1)_VIEW_NEEDS)
 	$$(call hash_inputs,$(VIEW_SCRIPTS) flow/$(1)/config.tcl $(VIEW_MODES:%=constraints/$(1)/%.sdc) $(CELL_SCRIPT) \
-	  $(BUILD)/$(1)/final/outputs.sha $(CELLS)/outputs.sha $($(1)_VIEW_INPUTS),$$(PNR_VERSION) $(VIEW_CORNERS) $(VIEW_MODES))
+	  $(LAYOUT)/$(1)/final/outputs.sha $(CELLS)/outputs.sha $($(1)_VIEW_INPUTS),$$(PNR_VERSION) $(VIEW_CORNERS) $(VIEW_MODES))
 
 $(VIEWS)/$(1)/done: $(VIEWS)/$(1)/inputs.sha
 	@echo "hand-off views of $(1)"
 	@find $(VIEWS)/$(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
-	@cp $(BUILD)/$(1)/final/final.gds $(VIEWS)/$(1)/$(1).gds
-	@cp $(BUILD)/$(1)/final/final.v $(VIEWS)/$(1)/$(1).v
+	@cp $(LAYOUT)/$(1)/final/final.gds $(VIEWS)/$(1)/$(1).gds
+	@cp $(LAYOUT)/$(1)/final/final.v $(VIEWS)/$(1)/$(1).v
 	@for corner in $(VIEW_CORNERS); do \
-	  cp $(BUILD)/$(1)/final/$$$$corner.spef $(VIEWS)/$(1)/$(1)_$$$$corner.spef || exit 1; \
-	  $(call logged,$(VIEWS)/$(1)/abstract_$$$$corner.log,LEVEL=$(1) BUILD=$(BUILD)/$(1) CORNER=$$$$corner \
+	  cp $(LAYOUT)/$(1)/final/$$$$corner.spef $(VIEWS)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	  $(call logged,$(VIEWS)/$(1)/abstract_$$$$corner.log,LEVEL=$(1) BUILD=$(LAYOUT)/$(1) CORNER=$$$$corner \
 	    ABSTRACT_SOURCE=final ABSTRACT_FOLDER=$(VIEWS)/$(1) THREADS=$(THREADS) \
 	    $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	  $(call logged,$(VIEWS)/$(1)/sdc_$$$$mode.log,LEVEL=$(1) BUILD=$(BUILD)/$(1) MODE=$$$$mode \
+	  $(call logged,$(VIEWS)/$(1)/sdc_$$$$mode.log,LEVEL=$(1) BUILD=$(LAYOUT)/$(1) MODE=$$$$mode \
 	    VIEWS_FOLDER=$(VIEWS)/$(1) THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl) || exit 1; \
 	done
 	@for file in $(call view_files,$(1)); do \
@@ -356,6 +495,11 @@ SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 bench-dmac_tile bench-dmac_top: bench-%: $(SRAM_VIEWS)/done
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS)
 
+# The configurations of release 1.1 read the patched copy of the RTL and bench.
+.PHONY: bench-dmac_tile_eco bench-dmac_top_eco
+bench-dmac_tile_eco bench-dmac_top_eco: bench-%: $(SRAM_VIEWS)/done $(ECO_SOURCE)/done
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci_$*
+
 # Before routing: the tile from its placed DEF, the top from its synthesized netlist
 EARLY_dmac_tile := $(BUILD)/dmac_tile/place/place.def
 EARLY_dmac_top := $(BUILD)/dmac_top/synth/netlist.v
@@ -376,29 +520,50 @@ floorplan-check: dmac_tile-place
 	  *) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile bash $$script ;; \
 	esac
 
-# Every level from the RTL to GDS, then the sign-off command on each level and the project's own checks.
-# The tile's sign-off runs beside the top's flow. Every make call gets the same
-# thread count, because the stages' results and hashes depend on it.
+# Both levels' final layouts in LAYOUT. The top reads the tile's abstract of
+# the same release. The starting utilization is left to floorplan-check.
+FLOORPLAN_LOGS = $(LAYOUT)/floorplan_check
+
+.PHONY: floorplan-check-final
+floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/abstract/done
+	@mkdir -p $(FLOORPLAN_LOGS); status=0; \
+	for level in $(LEVELS); do \
+	  echo "floorplan check of $$level on $(LAYOUT)/$$level/final/final.def"; \
+	  LEVEL=$$level STAGE=final BUILD=$(LAYOUT)/$$level $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_LOGS)/$$level.log 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL\|^NOTE\|passed,' $(FLOORPLAN_LOGS)/$$level.log || tail -n 20 $(FLOORPLAN_LOGS)/$$level.log; \
+	done; \
+	exit $$status
+
+# Release 1.0 from the RTL to GDS at both levels, the ECO of release 1.1 on
+# it, then the sign-off command on release 1.1 at each level and the
+# project's own checks on its final layouts. The tile's sign-off runs beside
+# the top's flow. Every make call gets the same thread count, because the
+# stages' results and hashes depend on it.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 6
-PROJECT_CHECKS := floorplan-check scan-shift-dmac_tile scan-shift-dmac_top four-state four-state-netlist flat-timing \
-  sram-view-timing views
+PROJECT_CHECKS := floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile scan-shift-dmac_top \
+  four-state four-state-netlist flat-timing sram-view-timing views
 
 .PHONY: signoff
 signoff:
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) sram-views cells-dmac_tile-final
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract eco-dmac_tile
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(SIGNOFF) run signoff/dmac_tile.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/dmac_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/dmac_tile_eco.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/dmac_tile_eco.log 2>&1 & tile=$$!; \
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final || status=1; \
 	wait $$tile || status=1; \
-	cat $(BUILD)/signoff/dmac_tile.log; \
-	if [ $$status -eq 0 ]; then $(SIGNOFF) run signoff/dmac_top.toml -j $(SIGNOFF_JOBS) || status=1; fi; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $$check || status=1; done; \
+	cat $(BUILD)/signoff/dmac_tile_eco.log; \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) eco-dmac_top || status=1; \
+	if [ $$status -eq 0 ]; then $(SIGNOFF) run signoff/dmac_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; fi; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) LAYOUT=$(ECO) FOUR_STATE_STAGE=final SCAN_STAGE=final \
+	    $$check || status=1; \
+	done; \
 	exit $$status
 
 # RELEASE
-# The release bars on both levels, after make signoff in the same checkout.
+# The release bars on both levels of release 1.1, after make signoff in the same checkout.
 # Each level writes to a folder of its own, so the top's run still reads the
 # tile's sign-off run under build/signoff.
 RELEASE := $(BUILD)/release
@@ -406,21 +571,27 @@ RELEASE := $(BUILD)/release
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE); status=0; \
-	$(SIGNOFF) run signoff/dmac_tile.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_tile \
-	  > $(RELEASE)/dmac_tile.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/dmac_top.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_top \
-	  > $(RELEASE)/dmac_top.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/dmac_tile_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_tile_eco \
+	  > $(RELEASE)/dmac_tile_eco.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/dmac_top_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_top_eco \
+	  > $(RELEASE)/dmac_top_eco.log 2>&1 || status=1; \
 	wait $$tile || status=1; \
-	tail -n 2 $(RELEASE)/dmac_tile.log $(RELEASE)/dmac_top.log; \
+	tail -n 2 $(RELEASE)/dmac_tile_eco.log $(RELEASE)/dmac_top_eco.log; \
 	exit $$status
 
 .PHONY: floorplan-bad
 floorplan-bad: dmac_tile-place
-	sh tests/cases/floorplan_bad/run.sh
+	LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" sh tests/cases/floorplan_bad/run.sh dmac_tile
+
+# Faults in copies of the top's final layout in LAYOUT
+.PHONY: floorplan-bad-top
+floorplan-bad-top: $(LAYOUT)/dmac_top/final/done $(LAYOUT)/dmac_tile/abstract/done
+	LAYOUT=$(LAYOUT) LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" \
+	  sh tests/cases/floorplan_bad/run.sh dmac_top
 
 # CI
 # Steps run in order. A step whose prerequisite step failed is counted as failed without running.
-CI_STEPS := bench-dmac_top bench-dmac_tile cells-bad dmac_tile-place cells-dmac_tile-place \
+CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_eco eco-rounding-bad cells-bad dmac_tile-place cells-dmac_tile-place \
   equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
   floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
@@ -467,10 +638,23 @@ SCAN_TILE_STAGE ?= $(SCAN_STAGE)
 SIM_CELLS := $(BUILD)/sim_cells/cells.v
 SIM_MODELS := rtl/models/ICGx2_ASAP7_75t_R.v $(MACROS:%=rtl/models/%.v)
 
-SCAN_NETLISTS_dmac_tile = $(BUILD)/dmac_tile/$(SCAN_STAGE)/netlist.v
-SCAN_DEFS_dmac_tile = $(BUILD)/dmac_tile/$(SCAN_STAGE)/$(SCAN_STAGE).def
-SCAN_NETLISTS_dmac_top = $(BUILD)/dmac_top/$(SCAN_STAGE)/netlist.v $(BUILD)/dmac_tile/$(SCAN_TILE_STAGE)/netlist.v
-SCAN_DEFS_dmac_top = $(BUILD)/dmac_top/$(SCAN_STAGE)/$(SCAN_STAGE).def $(BUILD)/dmac_tile/$(SCAN_TILE_STAGE)/$(SCAN_TILE_STAGE).def
+# Final netlists come from the checked layout, the others from the build.
+# The final stage writes final.v where the others write netlist.v.
+# $(1) stage
+scan_root = $(if $(filter final,$(1)),$(LAYOUT),$(BUILD))
+
+# $(1) level, $(2) stage
+scan_netlist = $(call scan_root,$(2))/$(1)/$(2)/$(if $(filter final,$(2)),final.v,netlist.v)
+scan_def = $(call scan_root,$(2))/$(1)/$(2)/$(2).def
+scan_done = $(call scan_root,$(2))/$(1)/$(2)/done
+
+SCAN_NETLISTS_dmac_tile = $(call scan_netlist,dmac_tile,$(SCAN_STAGE))
+SCAN_DEFS_dmac_tile = $(call scan_def,dmac_tile,$(SCAN_STAGE))
+SCAN_NETLISTS_dmac_top = $(call scan_netlist,dmac_top,$(SCAN_STAGE)) $(call scan_netlist,dmac_tile,$(SCAN_TILE_STAGE))
+SCAN_DEFS_dmac_top = $(call scan_def,dmac_top,$(SCAN_STAGE)) $(call scan_def,dmac_tile,$(SCAN_TILE_STAGE))
+
+# $(1) level
+scan_folder = $(call scan_root,$(SCAN_STAGE))/$(1)/scan_shift_$(SCAN_STAGE)
 
 # Cell models from the Liberty files. The clock gate, which they leave out, is
 # modelled in rtl/models, and physical cells get empty modules.
@@ -480,21 +664,33 @@ $(SIM_CELLS): $(SLOW_LIBS) $(CELLS)/done
 	@sed 's/.*/module &; endmodule/' $(CELLS)/physical.txt >> $@.new
 	@mv $@.new $@
 
+# The clock tree and repair resize the clock gates. Every clock gate of the
+# list has the same pins and function, so each gets a copy of the model.
+SIM_GATE := ICGx2_ASAP7_75t_R
+SIM_GATES := $(BUILD)/sim_cells/clock_gates.v
+
+$(SIM_GATES): rtl/models/$(SIM_GATE).v $(CELLS)/done
+	@mkdir -p $(@D)
+	@gates=$$(grep '^ICG' $(CELLS)/approved.txt | grep -vx $(SIM_GATE)); \
+	test -n "$$gates" || { echo "no clock gate in $(CELLS)/approved.txt"; exit 1; }; \
+	for gate in $$gates; do sed "s/$(SIM_GATE)/$$gate/" $<; done > $@.new
+	@mv $@.new $@
+
 # $(1) top module, $(2) netlists, $(3) DEFs, $(4) folder
 scan_shift = rm -rf $(4) && mkdir -p $(4) && \
   python3 scripts/scan_chains.py --top $(1) $(addprefix --netlist ,$(2)) $(addprefix --def ,$(3)) \
     --json $(4)/chains.json --include $(4)/scan_chains.svh | tee $(4)/trace.log && \
-  printf '%s\n' $(SIM_CELLS) $(SIM_MODELS) $(2) tb/scan_shift_tb.sv > $(4)/files.f && \
+  printf '%s\n' $(SIM_CELLS) $(SIM_GATES) $(SIM_MODELS) $(2) tb/scan_shift_tb.sv > $(4)/files.f && \
   { $(call SIM_RUN,$(4)/files.f,scan_shift_tb,$(4)/sim.log,$(4),$(if $(filter dmac_top,$(1)),LEVEL_TOP)) \
     || { tail -n 20 $(4)/sim.log; exit 1; }; } && \
   grep '^SCAN SHIFT' $(4)/sim.log && grep -q '^SCAN SHIFT PASS' $(4)/sim.log
 
 .PHONY: scan-shift-dmac_tile scan-shift-dmac_top
-scan-shift-dmac_tile: dmac_tile-$(SCAN_STAGE)
-scan-shift-dmac_top: dmac_top-$(SCAN_STAGE) dmac_tile-$(SCAN_TILE_STAGE)
-scan-shift-dmac_tile scan-shift-dmac_top: scan-shift-%: $(SIM_CELLS)
-	@echo "scan shift of $* at $(SCAN_STAGE)"
-	@$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(SCAN_DEFS_$*),$(BUILD)/$*/scan_shift)
+scan-shift-dmac_tile: $(call scan_done,dmac_tile,$(SCAN_STAGE))
+scan-shift-dmac_top: $(call scan_done,dmac_top,$(SCAN_STAGE)) $(call scan_done,dmac_tile,$(SCAN_TILE_STAGE))
+scan-shift-dmac_tile scan-shift-dmac_top: scan-shift-%: $(SIM_CELLS) $(SIM_GATES)
+	@echo "scan shift of $* at $(SCAN_STAGE) in $(call scan_root,$(SCAN_STAGE))"
+	@$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(SCAN_DEFS_$*),$(call scan_folder,$*))
 
 # Each faulty copy of the tile's netlist must fail, for the reason that the case file gives.
 SCAN_BAD := tests/cases/scan_shift_bad
@@ -504,7 +700,7 @@ scan-shift-bad: scan-shift-dmac_tile
 	@status=0; \
 	while read -r fault expected; do \
 	  folder=$(BUILD)/tests/scan_shift_bad/$$fault; mkdir -p $$folder; \
-	  python3 $(SCAN_BAD)/break.py --chains $(BUILD)/dmac_tile/scan_shift/chains.json --fault $$fault \
+	  python3 $(SCAN_BAD)/break.py --chains $(call scan_folder,dmac_tile)/chains.json --fault $$fault \
 	    $(SCAN_NETLISTS_dmac_tile) $$folder/netlist.v || { status=1; continue; }; \
 	  if ( $(call scan_shift,dmac_tile,$$folder/netlist.v,$(SCAN_DEFS_dmac_tile),$$folder/run) ) \
 	    > $$folder/check.log 2>&1; then \
@@ -523,6 +719,14 @@ scan-shift-bad: scan-shift-dmac_tile
 FOUR_STATE_MODELS := $(sort $(wildcard rtl/models/*.v))
 FOUR_STATE_STAGE ?= synth
 
+# The RTL of the release whose layout is checked
+FOUR_STATE_RTL := $(if $(filter $(ECO),$(LAYOUT)),$(dmac_top_ECO_RTL),$(dmac_top_RTL))
+FOUR_STATE_RTL_DONE := $(if $(filter $(ECO),$(LAYOUT)),$(ECO_SOURCE)/done)
+
+# $(1) level. Final netlists come from the checked layout.
+four_state_stage = $(if $(filter final,$(FOUR_STATE_STAGE)),$(LAYOUT)/$(1)/final,$(BUILD)/$(1)/$(FOUR_STATE_STAGE))
+four_state_netlist = $(call four_state_stage,$(1))/$(if $(filter final,$(FOUR_STATE_STAGE)),final.v,netlist.v)
+
 # $(1) design files, $(2) folder
 four_state = rm -rf $(2) && mkdir -p $(2) && \
   printf '%s\n' $(1) tb/four_state_tb.sv > $(2)/files.f && \
@@ -530,16 +734,16 @@ four_state = rm -rf $(2) && mkdir -p $(2) && \
   grep '^FOUR STATE' $(2)/sim.log && grep -q '^FOUR STATE PASS' $(2)/sim.log
 
 .PHONY: four-state
-four-state:
+four-state: $(FOUR_STATE_RTL_DONE)
 	@echo "four-state reset of dmac_top, RTL"
-	@$(call four_state,$(FOUR_STATE_MODELS) $(dmac_top_RTL),$(BUILD)/four_state/rtl)
+	@$(call four_state,$(FOUR_STATE_MODELS) $(FOUR_STATE_RTL),$(BUILD)/four_state/rtl)
 
 # The same bench on the netlists of both levels
 .PHONY: four-state-netlist
-four-state-netlist: $(SIM_CELLS) $(BUILD)/dmac_tile/$(FOUR_STATE_STAGE)/done $(BUILD)/dmac_top/$(FOUR_STATE_STAGE)/done
-	@echo "four-state reset of dmac_top, $(FOUR_STATE_STAGE) netlists"
-	@$(call four_state,$(SIM_CELLS) $(FOUR_STATE_MODELS) \
-	  $(BUILD)/dmac_tile/$(FOUR_STATE_STAGE)/netlist.v $(BUILD)/dmac_top/$(FOUR_STATE_STAGE)/netlist.v,\
+four-state-netlist: $(SIM_CELLS) $(SIM_GATES) $(LEVELS:%=$(call four_state_stage,%)/done)
+	@echo "four-state reset of dmac_top, $(FOUR_STATE_STAGE) netlists in $(LAYOUT)"
+	@$(call four_state,$(SIM_CELLS) $(SIM_GATES) $(FOUR_STATE_MODELS) \
+	  $(call four_state_netlist,dmac_tile) $(call four_state_netlist,dmac_top),\
 	  $(BUILD)/four_state/$(FOUR_STATE_STAGE))
 
 # A copy of the RTL whose output valid register has no reset must fail.
@@ -572,11 +776,12 @@ FLAT_THREADS := 2
 FLAT_STAGE ?= final
 FLAT_TILE_STAGE ?= $(FLAT_STAGE)
 
-# $(1) level, $(2) stage
-flat_netlist = $(BUILD)/$(1)/$(2)/$(if $(filter final,$(2)),final.v,netlist.v)
+# $(1) level, $(2) stage. Final layouts are those of LAYOUT.
+flat_stage = $(if $(filter final,$(2)),$(LAYOUT),$(BUILD))/$(1)/$(2)
+flat_netlist = $(call flat_stage,$(1),$(2))/$(if $(filter final,$(2)),final.v,netlist.v)
 
 # $(1) level, $(2) stage, $(3) corner
-flat_spef = $(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(3).spef,$(FLAT_BUILD)/estimate/$(1).spef)
+flat_spef = $(if $(filter final,$(2)),$(LAYOUT)/$(1)/final/$(3).spef,$(FLAT_BUILD)/estimate/$(1).spef)
 
 # $(1) corner
 flat_tile_spef = $(call flat_spef,dmac_tile,$(FLAT_TILE_STAGE),$(1))
@@ -595,8 +800,8 @@ flat_run = FLAT_CORNER=$(1) FLAT_REPORTS=$(5) FLAT_SDC=$(4) \
   $(PIN) $(call FLAT_TIMING_RUN,scripts/flat_timing.tcl) > $(5).log 2>&1
 
 .PHONY: flat-timing
-flat-timing: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
-	@echo "flat timing of dmac_tile at $(FLAT_TILE_STAGE) and dmac_top at $(FLAT_STAGE)$(if \
+flat-timing: $(call flat_stage,dmac_tile,$(FLAT_TILE_STAGE))/done $(call flat_stage,dmac_top,$(FLAT_STAGE))/done
+	@echo "flat timing of dmac_tile at $(FLAT_TILE_STAGE) and dmac_top at $(FLAT_STAGE), final layouts in $(LAYOUT)$(if \
 	  $(filter-out final,$(FLAT_TILE_STAGE) $(FLAT_STAGE)), (parasitics estimated from the placement))"
 	$(call flat_estimate,dmac_tile,$(FLAT_TILE_STAGE))
 	$(call flat_estimate,dmac_top,$(FLAT_STAGE))
@@ -615,7 +820,7 @@ flat-timing: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
 FLAT_BAD := tests/cases/flat_timing_bad
 
 .PHONY: flat-timing-bad
-flat-timing-bad: dmac_tile-$(FLAT_TILE_STAGE) dmac_top-$(FLAT_STAGE)
+flat-timing-bad: $(call flat_stage,dmac_tile,$(FLAT_TILE_STAGE))/done $(call flat_stage,dmac_top,$(FLAT_STAGE))/done
 	$(call flat_estimate,dmac_tile,$(FLAT_TILE_STAGE))
 	$(call flat_estimate,dmac_top,$(FLAT_STAGE))
 	@status=0; \

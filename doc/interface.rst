@@ -228,10 +228,17 @@ Output stream
 -------------
 
 A readout with shift ``s`` sends 1,024 beats. Beat ``4*p + t`` carries
-position ``p`` of tile ``t``: byte ``j`` (lane ``j``) is
+position ``p`` of tile ``t``. With ``A = A[t][j][p]`` as a signed 24-bit
+value, byte ``j`` (lane ``j``) is rounded half up:
 
-``y = 0`` if ``A[t][j][p] < 0`` (as signed 24-bit), else
-``y = min(A[t][j][p] >> s, 127)``.
+- ``y = 0`` if ``A < 0``,
+- ``y = min(A, 127)`` if ``s = 0``,
+- ``y = min((A + 2^(s-1)) >> s, 127)`` if ``s >= 1``.
+
+A lane whose bits below the cut are at least half a step therefore rounds
+up, and 126.5 steps or more saturate to 127. Every shift from 24 to 31
+gives 0. Release 1.0 truncates instead, with ``y = min(A >> s, 127)`` for
+``A >= 0``. Nothing else of the readout differs between the releases.
 
 Bytes ``j >= LANES`` are 0. ``m_axis_tlast`` is 1 on beat 1,023 only. A
 second readout sends its beats after those of the first. Beats wait in an

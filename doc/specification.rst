@@ -635,3 +635,72 @@ the freeze:
      - rectangle, ports on the north edge
      - 137.05 x 97.74 um
      - 13,395 um2
+
+Release 1.1
+-----------
+
+Release 1.1 rounds the readout half up (Interface, section Output stream)
+where release 1.0 truncates. It is made as an ECO on the routed databases
+of release 1.0, which the RTL and scripts above still build unchanged. The
+RTL, model and bench of release 1.1 are a patch (``eco/release_1_1.patch``)
+that make applies to a copy of the sources.
+
+The rounding bit of a lane is bit ``s - 1`` of its accumulator, the highest
+bit below the cut. We keep the readout's registers and latency:
+
+- In stage 2 the shifted value of a lane fits in 22 bits for any shift of 1
+  or more, so bit 22 of ``stage3_shifted`` carries the rounding bit. At a
+  shift of 0 nothing is rounded, and bit 22 of the lane moves into bit 21,
+  which saturates the lane alike.
+- In stage 4 the low seven bits and the rounding bit are added. A carry out
+  of them, or any bit from 7 to 21, saturates the lane to 127.
+
+Only the cones of 16 bits of ``stage3_shifted`` and of ``ro_data`` change.
+No register, clock gate or port is added, so the clock tree, the scan
+chains and the tile's views keep their structure.
+
+The ECO takes these cones into the tile's routed database:
+
+- The patched RTL is synthesized as in release 1.0. Its registers are
+  rebuilt on the masters of the routed tile with its scan chains, which
+  gives the target netlist.
+- The router's netlist update pairs the target with the database by
+  register names and by nets that it proves equal, and rebuilds only the
+  cones whose function changed. Gates that nothing reads any more go.
+- New cells are legalized while every other cell is locked in its place.
+  Timing repair sizes and buffers only the new cells.
+- Nets on new pins lose their wires and are routed again, incrementally
+  on global routes and then in detail. Fill, parasitics, GDS and the tile's
+  views follow as in release 1.0.
+- The top keeps its database, netlist and parasitics. Its GDS is streamed
+  again with the new tile, and its sign-off reads the new tile's views.
+
+Each level has its own sign-off configuration for release 1.1 with the
+same limits and a frozen table whose start is that level's final layout of
+release 1.0. The tile keeps its ports, pins, pin order, outline, clock tree
+and the place of every cell but those that the update removes or reuses.
+The top keeps everything. The tile's ECO targets are set from the size of
+the change, which touches one readout stage of a tile of about 21,000
+placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - cells added
+     - at most 500, 2.4% of the placed cells
+     - 0
+   * - cells removed
+     - at most 100
+     - 0
+   * - cells resized
+     - at most 10
+     - 0
+   * - start cells moved
+     - at most 5, cells that the update reuses
+     - 0
+   * - nets rerouted
+     - at most 1,200, about 5% of the nets
+     - 0

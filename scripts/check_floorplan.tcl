@@ -1,9 +1,13 @@
 set level $::env(LEVEL)
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
 set build build/$level
 if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
-set def $build/place/place.def
+set def $build/$stage/$stage.def
 if {[info exists ::env(DEF)]} {
   set def $::env(DEF)
 }
@@ -23,7 +27,11 @@ set outline_aspect_target 1.5
 set notch_width_target 0.4
 set notch_height_target 0.5
 set outline_tolerance 0.01
+# The router takes the notch as an obstruction, so the pins on its edges
+# stop a wide-metal spacing short of it.
+set notch_pin_gap 0.2
 set top_layer_limit [dict get {dmac_tile M6 dmac_top M7} $level]
+set supply_layer_limit [dict get {dmac_tile M6 dmac_top M9} $level]
 
 set passed 0
 set failed 0
@@ -141,40 +149,47 @@ proc in_core {box} {
 }
 
 # UTILIZATION
-run_check utilization {
-  set netlist $build/synth/netlist.v
-  set stream [open $netlist]
-  set text [read $stream]
-  close $stream
-  set area 0.0
-  set counted 0
-  foreach {line type} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\($} $text] {
-    set master [[ord::get_db] findMaster $type]
-    if {$master ne "NULL"} {
-      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      incr counted
+# The starting utilization sets the synthesized netlist against the core.
+# Later stages add clock buffers, repair and fill, so it is measured on the
+# placed layout only.
+if {$stage eq "place"} {
+  run_check utilization {
+    set netlist $build/synth/netlist.v
+    set stream [open $netlist]
+    set text [read $stream]
+    close $stream
+    set area 0.0
+    set counted 0
+    foreach {line type} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\($} $text] {
+      set master [[ord::get_db] findMaster $type]
+      if {$master ne "NULL"} {
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr counted
+      }
+    }
+    lassign [core_box] x0 y0 x1 y1
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    if {[llength $notch]} {
+      lassign $notch nx0 ny0 nx1 ny1
+      set core_area [expr {$core_area - ($nx1 - $nx0 + $core_margin) * ($ny1 - $ny0 + $core_margin)}]
+    }
+    set start [expr {$area / $core_area}]
+    set placed 0.0
+    foreach inst [concat $macros $cells] {
+      set master [$inst getMaster]
+      set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set detail [format "%d netlist instances, %.1f um2 over a core of %.1f um2: %.3f at the start, %.3f placed" \
+      $counted $area $core_area $start [expr {$placed / $core_area}]]
+    if {$level eq "dmac_tile"} {
+      report_check utilization [expr {abs($start - $utilization_target) <= $utilization_tolerance \
+        && $core_utilization == $utilization_target}] "$detail (target $utilization_target +/- $utilization_tolerance)"
+    } else {
+      report_check utilization [expr {$counted > 0}] "$detail (the tiles set the top's size)"
     }
   }
-  lassign [core_box] x0 y0 x1 y1
-  set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  if {[llength $notch]} {
-    lassign $notch nx0 ny0 nx1 ny1
-    set core_area [expr {$core_area - ($nx1 - $nx0 + $core_margin) * ($ny1 - $ny0 + $core_margin)}]
-  }
-  set start [expr {$area / $core_area}]
-  set placed 0.0
-  foreach inst [concat $macros $cells] {
-    set master [$inst getMaster]
-    set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-  set detail [format "%d netlist instances, %.1f um2 over a core of %.1f um2: %.3f at the start, %.3f placed" \
-    $counted $area $core_area $start [expr {$placed / $core_area}]]
-  if {$level eq "dmac_tile"} {
-    report_check utilization [expr {abs($start - $utilization_target) <= $utilization_tolerance \
-      && $core_utilization == $utilization_target}] "$detail (target $utilization_target +/- $utilization_tolerance)"
-  } else {
-    report_check utilization [expr {$counted > 0}] "$detail (the tiles set the top's size)"
-  }
+} else {
+  puts "NOTE utilization: not measured at $stage, only on the placed layout"
 }
 
 # OUTLINE
@@ -227,7 +242,7 @@ run_check keepouts {
 
 # PIN SIDES
 proc on_edge {box edge low high} {
-  global die_x0 die_y1 notch
+  global die_x0 die_y1 notch notch_pin_gap
   lassign $box x0 y0 x1 y1
   switch $edge {
     north {
@@ -238,8 +253,10 @@ proc on_edge {box edge low high} {
     }
     notch {
       lassign $notch notch_x notch_y
-      return [expr {(abs($x1 - $notch_x) < 1e-6 && $y0 >= $notch_y - 1e-6)
-        || (abs($y1 - $notch_y) < 1e-6 && $x0 >= $notch_x - 1e-6)}]
+      set west_gap [expr {$notch_x - $x1}]
+      set south_gap [expr {$notch_y - $y1}]
+      return [expr {($west_gap > -1e-6 && $west_gap <= $notch_pin_gap + 1e-6 && $y0 >= $notch_y - 1e-6)
+        || ($south_gap > -1e-6 && $south_gap <= $notch_pin_gap + 1e-6 && $x0 >= $notch_x - 1e-6)}]
     }
   }
 }
@@ -286,7 +303,7 @@ run_check pin_sides {
   } else {
     lassign [ports_off_edge {s_axis_* isp_clk isp_rst_n} notch] found off
     report_check pin_sides_input [expr {$found > 0 && [llength $off] == 0}] \
-      "$found input stream ports on the notch edges, except [lrange $off 0 4]"
+      "$found input stream ports on the notch edges, at most $notch_pin_gap um short of them, except [lrange $off 0 4]"
 
     # The output stream sits on the west edge, in the channel between the
     # two tiles there.
@@ -349,31 +366,54 @@ run_check macro_orientation {
     "$srams SRAMs in R0 or MY, $channel_min um open and $facing_depth um of core at the pin edge, except [lrange $faults 0 4]"
 }
 
-# The tiles' ports face one channel, and no two tiles are further apart
-# than its width.
+# TILES
+# u_tile1 to u_tile3 stand in one row and u_tile0 stands mirrored over
+# u_tile1, so every port edge faces one channel and each channel between
+# two tiles is a straight strip of one width.
 if {$level eq "dmac_top"} {
-  run_check tile_placement {
+  set tiles [dict create]
+  foreach macro $macros {
+    if {[regexp {^u_tile(\d)$} [$macro getName] -> index]} {
+      dict set tiles $index $macro
+    }
+  }
+
+  run_check tile_orientation {
     set faults {}
-    set tiles [dict create]
-    foreach macro $macros {
-      if {[regexp {^u_tile(\d)$} [$macro getName] -> index]} {
-        dict set tiles $index [box_um [$macro getBBox]]
-        set expected [expr {$index == 0 ? "MX" : "R0"}]
-        if {[$macro getOrient] ne $expected} {
-          lappend faults "[$macro getName] in [$macro getOrient]"
-        }
+    dict for {index tile} $tiles {
+      set expected [expr {$index == 0 ? "MX" : "R0"}]
+      if {[$tile getOrient] ne $expected} {
+        lappend faults "[$tile getName] in [$tile getOrient]"
       }
     }
+    report_check tile_orientation [expr {[dict size $tiles] == 4 && [llength $faults] == 0}] \
+      "[dict size $tiles] tiles, u_tile0 in MX and the others in R0, except $faults"
+  }
+
+  run_check tile_channels {
+    set faults {}
+    set widths {}
     foreach {a b axis} {1 2 x 2 3 x 1 0 y} {
-      lassign [dict get $tiles $a] ax0 ay0 ax1 ay1
-      lassign [dict get $tiles $b] bx0 by0 bx1 by1
-      set gap [expr {$axis eq "x" ? $bx0 - $ax1 : $by0 - $ay1}]
-      if {$gap > $tile_gap_max + 1e-6 || $gap < 0} {
-        lappend faults [format "u_tile%s to u_tile%s %.2f um" $a $b $gap]
+      lassign [box_um [[dict get $tiles $a] getBBox]] ax0 ay0 ax1 ay1
+      lassign [box_um [[dict get $tiles $b] getBBox]] bx0 by0 bx1 by1
+      if {$axis eq "x"} {
+        set width [expr {$bx0 - $ax1}]
+        set aligned [expr {abs($by0 - $ay0) < 1e-3 && abs($by1 - $ay1) < 1e-3}]
+      } else {
+        set width [expr {$by0 - $ay1}]
+        set aligned [expr {abs($bx0 - $ax0) < 1e-3 && abs($bx1 - $ax1) < 1e-3}]
+      }
+      set channel [format "u_tile%s to u_tile%s %.2f um" $a $b $width]
+      lappend widths $channel
+      if {!$aligned} {
+        lappend faults "u_tile$a and u_tile$b out of line"
+      }
+      if {$width > $tile_gap_max + 1e-6 || $width < 0} {
+        lappend faults $channel
       }
     }
-    report_check tile_placement [expr {[dict size $tiles] == 4 && [llength $faults] == 0}] \
-      "[dict size $tiles] tiles, u_tile0 mirrored above u_tile1, gaps up to $tile_gap_max um, except $faults"
+    report_check tile_channels [expr {[llength $faults] == 0}] \
+      "[join $widths {, }], at most $tile_gap_max um, except $faults"
   }
 }
 
@@ -533,43 +573,84 @@ if {$level eq "dmac_top"} {
 }
 
 # ROUTING LAYERS
+# Signal wires, their vias and the signal pins stay on the level's routing
+# layers. Only the supply nets reach above them, up to the grid's top layer.
 proc layer_number {name} {
   return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
 }
+proc layer_name {number} {
+  return [[[[ord::get_db] getTech] findRoutingLayer $number] getName]
+}
+proc via_level {via} {
+  return [[$via getTopLayer] getRoutingLevel]
+}
 run_check routing_layers {
-  set limit [layer_number $top_layer_limit]
+  set limits [dict create signal [layer_number $top_layer_limit] supply [layer_number $supply_layer_limit]]
   set faults {}
   foreach {setting value} [list signal_layers $signal_layers clock_layers $clock_layers] {
     set top [lindex [split $value -] end]
-    if {[layer_number $top] > $limit} {
+    if {[layer_number $top] > [dict get $limits signal]} {
       lappend faults "$setting $value"
     }
   }
   foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
+    set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply" : "signal"}]
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+        if {[[$box getTechLayer] getRoutingLevel] > [dict get $limits $kind]} {
           lappend faults "pin [$bterm getName] on [[$box getTechLayer] getName]"
         }
       }
     }
   }
+  set highest [dict create signal 0 supply 0]
+  set routed 0
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-        lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
-        break
+    set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+    set reach 0
+    if {[$net getWire] ne "NULL"} {
+      $decoder begin [$net getWire]
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+          set layer_level [via_level [$decoder getTechVia]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+          set layer_level [via_level [$decoder getVia]]
+        } else {
+          set layer_level [[$decoder getLayer] getRoutingLevel]
+        }
+        set reach [expr {max($reach, $layer_level)}]
       }
     }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer_level [[$box getTechLayer] getRoutingLevel]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set layer_level [via_level [$box getTechVia]]
+        } else {
+          set layer_level [via_level [$box getBlockVia]]
+        }
+        set reach [expr {max($reach, $layer_level)}]
+      }
+    }
+    if {$reach == 0} {
+      continue
+    }
+    incr routed
+    dict set highest $kind [expr {max([dict get $highest $kind], $reach)}]
+    if {$reach > [dict get $limits $kind]} {
+      lappend faults "net [$net getName] on [layer_name $reach]"
+    }
   }
+  if {$stage in {route final} && [dict get $highest signal] == 0} {
+    lappend faults "no signal net is routed"
+  }
+  set reached [dict map {kind top} $highest {expr {$top ? [layer_name $top] : "none"}}]
   report_check routing_layers [expr {[llength $faults] == 0}] \
-    "signal routing $signal_layers and clock routing $clock_layers up to $top_layer_limit, except [lrange $faults 0 4]"
+    [format "signal routing %s and clock routing %s up to %s, supply up to %s; %d routed nets reach %s (signal) and %s (supply), except %s" \
+      $signal_layers $clock_layers $top_layer_limit $supply_layer_limit $routed \
+      [dict get $reached signal] [dict get $reached supply] [lrange $faults 0 4]]
 }
 
 finish

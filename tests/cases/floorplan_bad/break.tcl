@@ -3,8 +3,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeregfile_64x64 fakeram_256x64} {
+foreach macro {fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
 }
 read_def $::env(GOOD_DEF)
 set block [ord::get_db_block]
@@ -51,5 +54,53 @@ switch $::env(FAULT) {
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 11 / 10}] [$die yMax]]
   }
+  tile_channel {
+    # u_tile2 moved 6 um east, which widens its channel to u_tile1 to 18 um.
+    set tile [$block findInst u_tile2]
+    lassign [$tile getLocation] x y
+    $tile setPlacementStatus PLACED
+    $tile setLocation [expr {$x + 6 * $dbu}] $y
+    $tile setPlacementStatus FIRM
+  }
+  output_pin {
+    # The output valid moved from the west edge to the north edge.
+    set pin [lindex [[$block findBTerm m_axis_tvalid] getBPins] 0]
+    odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+    set north [[$block getDieArea] yMax]
+    set x [expr {20 * $dbu}]
+    odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] $x [expr {$north - 200}] [expr {$x + 24}] $north
+  }
+  tile_mirror {
+    # u_tile0 in R0, so its ports face north, away from the channel.
+    set tile [$block findInst u_tile0]
+    $tile setPlacementStatus PLACED
+    $tile setOrient R0
+    $tile setPlacementStatus FIRM
+  }
+  wire_layer {
+    # A stretch of M8 added to the routing of an output data net.
+    set encoder [odb::dbWireEncoder]
+    $encoder append [[$block findNet {m_axis_tdata[3]}] getWire]
+    $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+    $encoder addPoint [expr {20 * $dbu}] [expr {100 * $dbu}]
+    $encoder addPoint [expr {40 * $dbu}] [expr {100 * $dbu}]
+    $encoder end
+  }
 }
 write_def $::env(BAD_DEF)
+
+# The notch is narrowed from 40% to 30% of the width in the written DEF,
+# because the database here sets the die only as a rectangle.
+if {$::env(FAULT) eq "notch"} {
+  set stream [open $::env(BAD_DEF)]
+  set text [read $stream]
+  close $stream
+  regexp {DIEAREA([^;]*);} $text outline corners
+  set points [regexp -all -inline -- {-?\d+} $corners]
+  lassign [lsort -integer -unique [lmap {x y} $points {set x}]] west notch_x east
+  set narrow [expr {$east - ($east - $west) * 3 / 10}]
+  set corners [lmap {x y} $points {format "( %d %d )" [expr {$x == $notch_x ? $narrow : $x}] $y}]
+  set stream [open $::env(BAD_DEF) w]
+  puts -nonewline $stream [string map [list $outline "DIEAREA [join $corners] ;"] $text]
+  close $stream
+}
