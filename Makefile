@@ -412,6 +412,34 @@ eco-rounding-bad: $(ECO_SOURCE)/done
 	  echo "FAIL rounding: no readout mismatch in $$folder/sim.log"; exit 1; \
 	fi
 
+# The readout of release 1.1 alone, with lane values that the stream cannot
+# reach: accumulators beyond 2^19, up to 2^23 - 1 and down to -2^23.
+# $(1) readout RTL
+READOUT_UNIT_FILES = $(FOUR_STATE_MODELS) $(ECO_SOURCE)/rtl/common/dmac_clock_gate.v $(1) $(ECO_SOURCE)/tb/readout_unit_tb.sv
+
+.PHONY: eco-readout-unit
+eco-readout-unit: $(ECO_SOURCE)/done
+	@folder=$(BUILD)/tests/eco_readout_unit; rm -rf $$folder; mkdir -p $$folder; \
+	printf '%s\n' $(call READOUT_UNIT_FILES,$(ECO_SOURCE)/rtl/tile/dmac_tile_readout.v) > $$folder/files.f; \
+	if ( $(call SIM_RUN,$$folder/files.f,readout_unit_tb,$$folder/sim.log) ) && grep -q '^READOUT UNIT PASS' $$folder/sim.log; then \
+	  echo "PASS readout unit: $$(grep -m 1 'rows compared' $$folder/sim.log)"; \
+	else \
+	  tail -n 5 $$folder/sim.log; echo "FAIL readout unit: see $$folder/sim.log"; exit 1; \
+	fi
+
+# The same bench on the readout of release 1.0 must find a truncated lane.
+.PHONY: eco-readout-unit-bad
+eco-readout-unit-bad: $(ECO_SOURCE)/done
+	@folder=$(BUILD)/tests/eco_readout_unit_bad; rm -rf $$folder; mkdir -p $$folder; \
+	printf '%s\n' $(call READOUT_UNIT_FILES,rtl/tile/dmac_tile_readout.v) > $$folder/files.f; \
+	if ( $(call SIM_RUN,$$folder/files.f,readout_unit_tb,$$folder/sim.log) ); then \
+	  echo "FAIL readout unit: the release 1.0 readout passed"; exit 1; \
+	elif grep -q '^READOUT UNIT FAIL lane' $$folder/sim.log; then \
+	  echo "PASS readout unit: $$(grep -m 1 '^READOUT UNIT FAIL' $$folder/sim.log)"; \
+	else \
+	  echo "FAIL readout unit: no lane mismatch in $$folder/sim.log"; exit 1; \
+	fi
+
 # HAND-OFF VIEWS
 # Every view of a level comes from its final database. The GDS, netlist and
 # parasitics are the final stage's own files. The LEF and the timing views are
@@ -469,13 +497,20 @@ views: $(LEVELS:%=views-%)
 
 # PICTURES
 # A small picture of each level's final layout, drawn offscreen by OpenROAD's viewer
+# With LAYOUT=build/eco, a third picture shows the cells that the ECO added to the tile.
 .PHONY: pictures
-pictures: $(LEVELS:%=$(BUILD)/%/final/done)
+pictures: $(LEVELS:%=$(LAYOUT)/%/final/done)
 	@for level in $(LEVELS); do \
 	  echo "picture of $$level"; \
-	  $(call logged,$(BUILD)/$$level/final/picture.log,LEVEL=$$level BUILD=$(BUILD)/$$level STAGE=final \
+	  $(call logged,$(LAYOUT)/$$level/final/picture.log,LEVEL=$$level BUILD=$(LAYOUT)/$$level STAGE=final \
 	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
 	done
+	@if [ -f $(LAYOUT)/dmac_tile/route/changes.rpt ]; then \
+	  echo "picture of the cells that the ECO added to dmac_tile"; \
+	  $(call logged,$(LAYOUT)/dmac_tile/final/picture_eco_cells.log,LEVEL=dmac_tile BUILD=$(LAYOUT)/dmac_tile STAGE=final \
+	    ONLY_CELLS=$(LAYOUT)/dmac_tile/route/changes.rpt QT_QPA_PLATFORM=offscreen $(PIN) \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
+	fi
 
 # EQUIVALENCE
 # The last netlist of the tile's flow against the RTL: the placed database after
@@ -542,8 +577,8 @@ floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/ab
 # stages' results and hashes depend on it.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 6
-PROJECT_CHECKS := floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile scan-shift-dmac_top \
-  four-state four-state-netlist flat-timing sram-view-timing views
+PROJECT_CHECKS := eco-readout-unit floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
+  scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
 
 .PHONY: signoff
 signoff:
@@ -591,7 +626,8 @@ floorplan-bad-top: $(LAYOUT)/dmac_top/final/done $(LAYOUT)/dmac_tile/abstract/do
 
 # CI
 # Steps run in order. A step whose prerequisite step failed is counted as failed without running.
-CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_eco eco-rounding-bad cells-bad dmac_tile-place cells-dmac_tile-place \
+CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_eco eco-rounding-bad \
+  eco-readout-unit eco-readout-unit-bad cells-bad dmac_tile-place cells-dmac_tile-place \
   equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
   floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
