@@ -14,6 +14,21 @@ dmac_tile,setup_slack_ns,0.033723
 dmac_tile,synth_cells,15973
 dmac_tile,timed_endpoints,18770
 dmac_tile,wire_length_um,177589
+dmac_tile_eco,bench_conflict_deltas_per_kcycle,1833
+dmac_tile_eco,bench_deltas_per_kcycle,1872
+dmac_tile_eco,bench_peak_deltas_per_kcycle,2000
+dmac_tile_eco,cell_area_um2,3285.02
+dmac_tile_eco,core_area_um2,12893
+dmac_tile_eco,die_area_um2,13395.5
+dmac_tile_eco,excepted_endpoints,0
+dmac_tile_eco,exceptions,4
+dmac_tile_eco,hold_slack_ns,0.006425
+dmac_tile_eco,period_ns,0.909
+dmac_tile_eco,power_mw,34.1905
+dmac_tile_eco,setup_slack_ns,0.027072
+dmac_tile_eco,synth_cells,16586
+dmac_tile_eco,timed_endpoints,18770
+dmac_tile_eco,wire_length_um,188960
 dmac_top,bench_conflict_deltas_per_kcycle,1833
 dmac_top,bench_deltas_per_kcycle,1872
 dmac_top,bench_peak_deltas_per_kcycle,2000
@@ -30,3 +45,19 @@ dmac_top,setup_slack_ns,0.059583
 dmac_top,synth_cells,13598
 dmac_top,timed_endpoints,23182
 dmac_top,wire_length_um,265328
+dmac_top_eco,bench_conflict_deltas_per_kcycle,1833
+dmac_top_eco,bench_deltas_per_kcycle,1872
+dmac_top_eco,bench_peak_deltas_per_kcycle,2000
+dmac_top_eco,cell_area_um2,3498.94
+dmac_top_eco,core_area_um2,82986
+dmac_top_eco,die_area_um2,127577
+dmac_top_eco,excepted_endpoints,1704
+dmac_top_eco,exceptions,17
+dmac_top_eco,hold_slack_ns,0.0079
+dmac_top_eco,max_delays_ns,0.909
+dmac_top_eco,period_ns,0.909
+dmac_top_eco,power_mw,163.648
+dmac_top_eco,setup_slack_ns,0.059583
+dmac_top_eco,synth_cells,13598
+dmac_top_eco,timed_endpoints,23182
+dmac_top_eco,wire_length_um,265328
