@@ -7,11 +7,15 @@ and for checks across the hierarchy. The ports and their behaviour are
 given in the Interface, and the targets in the specification, section
 Targets.
 
-The figures in this note are read from run R11, which is ``make signoff``
-from a clean checkout at commit be3b243. They come from its final
-databases, from the views that it wrote from them, and from its sign-off
-reports. Both levels are signed off in R11, and the sign-off gave SIGNOFF
-PASS for ``dmac_tile`` and for ``dmac_top``.
+This note is for release 1.1, whose readout rounds half up (Interface,
+section Output stream). Release 1.1 is an ECO on the tile of release 1.0,
+and the top's database is release 1.0's. Ports, pins, outline, clocks and
+budgets are the same in both releases. The figures in this note are read
+from run R14, which is ``make signoff`` from a clean checkout at commit
+46b550c. They come from the final databases of release 1.1, from the views
+that R14 wrote from them, and from its sign-off reports. Both levels of
+release 1.1 are signed off in R14, and the sign-off gave SIGNOFF PASS for
+``dmac_tile`` and for ``dmac_top``.
 
 Outline
 -------
@@ -108,9 +112,9 @@ Clocks
    * - ``clk``
      - 909 ps
      - 10 ns
-     - 358 to 409 ps
-     - 268 to 305 ps
-     - 218 to 247 ps
+     - 360 to 409 ps
+     - 270 to 305 ps
+     - 219 to 247 ps
    * - ``isp_clk``, asynchronous to ``clk``
      - 1,818 ps
      - 10 ns
@@ -120,12 +124,14 @@ Clocks
    * - ``clk`` of ``dmac_tile``
      - 909 ps
      - 10 ns
-     - 153 to 178 ps
-     - 114 to 133 ps
-     - 92 to 109 ps
+     - 154 to 179 ps
+     - 115 to 134 ps
+     - 93 to 110 ps
 
 The insertion delays are the clock tree arcs (earliest and latest) of the
-Liberty views at zero clock slew. The sign-off of R11 puts the mean clock
+Liberty views at zero clock slew, for a rising clock. The earliest
+insertion of ``clk`` counts the tiles' registers too. The sign-off of R14
+puts the mean clock
 arrival at the top's port registers at 402.2, 300.7 and 243.7 ps on
 ``clk`` and at 108.9, 79.1 and 63.2 ps on ``isp_clk`` (SS, TT, FF), with
 every port register within 5.4 ps of the mean.
@@ -150,9 +156,9 @@ read as follows.
      - 216.6 ps
      - 161.5 ps
    * - ``ro_valid`` of ``dmac_tile`` from ``clk``
-     - 266.4 ps
-     - 190.3 ps
-     - 148.2 ps
+     - 267.6 ps
+     - 191.3 ps
+     - 149.1 ps
 
 The port budgets of the specification count from the mean arrival at the
 port registers, not from the pin. They hold when the chip's tree clocks the
@@ -202,9 +208,9 @@ reset bypass is timed in shift.
 ``scan_in[11:0]`` and ``scan_out[11:0]`` carry twelve chains, each within
 one clock domain, so no chain needs a lock-up latch. The scan ports have the
 shift budget of the specification, section Targets. The scan shift check
-of R11 traced the chains on the placed netlists and DEFs with
-``scripts/scan_chains.py``. We traced the final netlists and DEFs of R11
-with the same script and found the same chains.
+of R14 traced the chains on the final netlists and DEFs of both levels with
+``scripts/scan_chains.py`` and flushed each of them in the simulator. The
+ECO kept every chain of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -285,11 +291,11 @@ it, and each tile enters the top with the power of its own sign-off run.
    * - ``dmac_tile``
      - 1.0%
      - 0.42% / 0.42%
-     - R11
+     - R14
    * - ``dmac_top``
      - 2.0%
      - 1.53% / 1.60%
-     - R11
+     - R14
 
 The SRAM powers are the specification's assumption and the SRAM views are
 typical only, so both figures are estimates.
@@ -297,9 +303,11 @@ typical only, so both figures are estimates.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels, and ``make views-dmac_tile``
-and ``make views-dmac_top`` those of one level. Each lands in
-``build/views/LEVEL/`` and is made from that level's final database. The
+``make views LAYOUT=build/eco`` builds the views of release 1.1 at both
+levels, as ``make signoff`` does, and ``make views-dmac_tile`` and ``make
+views-dmac_top`` those of one level. Without ``LAYOUT`` they are release
+1.0's. Each lands in ``build/views/LEVEL/`` and is made from that level's
+final database. The
 views are rebuilt only when the final stage's outputs, or the scripts that
 write the views, change. They are never committed.
 
@@ -359,10 +367,11 @@ Notes on the views:
   while the sign-off chooses it over all corners, so the two can name
   different registers near the mean arrival.
 - The tile's LEF and Liberty views are the same files as the tile abstract
-  that the top was built and signed off with (compared byte for byte on
-  R11).
+  that the top was signed off with (compared byte for byte on R14). The
+  top was built with release 1.0's tile abstract, whose LEF is the same
+  file as release 1.1's.
 
-The cell count of the final netlists, from the views of R11:
+The cell count of the final netlists, from the views of R14:
 
 .. list-table::
    :header-rows: 1
@@ -375,11 +384,11 @@ The cell count of the final netlists, from the views of R11:
      - physical
      - off-list
    * - ``dmac_tile``
-     - 4,059
-     - 16,022
-     - 1,122 (5.3%)
+     - 4,091
+     - 16,305
+     - 1,193 (5.5%)
      - 14
-     - 168,372
+     - 167,157
      - 0
    * - ``dmac_top``
      - 1,891
@@ -389,8 +398,7 @@ The cell count of the final netlists, from the views of R11:
      - 1,200,080
      - 0
 
-``make signoff`` leaves the same count of each final DEF in
-``build/LEVEL/final/cells.txt``.
+``make signoff`` leaves this count in ``build/views/LEVEL/cells.txt``.
 
 What the chip provides
 ----------------------

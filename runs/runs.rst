@@ -196,8 +196,54 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R11
      - as R11
+   * - R13
+     - ca209dd
+     - both
+     - sign-off of the release 1.1 configurations in the working build,
+       SIGNOFF PASS at both levels, figures recorded
+     - +27.1 tile, +59.6 top
+     - 0
+     - +6.4 tile, +7.9 top
+     - 0
+     - 0
+     - as R14
+     - as R14
+   * - R14
+     - 46b550c
+     - dmac_tile
+     - make signoff from a clean checkout, ECO of release 1.1, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - die 13,395
+     - 21,589 placed (447 added, 61 removed by the ECO)
+   * - R14
+     - 46b550c
+     - dmac_top
+     - make signoff from a clean checkout, release 1.0's top with the ECO's
+       tile, SIGNOFF PASS
+     - +59.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - die 127,577 (bounding box)
+     - 23,431 placed
+   * - R15
+     - 46b550c
+     - both
+     - release bars after R14, SIGNOFF PASS at both levels
+     - +27.1 tile, +59.6 top
+     - 0
+     - +6.4 tile, +7.9 top
+     - 0
+     - 0
+     - as R14
+     - as R14
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
-Flat timing across both levels. Cell counts of the routed stages exclude
-fill.
+Flat timing across both levels. R13 and R14 share one record. Cell counts
+of the routed stages exclude fill.
