@@ -1,4 +1,4 @@
-# Netlist step of the ECO: the routed design takes on the target netlist.
+# NETLIST UPDATE
 # Cells and wires that still serve stay, and the solver pairs equal nets, so
 # only the changed cones are rebuilt. New cells are placed near their pins
 # but not legalized.
