@@ -1,5 +1,3 @@
-# Records where each scan input of the routed start database is fed from,
-# through buffers and inverter pairs, so that the new netlist gets the same chains.
 set build $::env(BUILD)
 set start $::env(ECO_START)
 set out $::env(ECO_OUT)
@@ -42,6 +40,7 @@ proc net_source {net} {
 }
 
 # FLOPS AND SCAN OUTPUTS
+# Where each scan input is fed from, so that the new netlist gets the same chains
 set stream [open $out/scan_map.txt w]
 set flops 0
 foreach inst [$block getInsts] {

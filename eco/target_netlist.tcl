@@ -1,5 +1,3 @@
-# The new synthesis with the start database's scan flops and chains, so that
-# the update changes only the function.
 set build $::env(BUILD)
 set out $::env(ECO_OUT)
 set level dmac_tile
@@ -61,7 +59,8 @@ proc source_net {source} {
 
 # FLOPS
 # Each register is rebuilt under its own name on the start database's master,
-# with its chain input and scan enable.
+# with its chain input and scan enable, so that the netlist update changes
+# only the function.
 set rebuilt 0
 foreach line $map_lines {
   if {[lindex $line 0] ne "flop"} {
