@@ -184,7 +184,25 @@ Placement excepts the 61 removed gates and ``_20235_``, which the netlist
 update reuses with a new function. Netlist and logic are left out because
 the function changes, and base_layers and layers because the new cells and
 their wires change the rows and every routing layer from M1 (new vias to
-the pins) to M6. The top keeps every item and every layer from M1 to M9,
+the pins) to M6. A frozen run of our own on the final tile of R13 with
+every item and layer listed counted these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - changes
+   * - base_layers
+     - 4,264, fill cells that make room for the new cells
+   * - M1, M2, M3
+     - 899, 1,011, 983
+   * - M4, M5, M6
+     - 715, 440, 316
+   * - M7
+     - 0
+
+The tile has no wiring above M6, which the routing check bounds, so M7 to
+M9 are not listed. The top keeps every item and every layer from M1 to M9,
 and its figures of change are all 0.
 
 The top's final DEF is release 1.0's behind one comment line that names
