@@ -16,8 +16,8 @@ SIGNOFF := signoff
 LEVELS := dmac_tile dmac_top
 
 # The level databases that the project's checks and the hand-off views read:
-# release 1.0's by default, those of release 1.1 with LAYOUT=build/eco.
-LAYOUT ?= $(BUILD)
+# release 1.1's by default, those of release 1.0 with LAYOUT=build.
+LAYOUT ?= $(BUILD)/eco
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -497,7 +497,7 @@ views: $(LEVELS:%=views-%)
 
 # PICTURES
 # A small picture of each level's final layout, drawn offscreen by OpenROAD's viewer
-# With LAYOUT=build/eco, a third picture shows the cells that the ECO added to the tile.
+# For release 1.1, a third picture shows the cells that the ECO added to the tile.
 .PHONY: pictures
 pictures: $(LEVELS:%=$(LAYOUT)/%/final/done)
 	@for level in $(LEVELS); do \

@@ -303,10 +303,9 @@ typical only, so both figures are estimates.
 Hand-off views
 --------------
 
-``make views LAYOUT=build/eco`` builds the views of release 1.1 at both
-levels, as ``make signoff`` does, and ``make views-dmac_tile`` and ``make
-views-dmac_top`` those of one level. Without ``LAYOUT`` they are release
-1.0's. Each lands in ``build/views/LEVEL/`` and is made from that level's
+``make views`` builds the views of release 1.1 at both levels, as ``make
+signoff`` does, and ``make views-dmac_tile`` and ``make views-dmac_top``
+those of one level. With ``LAYOUT=build`` they are release 1.0's. Each lands in ``build/views/LEVEL/`` and is made from that level's
 final database. The
 views are rebuilt only when the final stage's outputs, or the scripts that
 write the views, change. They are never committed.

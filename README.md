@@ -125,9 +125,10 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   the hand-off views.
 - `make release` runs the release bars on both levels of release 1.1 after
   `make signoff`.
-- `make views LAYOUT=build/eco` builds the hand-off views of release 1.1
-  (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode)
-  into `build/views/`; without `LAYOUT` they come from release 1.0.
+- `make views` builds the hand-off views of release 1.1 (GDS, LEF,
+  Liberty at three corners, netlist, SPEF, SDC of each mode) into
+  `build/views/`; with `LAYOUT=build` they come from release 1.0. The
+  project's checks take `LAYOUT` the same way.
 - `build/` holds every result and is never committed.
 
 ## Layout of the repository
