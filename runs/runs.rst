@@ -242,6 +242,18 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R14
      - as R14
+   * - R16
+     - 94b734c
+     - both
+     - make signoff from a clean checkout after the records of release 1.1,
+       SIGNOFF PASS at both levels, figures as R14
+     - +27.1 tile, +59.6 top
+     - 0
+     - +6.4 tile, +7.9 top
+     - 0
+     - 0
+     - as R14
+     - as R14
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section

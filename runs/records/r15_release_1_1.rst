@@ -43,3 +43,13 @@ final layouts of release 1.1 and all passed:
   FF;
 - SRAM view timing, the same at both levels and three corners;
 - the hand-off views of both levels.
+
+Later commits
+-------------
+
+The commits after 46b550c change documents, the comments of the ECO
+scripts and the layouts that the project's checks read by default. Run R16
+is ``make signoff`` from a clean checkout at 94b734c, 40 minutes. It gave
+SIGNOFF PASS at both levels with R14's figures, every project check
+passed, and the ECO's final tile DEF is byte for byte R14's. The release
+bars were not run again.
