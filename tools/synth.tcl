@@ -42,7 +42,8 @@ foreach module [env_list SYNTH_BLACKBOXES] {
 read_rtl -top $top {*}$blackbox_options {*}[env_list SYNTH_RTL]
 
 # CONSTRAINTS
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# A speed grade's constraints source the level's own from the constraints folder.
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 # MAPPING
 synthesize -stages $out/stages

@@ -37,6 +37,11 @@ SYNTH_RUN = $(call SYNTH_RUN_FILES,$(1),$($(1)_RTL),$(BUILD)/$(1)/synth)
 # The figure of merit of a run: cells, area and slack by the layout estimate
 SYNTH_ESTIMATE = grep -h '\[FLOW-040\]' $(BUILD)/$(1)/synth/synth.log
 
+# Synthesis only warns of an SDC command that it could not run, such as a
+# file that the constraints source and it may not read: that fails the stage.
+# $(1) synthesis folder
+SYNTH_SDC_CHECK = if grep -h '\[SDC-002\]' $(1)/synth.log; then echo "FAILED: constraints not read, see $(1)/synth.log"; exit 1; fi
+
 # LAYOUT
 PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
 
