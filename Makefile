@@ -375,21 +375,31 @@ $(ECO)/dmac_tile/abstract/done: $(ECO)/dmac_tile/abstract/inputs.sha
 	done
 	$(call hash_outputs,$(@D)/*.lef $(@D)/*.lib)
 
-# The top's database, netlist and parasitics are release 1.0's. Only its GDS
-# is streamed again, with the new tile's layout. The DEF gets a comment line
-# that names the release, because the sign-off refuses a frozen start whose
-# file equals the final one, and compares nothing then.
-ECO_TOP_FILES := final.odb final.v slow.spef typical.spef fast.spef
+# The top's layout is release 1.0's. Its wires end on the tile's pins, so the
+# stage first compares the ECO tile's abstract with release 1.0's in size,
+# pins and obstructions, and stops on any difference. The layout script then
+# reads release 1.0's final DEF onto the new abstract and writes the top's
+# database, DEF and netlist. The parasitics are copies of release 1.0's,
+# because no wire of the top changes. The GDS is streamed again with the new
+# tile's layout.
+ECO_TOP_PARASITICS := slow.spef typical.spef fast.spef
 
-$(ECO)/dmac_top/final/inputs.sha: FORCE $(BUILD)/dmac_top/final/done $(ECO)/dmac_tile/abstract/done
-	$(call hash_inputs,scripts/merge_gds.py $(BUILD)/dmac_top/final/outputs.sha $(ECO)/dmac_tile/final/outputs.sha \
-	  $(ECO)/dmac_tile/abstract/outputs.sha)
+$(ECO)/dmac_top/final/inputs.sha: FORCE $(BUILD)/dmac_top/final/done $(BUILD)/dmac_tile/abstract/done \
+  $(ECO)/dmac_tile/abstract/done $(ECO)/cells
+	$(call hash_inputs,eco/eco_top.tcl scripts/compare_abstract.py scripts/merge_gds.py flow/scripts/config.tcl \
+	  flow/scripts/read_views.tcl flow/scripts/check_supply.tcl flow/dmac_top/config.tcl \
+	  $(BUILD)/dmac_top/final/outputs.sha $(BUILD)/dmac_tile/abstract/outputs.sha $(ECO)/dmac_tile/final/outputs.sha \
+	  $(ECO)/dmac_tile/abstract/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
 
 $(ECO)/dmac_top/final/done: $(ECO)/dmac_top/final/inputs.sha
-	@echo "final of dmac_top, release 1.1: the 1.0 database with the new tile"
-	@cp $(ECO_TOP_FILES:%=$(BUILD)/dmac_top/final/%) $(@D)/
-	@{ echo "# release 1.1: the database of release 1.0 with the tile of the ECO"; \
-	  cat $(BUILD)/dmac_top/final/final.def; } > $(@D)/final.def
+	@echo "final of dmac_top, release 1.1: the 1.0 layout on the new tile's abstract"
+	@rm -f $(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds
+	@$(call logged,$(@D)/abstract.log,python3 scripts/compare_abstract.py $(BUILD)/dmac_tile/abstract/dmac_tile.lef \
+	  $(ECO)/dmac_tile/abstract/dmac_tile.lef)
+	@tail -n 1 $(@D)/abstract.log
+	@$(call logged,$(@D)/run.log,LEVEL=dmac_top BUILD=$(ECO)/dmac_top ECO_START=$(BUILD)/dmac_top/final/final.def \
+	  THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log eco/eco_top.tcl)
+	@cp $(ECO_TOP_PARASITICS:%=$(BUILD)/dmac_top/final/%) $(@D)/
 	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_top,$(ECO)))
 	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
 
@@ -410,6 +420,28 @@ eco-rounding-bad: $(ECO_SOURCE)/done
 	  echo "PASS rounding: $$(grep -m 1 '^BENCH FAIL readout' $$folder/sim.log)"; \
 	else \
 	  echo "FAIL rounding: no readout mismatch in $$folder/sim.log"; exit 1; \
+	fi
+
+# The comparison of the top's ECO stage must refuse a copy of the ECO tile's
+# abstract with one pin moved 0.96 um along the edge. The target reads
+# both abstracts as they stand and builds no layout. CI builds neither, so it
+# is not a CI step.
+ABSTRACT_BAD_PIN := bc_a_col[0]
+
+.PHONY: eco-abstract-bad
+eco-abstract-bad: $(BUILD)/dmac_tile/abstract/dmac_tile.lef $(ECO)/dmac_tile/abstract/dmac_tile.lef
+	@folder=$(BUILD)/tests/eco_abstract_bad; rm -rf $$folder; mkdir -p $$folder; \
+	awk -v pin='$(ABSTRACT_BAD_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" { $$2 -= 0.96; $$4 -= 0.96; moved = 1 } { print } END { exit !moved }' \
+	  $(ECO)/dmac_tile/abstract/dmac_tile.lef > $$folder/dmac_tile.lef || \
+	  { echo "FAIL abstract: no pin $(ABSTRACT_BAD_PIN) to move"; exit 1; }; \
+	if python3 scripts/compare_abstract.py $(BUILD)/dmac_tile/abstract/dmac_tile.lef $$folder/dmac_tile.lef \
+	  > $$folder/compare.log 2>&1; then \
+	  echo "FAIL abstract: the copy with $(ABSTRACT_BAD_PIN) moved passed the comparison"; exit 1; \
+	elif grep -qF 'differs: pin $(ABSTRACT_BAD_PIN):' $$folder/compare.log; then \
+	  cat $$folder/compare.log; echo "PASS abstract: the comparison refused $(ABSTRACT_BAD_PIN) moved"; \
+	else \
+	  cat $$folder/compare.log; echo "FAIL abstract: the comparison did not name $(ABSTRACT_BAD_PIN)"; exit 1; \
 	fi
 
 # The readout of release 1.1 alone, with lane values that the stream cannot
@@ -577,7 +609,7 @@ floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/ab
 # stages' results and hashes depend on it.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 6
-PROJECT_CHECKS := eco-readout-unit floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
+PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
   scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
 
 .PHONY: signoff

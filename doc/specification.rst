@@ -672,16 +672,24 @@ The ECO takes these cones into the tile's routed database:
 - Nets on new pins lose their wires and are routed again, incrementally
   on global routes and then in detail. Fill, parasitics, GDS and the tile's
   views follow as in release 1.0.
-- The top keeps its database, netlist and parasitics. Its GDS is streamed
-  again with the new tile, and its sign-off reads the new tile's views.
+- The top keeps its layout, netlist and parasitics. The new tile's abstract
+  must equal release 1.0's in size, obstructions and every pin (name,
+  direction, use, layer and shapes), or the top's ECO stage stops. The
+  top's database is then read again from its final DEF of release 1.0 onto
+  the new abstract, its GDS is streamed again with the new tile, and its
+  sign-off reads the new tile's views.
 
 Each level has its own sign-off configuration for release 1.1 with the
-same limits and a frozen table whose start is that level's final layout of
-release 1.0. The tile keeps its ports, pins, pin order, outline, clock tree
-and the place of every cell but those that the update removes or reuses.
-The top keeps everything. The tile's ECO targets are set from the size of
-the change, which touches one readout stage of a tile of about 21,000
-placed cells:
+same limits. The tile's has a frozen table whose start is its final layout
+of release 1.0. The tile keeps its ports, pins, pin order, outline, clock
+tree and the place of every cell but those that the update removes or
+reuses. The top keeps everything, and its final DEF is release 1.0's own.
+The sign-off refuses a frozen start equal to the final layout, so the
+top's configuration has no frozen table, and the comparison of the
+abstracts stands in for it. The top's figures below hold because its DEF
+is unchanged, and the sign-off does not count them. The tile's ECO targets
+are set from the size of the change, which touches one readout stage of a
+tile of about 21,000 placed cells:
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ set level dmac_tile
 set build $::env(BUILD)
 set start $::env(ECO_START)
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build/route
 set reports $build/route

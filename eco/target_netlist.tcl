@@ -2,7 +2,7 @@ set build $::env(BUILD)
 set out $::env(ECO_OUT)
 set level dmac_tile
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 
 # TECHNOLOGY AND CELLS
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -4,7 +4,7 @@ if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 
 # VIEWS
 set platform $::env(FLOW_HOME)/platforms/asap7

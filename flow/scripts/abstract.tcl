@@ -2,7 +2,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set corner $::env(CORNER)
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 set_thread_count $::env(THREADS)
 
 # The hand-off views of either level come from its final database, into a
@@ -28,12 +28,28 @@ source flow/scripts/read_views.tcl
 if {$abstract_source in {cts route final}} {
   set ::clock_tree_built 1
 }
-set sdc_stream [open $sdc_file]
-set sdc_lines [split [read $sdc_stream] \n]
-close $sdc_stream
+# A grade's constraints read the level's own files, which are written into
+# the copy in their place, so that no driver comes back with them.
+proc sdc_lines_without_drivers {file} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+      lappend kept {*}[sdc_lines_without_drivers $included]
+      continue
+    }
+    lappend kept $line
+  }
+  return $kept
+}
 set model_sdc_file $folder/${level}_no_drivers.sdc
 set model_sdc_stream [open $model_sdc_file w]
-puts $model_sdc_stream [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\M}] \n]
+puts $model_sdc_stream [join [sdc_lines_without_drivers $sdc_file] \n]
 close $model_sdc_stream
 read_sdc $model_sdc_file
 if {$abstract_source eq "final"} {

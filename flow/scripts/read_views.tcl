@@ -43,7 +43,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CONSTRAINTS
-set sdc_file constraints/$level/func.sdc
+set sdc_file $constraints_dir/func.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
@@ -53,7 +53,7 @@ if {[info exists ::env(SDC_FILE)]} {
 # still. The
 # functional mode stays the mode of commands. Each call reads the files
 # again, as after the clock tree.
-set shift_sdc_file constraints/$level/shift.sdc
+set shift_sdc_file $constraints_dir/shift.sdc
 proc read_modes {} {
   global sdc_file shift_sdc_file corners liberty_files
   read_sdc -mode func $sdc_file

@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build/route
 set reports $build/route

@@ -3,7 +3,7 @@ set build $::env(BUILD)
 set mode $::env(MODE)
 set folder $::env(VIEWS_FOLDER)
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 set_thread_count $::env(THREADS)
 file mkdir $folder
 
@@ -22,5 +22,5 @@ read_spef $build/final/$corner.spef
 # that it resolved to. Integration then needs neither the sign-off command's
 # SDC procedures nor the layout to read it.
 set ::clock_tree_built 1
-read_sdc constraints/$level/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 write_sdc -digits 4 $folder/${level}_$mode.sdc

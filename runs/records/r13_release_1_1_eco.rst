@@ -205,11 +205,37 @@ The tile has no wiring above M6, which the routing check bounds, so M7 to
 M9 are not listed. The top keeps every item and every layer from M1 to M9,
 and its figures of change are all 0.
 
-The top's final DEF is release 1.0's behind one comment line that names
-the release. Without it the sign-off refuses the configuration, because
-the frozen start and the final layout are the same file content, and then
-it compares nothing. With it, the frozen check compared all 18 items and
-found no change.
+In R13 and R14 the top's final DEF was release 1.0's behind one comment
+line that named the release. The sign-off refuses a frozen start whose
+content equals the final layout, and the line only got past that test, so
+the top's frozen check compared a layout with a copy of itself and could
+not fail. Its 18 of 18 items below are R14's and show no more than that.
+
+The top's ECO stage is now a layout step. It first compares the ECO tile's
+abstract with release 1.0's in size, obstructions and every pin (name,
+direction, use, layer and shapes), and stops on any difference, because
+the top's wires end on the old pins. The layout script then reads release
+1.0's final DEF onto the kit's LEFs and the new abstract, and writes the
+top's database, DEF and netlist. The parasitics stay copies of release
+1.0's, since no wire of the top changes. We ran the stage on the abstracts
+and layouts of the working build after R16:
+
+- The comparison passed, with 225 pins and obstructions on 12 layers.
+- The DEF that the stage wrote is release 1.0's byte for byte, and the
+  netlist has the same lines in another order.
+- The sign-off refused that DEF as a frozen start (``frozen.start is the
+  final layout itself``), so the top's configuration of release 1.1 has no
+  frozen table and no ECO targets any more.
+- ``make eco-abstract-bad`` moves pin ``bc_a_col[0]`` of a copy of the ECO
+  tile's abstract 0.96 um along the edge, and the comparison refuses it:
+
+.. code-block:: text
+
+   differs: pin bc_a_col[0]: only the old abstract has M5 RECT 31.056 97.656 31.08 97.74
+   differs: pin bc_a_col[0]: only the new abstract has M5 RECT 30.096 97.656 30.12 97.74
+
+These runs have no run number. Neither ``make signoff`` nor a whole sign-off
+of the top has run on the new stage yet.
 
 Sign-off
 --------

@@ -73,11 +73,12 @@ What changed since release 1.0 (commit be3b243):
   `build/eco/source`. The bench has a twelfth run, rounding, and the
   readout has a unit bench for accumulators that the stream cannot reach.
 - The change is an ECO on the routed tile of release 1.0 (specification,
-  section Release 1.1; record of R13 and R14). The top keeps its database
-  and takes the new tile's layout and views.
+  section Release 1.1; record of R13 and R14). The top keeps its layout
+  and takes the new tile's layout and views, once the new tile's abstract
+  is found equal to release 1.0's.
 - `signoff/dmac_tile_eco.toml` and `signoff/dmac_top_eco.toml` sign off
-  release 1.1, each with the locked limits, a frozen table against release
-  1.0 and the ECO's targets.
+  release 1.1, each with the locked limits. The tile's has a frozen table
+  against release 1.0 and the ECO's targets.
 - `make signoff` now runs the floorplan check on the final layouts of both
   levels (with faults on the top's final layout), and scan shift and
   four-state simulation on the final netlists.
@@ -96,9 +97,12 @@ Open points:
   at a port (record of R9). Top mutant 19 only moves the cycle at which a
   later configuration header acts, which the Interface does not fix.
 - The SRAM timing rests on typical-only views with a derate.
-- The top's final DEF of release 1.1 is release 1.0's behind a comment
-  line, because the sign-off refuses a frozen start equal to the final
-  file (record of R13 and R14).
+- The top's final DEF of release 1.1 is release 1.0's own, and the
+  sign-off refuses a frozen start equal to the final layout. So the top's
+  configuration of release 1.1 has no frozen table, and its ECO stage
+  compares the tile's abstract with release 1.0's instead (record of R13
+  and R14). The ECO row for the top in the table above comes from R14,
+  whose frozen check compared the DEF with a copy of itself.
 
 ## Using the repository
 
