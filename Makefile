@@ -39,9 +39,22 @@ MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 KIT_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*.lib*))
 KIT_LEFS := $(sort $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef))
 
+# SPEED GRADE
+# Empty for releases 1.0 and 1.1, which run at 1.1 GHz. GRADE=1200 builds the
+# 1.2 GHz grade (release 2.0): release 1.1's RTL, the patched copy under
+# RELEASE_BUILD/eco/source, laid out anew with the settings in
+# flow/LEVEL_1200 and the constraints in constraints/LEVEL_1200, in a build
+# folder of its own (make grade-... below sets BUILD to it). The scripts read
+# GRADE from the environment.
+GRADE ?=
+export GRADE
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+# The build folder of releases 1.0 and 1.1, which holds release 1.1's sources
+RELEASE_BUILD ?= $(BUILD)
+
 # DESIGN
 dmac_tile_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v))
-dmac_tile_SDC := constraints/dmac_tile/func.sdc
+dmac_tile_SDC := constraints/dmac_tile$(GRADE_TAG)/func.sdc
 dmac_tile_BLACKBOXES :=
 dmac_tile_BLOCK_LIBS :=
 
@@ -50,11 +63,22 @@ dmac_tile_BLOCK_LIBS :=
 TILE_VIEW ?= abstract
 TILE_SLOW_LIB := $(BUILD)/dmac_tile/abstract/dmac_tile_slow.lib
 dmac_top_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v)) $(sort $(wildcard rtl/top/*.v))
-dmac_top_SDC := constraints/dmac_top/func.sdc
+dmac_top_SDC := constraints/dmac_top$(GRADE_TAG)/func.sdc
 dmac_top_BLACKBOXES := dmac_tile
 dmac_top_BLOCK_LIBS := $(if $(filter abstract,$(TILE_VIEW)),$(TILE_SLOW_LIB))
 dmac_top_BLOCK_DONE := $(if $(filter abstract,$(TILE_VIEW)),$(BUILD)/dmac_tile/abstract/done)
 dmac_top_BLOCK_VIEWS := $(if $(filter abstract,$(TILE_VIEW)),$(BUILD)/dmac_tile/abstract/outputs.sha)
+
+# Release 1.0's RTL files, which release 1.1 patches in a copy
+dmac_tile_BASE_RTL := $(dmac_tile_RTL)
+dmac_top_BASE_RTL := $(dmac_top_RTL)
+
+# A grade synthesizes release 1.1's RTL.
+ifneq ($(GRADE),)
+dmac_tile_RTL := $(dmac_tile_RTL:%=$(RELEASE_BUILD)/eco/source/%)
+dmac_top_RTL := $(dmac_top_RTL:%=$(RELEASE_BUILD)/eco/source/%)
+GRADE_SOURCE_DONE := $(RELEASE_BUILD)/eco/source/done
+endif
 
 # STAMPS
 # A stage reruns when the hash of its inputs changes, not their dates: the
@@ -89,7 +113,7 @@ all: dmac_tile-final dmac_top-final
 # The sign-off counts each SRAM at the specification's power alone, so it reads
 # copies of the kit's views without their placeholder power tables. The flow
 # keeps the kit's views, whose timing is the same.
-SRAM_VIEWS := $(BUILD)/sram_views
+SRAM_VIEWS := $(RELEASE_BUILD)/sram_views
 SRAM_VIEW_SCRIPT := scripts/sram_power_views.py
 
 $(SRAM_VIEWS)/inputs.sha: FORCE
@@ -180,16 +204,21 @@ cells-bad: $(CELLS)/done
 	done
 
 # SYNTHESIS
+# Every constraint file that a level's modes read. $(1) level
+SDC_INPUTS = $(sort $(wildcard constraints/$(1)/*.sdc \
+  $(if $(GRADE),constraints/$(1)$(GRADE_TAG)/*.sdc constraints/grade$(GRADE_TAG).sdc)))
+
 # $(1) level
 define synth_level
-$(BUILD)/$(1)/synth/inputs.sha: FORCE $(CELLS)/done $($(1)_BLOCK_DONE)
-	$$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $($(1)_RTL) $($(1)_SDC) $(CELLS)/outputs.sha \
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(CELLS)/done $($(1)_BLOCK_DONE) $(GRADE_SOURCE_DONE)
+	$$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $($(1)_RTL) $(call SDC_INPUTS,$(1)) $(CELLS)/outputs.sha \
 	  $(SLOW_LIBS) $(MACRO_LIBS) $($(1)_BLOCK_LIBS),$$(SYNTH_VERSION) $$(call SYNTH_RUN,$(1)))
 
 $(BUILD)/$(1)/synth/done: $(BUILD)/$(1)/synth/inputs.sha
 	@rm -rf $(BUILD)/$(1)/synth/stages
 	@echo "synthesis of $(1)"
 	@$$(call logged,$(BUILD)/$(1)/synth/synth.log,$(PIN) env $$(call SYNTH_RUN,$(1)))
+	@$$(call SYNTH_SDC_CHECK,$(BUILD)/$(1)/synth)
 	@$$(call cell_check,$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/synth/cells.txt) > /dev/null || true
 	@{ $$(call SYNTH_ESTIMATE,$(1)); cat $(BUILD)/$(1)/synth/results.txt $(BUILD)/$(1)/synth/cells.txt; } \
 	  > $(BUILD)/$(1)/synth/report.txt
@@ -203,7 +232,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 # LAYOUT
-FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/*)) $(sort $(wildcard constraints/$(1)/*.sdc))
+FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/* $(if $(GRADE),flow/$(1)$(GRADE_TAG)/*))) $(call SDC_INPUTS,$(1))
 
 # GDS
 # The final DEF is streamed with the kit's cell layouts and the platform's
@@ -282,15 +311,15 @@ dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 # brings the RTL, model and bench of release 1.1 into a copy under
 # build/eco/source, where the copy's generator writes every case anew. The
 # ECO takes the changed cones of the new synthesis into the tile's routed
-# database. The top keeps its database and takes the new tile's layout and views.
-ECO := $(BUILD)/eco
+# database. The top keeps its layout and takes the new tile's layout and views.
+ECO := $(RELEASE_BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCH := eco/release_1_1.patch
 ECO_COPIED := rtl tb model tests
 ECO_COPIED_FILES := $(sort $(wildcard rtl/*/*.v tb/*.sv model/*.py tests/cases/*/*))
 ECO_START := $(BUILD)/dmac_tile/route/route.odb
-dmac_tile_ECO_RTL := $(dmac_tile_RTL:%=$(ECO_SOURCE)/%)
-dmac_top_ECO_RTL := $(dmac_top_RTL:%=$(ECO_SOURCE)/%)
+dmac_tile_ECO_RTL := $(dmac_tile_BASE_RTL:%=$(ECO_SOURCE)/%)
+dmac_top_ECO_RTL := $(dmac_top_BASE_RTL:%=$(ECO_SOURCE)/%)
 
 $(ECO_SOURCE)/inputs.sha: FORCE
 	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES))
@@ -320,6 +349,7 @@ $(ECO)/dmac_tile/synth/done: $(ECO)/dmac_tile/synth/inputs.sha
 	@rm -rf $(@D)/stages
 	@echo "synthesis of dmac_tile, release 1.1"
 	@$(call logged,$(@D)/synth.log,$(PIN) env $(call SYNTH_RUN_FILES,dmac_tile,$(dmac_tile_ECO_RTL),$(@D)))
+	@$(call SYNTH_SDC_CHECK,$(@D))
 	@grep -h '\[FLOW-040\]' $(@D)/synth.log
 	$(call hash_outputs,$(@D)/netlist.v)
 
@@ -472,6 +502,65 @@ eco-readout-unit-bad: $(ECO_SOURCE)/done
 	  echo "FAIL readout unit: no lane mismatch in $$folder/sim.log"; exit 1; \
 	fi
 
+# RELEASE 2.0: THE 1.2 GHZ GRADE
+# The grade's targets are the ordinary ones with grade- in front, such as
+# make grade-dmac_tile-place or grade-flat-timing: they run in a make of
+# their own with GRADE=1200, in the grade's build folder, which is also the
+# layout folder that its checks and views read.
+GRADE_BUILD := $(BUILD)/grade_1200
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_BUILD) RELEASE_BUILD=$(BUILD) LAYOUT=$(GRADE_BUILD)
+
+ifeq ($(GRADE),)
+grade-%: FORCE
+	+$(GRADE_MAKE) $*
+endif
+
+# DROP-IN
+# The grade's tile keeps the released tile's pins, each on its released layer
+# and place, from a file that this target writes from release 1.0's abstract.
+.PHONY: pin-template
+pin-template: $(BUILD)/dmac_tile/abstract/done
+	python3 scripts/pin_template.py $(BUILD)/dmac_tile/abstract/dmac_tile.lef --macro dmac_tile \
+	  --out flow/dmac_tile_1200/pins.tcl
+
+# The grade's tile abstract must equal release 1.0's in size, pins and
+# obstructions, so that either tile fits either top. The comparison is the
+# one of release 1.1's top stage, which make eco-abstract-bad shows failing.
+ifneq ($(GRADE),)
+.PHONY: drop-in
+drop-in: $(BUILD)/dmac_tile/abstract/done $(RELEASE_BUILD)/dmac_tile/abstract/done
+	python3 scripts/compare_abstract.py $(RELEASE_BUILD)/dmac_tile/abstract/dmac_tile.lef \
+	  $(BUILD)/dmac_tile/abstract/dmac_tile.lef
+endif
+
+# THE GRADE'S CASES
+# The bench of release 1.1 with the cases of its generator at the grade's
+# core period. The generator derives two numbers from the period: each run's
+# time-out and the least conflict figure of short_frames. Every stimulus and
+# expected readout must stay release 1.1's.
+GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period //p' constraints/grade_1200.sdc)
+GRADE_CASES := $(GRADE_BUILD)/source/tests/cases
+
+$(GRADE_BUILD)/source/inputs.sha: FORCE $(ECO_SOURCE)/done
+	$(call hash_inputs,scripts/grade_cases.py constraints/grade_1200.sdc $(ECO_SOURCE)/outputs.sha,$(GRADE_PERIOD_PS))
+
+$(GRADE_BUILD)/source/done: $(GRADE_BUILD)/source/inputs.sha
+	@echo "cases of the 1.2 GHz grade in $(GRADE_CASES), core period $(GRADE_PERIOD_PS) ps"
+	@rm -rf $(GRADE_CASES)
+	@$(call logged,$(@D)/cases.log,python3 scripts/grade_cases.py --model $(ECO_SOURCE)/model \
+	  --period-ns $$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') --out $(GRADE_CASES))
+	@for case in $(ECO_SOURCE)/tests/cases/*/; do \
+	  name=$$(basename $$case); \
+	  for file in stimulus.hex expected.hex; do \
+	    if [ -f $$case/$$file ] && ! cmp -s $$case/$$file $(GRADE_CASES)/$$name/$$file; then \
+	      echo "FAILED: $(GRADE_CASES)/$$name/$$file differs from release 1.1's"; exit 1; fi; \
+	  done; \
+	done
+	$(call hash_outputs,$(GRADE_CASES)/*/*)
+
+.PHONY: grade-cases
+grade-cases: $(GRADE_BUILD)/source/done
+
 # HAND-OFF VIEWS
 # Every view of a level comes from its final database. The GDS, netlist and
 # parasitics are the final stage's own files. The LEF and the timing views are
@@ -567,6 +656,12 @@ bench-dmac_tile bench-dmac_top: bench-%: $(SRAM_VIEWS)/done
 bench-dmac_tile_eco bench-dmac_top_eco: bench-%: $(SRAM_VIEWS)/done $(ECO_SOURCE)/done
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci_$*
 
+# The grade's configurations in CI: the lock and the design checks. Its RTL and
+# bench are release 1.1's, whose bench, mutants and coverage run above.
+.PHONY: design-dmac_tile_1200 design-dmac_top_1200
+design-dmac_tile_1200 design-dmac_top_1200: design-%: $(SRAM_VIEWS)/done $(ECO_SOURCE)/done
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_$*
+
 # Before routing: the tile from its placed DEF, the top from its synthesized netlist
 EARLY_dmac_tile := $(BUILD)/dmac_tile/place/place.def
 EARLY_dmac_top := $(BUILD)/dmac_top/synth/netlist.v
@@ -575,7 +670,7 @@ EARLY_dmac_top := $(BUILD)/dmac_top/synth/netlist.v
 early-dmac_tile: dmac_tile-place
 early-dmac_top: dmac_top-synth
 early-dmac_tile early-dmac_top: early-%: $(SRAM_VIEWS)/done
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
+	$(SIGNOFF) run signoff/$*$(GRADE_TAG).toml --early $(EARLY_$*)
 
 .PHONY: floorplan-check
 floorplan-check: dmac_tile-place
@@ -603,47 +698,58 @@ floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/ab
 	exit $$status
 
 # Release 1.0 from the RTL to GDS at both levels, the ECO of release 1.1 on
-# it, then the sign-off command on release 1.1 at each level and the
-# project's own checks on its final layouts. The tile's sign-off runs beside
-# the top's flow. Every make call gets the same thread count, because the
-# stages' results and hashes depend on it.
+# it and the 1.2 GHz grade, then the sign-off command on release 1.1 and on
+# the grade at each level, and the project's own checks on both sets of
+# final layouts. Each sign-off run goes beside the next flow or the checks.
+# Every make call gets the same thread count, because the stages' results
+# and hashes depend on it.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 6
 PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
   scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
+GRADE_CHECKS := floorplan-check floorplan-check-final drop-in scan-shift-dmac_tile scan-shift-dmac_top \
+  four-state-netlist flat-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
+CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final
+
+# $(1) configuration. Runs in the background, its log under build/signoff.
+signoff_background = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1 &
 
 .PHONY: signoff
 signoff:
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) sram-views cells-dmac_tile-final
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract eco-dmac_tile
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(SIGNOFF) run signoff/dmac_tile_eco.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/dmac_tile_eco.log 2>&1 & tile=$$!; \
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final || status=1; \
-	wait $$tile || status=1; \
-	cat $(BUILD)/signoff/dmac_tile_eco.log; \
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) eco-dmac_top || status=1; \
-	if [ $$status -eq 0 ]; then $(SIGNOFF) run signoff/dmac_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; fi; \
-	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) LAYOUT=$(ECO) FOUR_STATE_STAGE=final SCAN_STAGE=final \
-	    $$check || status=1; \
-	done; \
+	$(call signoff_background,dmac_tile_eco) job=$$!; \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final eco-dmac_top || status=1; \
+	wait $$job || status=1; cat $(BUILD)/signoff/dmac_tile_eco.log; \
+	$(call signoff_background,dmac_top_eco) job=$$!; \
+	$(GRADE_MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract || status=1; \
+	wait $$job || status=1; cat $(BUILD)/signoff/dmac_top_eco.log; \
+	$(call signoff_background,dmac_tile_1200) job=$$!; \
+	$(GRADE_MAKE) THREADS=$(SIGNOFF_THREADS) dmac_top-final || status=1; \
+	wait $$job || status=1; cat $(BUILD)/signoff/dmac_tile_1200.log; \
+	$(call signoff_background,dmac_top_1200) job=$$!; \
+	for check in $(PROJECT_CHECKS); do $(CHECK_MAKE) LAYOUT=$(ECO) $$check || status=1; done; \
+	wait $$job || status=1; cat $(BUILD)/signoff/dmac_top_1200.log; \
+	for check in $(GRADE_CHECKS); do $(CHECK_MAKE) grade-$$check || status=1; done; \
 	exit $$status
 
 # RELEASE
-# The release bars on both levels of release 1.1, after make signoff in the same checkout.
-# Each level writes to a folder of its own, so the top's run still reads the
-# tile's sign-off run under build/signoff.
+# The release bars on both levels of release 1.1 and of the grade, after
+# make signoff in the same checkout. Each run writes to a folder of its own,
+# so the tops' runs still read the tiles' sign-off runs under build/signoff.
 RELEASE := $(BUILD)/release
+RELEASE_CONFIGS := dmac_tile_eco dmac_top_eco dmac_tile_1200 dmac_top_1200
 
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE); status=0; \
-	$(SIGNOFF) run signoff/dmac_tile_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_tile_eco \
-	  > $(RELEASE)/dmac_tile_eco.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/dmac_top_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/dmac_top_eco \
-	  > $(RELEASE)/dmac_top_eco.log 2>&1 || status=1; \
-	wait $$tile || status=1; \
-	tail -n 2 $(RELEASE)/dmac_tile_eco.log $(RELEASE)/dmac_top_eco.log; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j 3 --out $(RELEASE)/$$config \
+	    > $(RELEASE)/$$config.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	tail -n 2 $(RELEASE_CONFIGS:%=$(RELEASE)/%.log); \
 	exit $$status
 
 .PHONY: floorplan-bad
@@ -661,11 +767,12 @@ floorplan-bad-top: $(LAYOUT)/dmac_top/final/done $(LAYOUT)/dmac_tile/abstract/do
 CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_eco eco-rounding-bad \
   eco-readout-unit eco-readout-unit-bad cells-bad dmac_tile-place cells-dmac_tile-place \
   equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
-  floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad
+  floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad \
+  design-dmac_tile_1200 design-dmac_top_1200 grade-dmac_tile-place grade-early-dmac_tile
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
   early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place \
   floorplan-bad:dmac_tile-place scan-shift-dmac_tile:dmac_tile-place scan-shift-bad:dmac_tile-place \
-  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth
+  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth grade-early-dmac_tile:grade-dmac_tile-place
 
 .PHONY: ci
 ci:

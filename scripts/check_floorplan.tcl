@@ -12,7 +12,7 @@ if {[info exists ::env(DEF)]} {
   set def $::env(DEF)
 }
 set block_masters {}
-source flow/$level/config.tcl
+source flow/scripts/config.tcl
 
 # TARGETS
 # Statement of work, section 4, and the specification, section Floorplan.
@@ -181,7 +181,15 @@ if {$stage eq "place"} {
     }
     set detail [format "%d netlist instances, %.1f um2 over a core of %.1f um2: %.3f at the start, %.3f placed" \
       $counted $area $core_area $start [expr {$placed / $core_area}]]
-    if {$level eq "dmac_tile"} {
+    if {$level eq "dmac_tile" && [info exists fixed_core_sites]} {
+      # A speed grade keeps the released core, so its starting utilization
+      # is only reported.
+      lassign $fixed_core_sites sites rows
+      set width [expr {$sites * 0.054}]
+      set height [expr {$rows * 0.27}]
+      report_check utilization [expr {abs($x1 - $x0 - $width) < 1e-3 && abs($y1 - $y0 - $height) < 1e-3}] \
+        [format "%s (released core of %.3f x %.3f um kept)" $detail $width $height]
+    } elseif {$level eq "dmac_tile"} {
       report_check utilization [expr {abs($start - $utilization_target) <= $utilization_tolerance \
         && $core_utilization == $utilization_target}] "$detail (target $utilization_target +/- $utilization_tolerance)"
     } else {

@@ -26,7 +26,11 @@ read_verilog $build/final/final.v
 link_design $level
 read_spef $build/final/$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+set constraints_dir constraints/$level
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set constraints_dir constraints/${level}_$::env(GRADE)
+}
+read_sdc $constraints_dir/func.sdc
 
 # PATHS THROUGH THE SRAMS
 set macros [get_cells -filter "ref_name =~ fake*" *]

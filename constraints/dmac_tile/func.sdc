@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+# The core period in ps: 909 (1.1 GHz) for releases 1.0 and 1.1. A speed
+# grade's constraints set core_period and then read this file.
+if {![info exists core_period]} {
+  set core_period 909
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -27,11 +32,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # BOUNDARY
-# Every port is registered on both sides. The top's register beside the tile and its channel wire take 60% of the period (545 ps), which leaves 337 ps, uncertainty included, for the port buffer, edge wiring and setup or clock to output inside the tile.
+# Every port is registered on both sides. The top's register beside the tile and its channel wire take 60% of the period (545 ps at 909 ps), which leaves the rest, uncertainty included, for the port buffer, edge wiring and setup or clock to output inside the tile.
+set tile_budget [expr {round(0.6 * $core_period)}]
 set tile_inputs [get_ports {rst_n tile_id* bc_* cfg_* scan_in*}]
 set tile_outputs [get_ports {ro_valid ro_data* scan_out*}]
 set core_edge [at_mean_arrival clk]
-set_input_delay {*}$core_edge -max 545 $tile_inputs
+set_input_delay {*}$core_edge -max $tile_budget $tile_inputs
 set_input_delay {*}$core_edge -min 0 $tile_inputs
-set_output_delay {*}$core_edge -max 545 $tile_outputs
+set_output_delay {*}$core_edge -max $tile_budget $tile_outputs
 set_output_delay {*}$core_edge -min 0 $tile_outputs

@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+# The core period in ps: 909 (1.1 GHz) for releases 1.0 and 1.1. A speed
+# grade's constraints set core_period and then read this file.
+if {![info exists core_period]} {
+  set core_period 909
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name isp_clk -period 1818 [get_ports isp_clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -49,19 +54,19 @@ set_output_delay {*}$core_edge -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_
 
 # SCAN OUTPUTS
 # Nothing samples the chain outputs in functional mode, so they keep only a tenth of the period.
-set_output_delay {*}$core_edge -max 91 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_output_delay {*}$core_edge -max [expr {round(0.1 * $core_period)}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_output_delay {*}$stream_edge -max 182 [get_ports {scan_out[11]}]
 set_output_delay {*}$stream_edge -min 0 [get_ports {scan_out[11]}]
 
 # RESETS
 # Both reset pins are asynchronous and reach only synchronizer first stages, so each path is bounded to one core period.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n isp_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n isp_rst_n}]
 
 # CROSSINGS BETWEEN clk AND isp_clk
 # The clocks are asynchronous. Every crossing ends at a synchronizer or at a FIFO word that is held until its pointer has passed one, so each path is bounded to one core period.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks isp_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks isp_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks isp_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks isp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 set_false_path -hold -from [get_clocks isp_clk] -to [get_clocks clk]

@@ -1,4 +1,10 @@
 # CLOCKS
+# The functional core period in ps bounds the crossings: 909 (1.1 GHz) for
+# releases 1.0 and 1.1. A speed grade's constraints set core_period and then
+# read this file.
+if {![info exists core_period]} {
+  set core_period 909
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name isp_clk -period 10000 [get_ports isp_clk]
 
@@ -60,12 +66,12 @@ set_output_delay {*}$core_edge -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_
 
 # RESETS
 # Both reset pins are asynchronous to the tester's clocks and reach synchronizers and the reset bypass, so each path is bounded to one functional core period.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n isp_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n isp_rst_n}]
 
 # CROSSINGS BETWEEN clk AND isp_clk
 # No chain crosses between the clocks, and the synchronizer first stages that still take functional data are bounded to one core period as in functional mode.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks isp_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks isp_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks isp_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks isp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 set_false_path -hold -from [get_clocks isp_clk] -to [get_clocks clk]

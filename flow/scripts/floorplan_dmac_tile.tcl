@@ -45,6 +45,13 @@ set core_height [expr {max($core_area / $core_width, $min_height)}]
 set core_width [expr {max($core_area / $core_height, $min_width)}]
 set core_width [expr {round($core_width / $site_width / 2) * 2 * $site_width}]
 set core_height [expr {round($core_height / $row_height / 2) * 2 * $row_height}]
+# A grade that drops into the released top keeps the released core, and
+# its utilization follows its own netlist.
+if {[info exists fixed_core_sites]} {
+  lassign $fixed_core_sites sites rows
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+}
 puts [format "netlist area %.1f um2, core %.2f x %.2f um, utilization %.3f" \
   $netlist_area $core_width $core_height [expr {$netlist_area / $core_width / $core_height}]]
 
@@ -129,8 +136,19 @@ set unplanned [lmap port [get_ports *] {
 if {[llength $unplanned]} {
   error "ports without a place in the pin plan: $unplanned"
 }
-place_pins \
-  -hor_layers $pin_layer_horizontal \
-  -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing \
-  -corner_avoidance $core_margin
+# A grade that drops into the released top keeps the released pins.
+if {[info exists pin_template]} {
+  source $pin_template
+  set unplaced [lmap bterm [$block getBTerms] {
+    expr {[llength [$bterm getBPins]] || [$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+  }]
+  if {[llength $unplaced]} {
+    error "ports that the pin template leaves out: $unplaced"
+  }
+} else {
+  place_pins \
+    -hor_layers $pin_layer_horizontal \
+    -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing \
+    -corner_avoidance $core_margin
+}

@@ -17,6 +17,10 @@ foreach inst [$block getInsts] {
     lappend kept $name
     continue
   }
+  # A setting may give every scan flop one threshold voltage (scan_flop_vt).
+  if {[info exists scan_flop_vt]} {
+    set vt $scan_flop_vt
+  }
   set scan_name SDFHx${drive}_ASAP7_75t_$vt
   if {$scan_name in $dont_use_names} {
     set scan_name SDFHx${drive}_ASAP7_75t_R

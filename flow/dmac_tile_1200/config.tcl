@@ -1,0 +1,18 @@
+# The tile of the 1.2 GHz grade: release 1.0's settings (flow/dmac_tile),
+# with the changes below.
+source flow/dmac_tile/config.tcl
+
+# FLOOR PLAN
+# The released core, 2,498 sites by 354 rows inside the 1.08 um margin
+# (137.05 x 97.74 um), so that the grade drops into the released top.
+set fixed_core_sites {2498 354}
+
+# SCAN
+# Every scan flop in LVT: the launching flop's clock to output and the
+# capturing flop's setup are on every register path.
+set scan_flop_vt L
+
+# PINS
+# The released tile's pins, each on its released layer and place
+# (make pin-template writes the file from release 1.0's abstract).
+set pin_template flow/dmac_tile_1200/pins.tcl
