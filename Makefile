@@ -51,6 +51,11 @@ export GRADE
 GRADE_TAG := $(if $(GRADE),_$(GRADE))
 # The build folder of releases 1.0 and 1.1, which holds release 1.1's sources
 RELEASE_BUILD ?= $(BUILD)
+ifneq ($(GRADE),)
+ifeq ($(abspath $(BUILD)),$(abspath $(RELEASE_BUILD)))
+$(error GRADE=$(GRADE) would build into the folder of releases 1.0 and 1.1: use make grade-TARGET)
+endif
+endif
 
 # DESIGN
 dmac_tile_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v))
@@ -507,8 +512,11 @@ eco-readout-unit-bad: $(ECO_SOURCE)/done
 # make grade-dmac_tile-place or grade-flat-timing: they run in a make of
 # their own with GRADE=1200, in the grade's build folder, which is also the
 # layout folder that its checks and views read.
+# The grade always builds with make signoff's thread count, since the
+# stages' results and hashes depend on it.
 GRADE_BUILD := $(BUILD)/grade_1200
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_BUILD) RELEASE_BUILD=$(BUILD) LAYOUT=$(GRADE_BUILD)
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_BUILD) RELEASE_BUILD=$(BUILD) LAYOUT=$(GRADE_BUILD) \
+  THREADS=$(SIGNOFF_THREADS)
 
 ifeq ($(GRADE),)
 grade-%: FORCE
@@ -560,6 +568,36 @@ $(GRADE_BUILD)/source/done: $(GRADE_BUILD)/source/inputs.sha
 
 .PHONY: grade-cases
 grade-cases: $(GRADE_BUILD)/source/done
+
+# The bench of release 1.1 reads its cases from build/eco/source/tests/cases,
+# where short_frames asks for a conflict figure set at 909 ps, so the
+# grade's sign-off runs it against that figure. This check runs every bench
+# run at the grade's period from a folder in which that path leads to the
+# grade's cases: each must pass there, and short_frames must fail on
+# release 1.1's cases.
+GRADE_BENCH_RUNS := workload peak config readout_stall short_frames reset_core reset_stream reset_cross \
+  reset_random reset_ones reset_packet_cut rounding
+
+# $(1) folder, $(2) cases folder, $(3) run
+grade_bench_run = rm -rf $(1); mkdir -p $(1)/build/eco/source/tests; ln -s $(abspath $(2)) $(1)/build/eco/source/tests/cases; \
+  printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/dmac_tb.sv) +test=$(3) \
+    +period_ns=$$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') > $(1)/files.f; \
+  ( cd $(1) && $(call SIM_RUN,files.f,dmac_tb,sim.log) )
+
+.PHONY: grade-bench
+grade-bench: $(GRADE_BUILD)/source/done
+	@folder=$(GRADE_BUILD)/bench; status=0; \
+	for run in $(GRADE_BENCH_RUNS); do \
+	  if $(call grade_bench_run,$$folder/$$run,$(GRADE_CASES),$$run) && grep -q '^BENCH PASS' $$folder/$$run/sim.log; then \
+	    echo "PASS $$run at $(GRADE_PERIOD_PS) ps: $$(grep -m 1 '^FIGURE' $$folder/$$run/sim.log || tail -n 1 $$folder/$$run/sim.log)"; \
+	  else tail -n 5 $$folder/$$run/sim.log; echo "FAIL $$run: see $$folder/$$run/sim.log"; status=1; fi; \
+	done; \
+	if $(call grade_bench_run,$$folder/release,$(ECO_SOURCE)/tests/cases,short_frames); then \
+	  echo "FAIL short_frames on release 1.1's cases: it passed at the grade's period"; status=1; \
+	elif grep -q '^BENCH FAIL .* updates per 1000 cycles' $$folder/release/sim.log; then \
+	  echo "PASS short_frames on release 1.1's cases fails: $$(grep -m 1 '^BENCH FAIL' $$folder/release/sim.log)"; \
+	else tail -n 5 $$folder/release/sim.log; echo "FAIL short_frames on release 1.1's cases: no figure miss"; status=1; fi; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Every view of a level comes from its final database. The GDS, netlist and
@@ -633,6 +671,26 @@ pictures: $(LEVELS:%=$(LAYOUT)/%/final/done)
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
 	fi
 
+# TIMING CLASSES
+# Endpoints of each level's final layout in LAYOUT that fail, or come within
+# CLASSES_SLACK_MAX ps of failing, grouped by register, setup at SS and hold
+# at FF in functional mode. With CLASSES_GRADE=1200 and LAYOUT=build/eco it
+# times release 1.1's layouts against the grade. It builds nothing, sorts
+# misses and judges nothing.
+CLASSES_SLACK_MAX ?= 0
+CLASSES_GRADE ?= $(GRADE)
+
+.PHONY: timing-classes
+timing-classes:
+	@for level in $(LEVELS); do \
+	  test -f $(LAYOUT)/$$level/final/done || { echo "no final layout of $$level in $(LAYOUT)"; exit 1; }; \
+	  $(call logged,$(LAYOUT)/$$level/final/classes.log,GRADE=$(CLASSES_GRADE) LEVEL=$$level BUILD=$(LAYOUT)/$$level \
+	    THREADS=$(THREADS) \
+	    CLASSES_OUT=$(LAYOUT)/$$level/final/classes.txt CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX) \
+	    $(PIN) $(PNR) $(PNR_FLAGS) scripts/timing_classes.tcl) || exit 1; \
+	  echo "$$level, $(LAYOUT)"; cat $(LAYOUT)/$$level/final/classes.txt; \
+	done
+
 # EQUIVALENCE
 # The last netlist of the tile's flow against the RTL: the placed database after
 # scan insertion, EQUIV_STAGE=synth for the synthesized netlist.
@@ -700,16 +758,17 @@ floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/ab
 # Release 1.0 from the RTL to GDS at both levels, the ECO of release 1.1 on
 # it and the 1.2 GHz grade, then the sign-off command on release 1.1 and on
 # the grade at each level, and the project's own checks on both sets of
-# final layouts. Each sign-off run goes beside the next flow or the checks.
+# final layouts. The sign-off runs go in the background beside the next flow
+# or the checks, up to three at a time.
 # Every make call gets the same thread count, because the stages' results
 # and hashes depend on it.
 SIGNOFF_THREADS := 8
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 5
 PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
   scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
-GRADE_CHECKS := floorplan-check floorplan-check-final drop-in scan-shift-dmac_tile scan-shift-dmac_top \
+GRADE_CHECKS := bench floorplan-check floorplan-check-final drop-in scan-shift-dmac_tile scan-shift-dmac_top \
   four-state-netlist flat-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
-CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final
+CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final EQUIV_STAGE=final
 
 # $(1) configuration. Runs in the background, its log under build/signoff.
 signoff_background = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1 &
@@ -719,19 +778,19 @@ signoff:
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) sram-views cells-dmac_tile-final
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract eco-dmac_tile
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(call signoff_background,dmac_tile_eco) job=$$!; \
+	$(call signoff_background,dmac_tile_eco) tile_eco=$$!; \
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final eco-dmac_top || status=1; \
-	wait $$job || status=1; cat $(BUILD)/signoff/dmac_tile_eco.log; \
-	$(call signoff_background,dmac_top_eco) job=$$!; \
-	$(GRADE_MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract || status=1; \
-	wait $$job || status=1; cat $(BUILD)/signoff/dmac_top_eco.log; \
-	$(call signoff_background,dmac_tile_1200) job=$$!; \
-	$(GRADE_MAKE) THREADS=$(SIGNOFF_THREADS) dmac_top-final || status=1; \
-	wait $$job || status=1; cat $(BUILD)/signoff/dmac_tile_1200.log; \
-	$(call signoff_background,dmac_top_1200) job=$$!; \
+	wait $$tile_eco || status=1; cat $(BUILD)/signoff/dmac_tile_eco.log; \
+	$(call signoff_background,dmac_top_eco) top_eco=$$!; \
+	$(GRADE_MAKE) dmac_tile-abstract || status=1; \
+	$(call signoff_background,dmac_tile_1200) tile_grade=$$!; \
+	$(GRADE_MAKE) dmac_top-final || status=1; \
+	wait $$tile_grade || status=1; cat $(BUILD)/signoff/dmac_tile_1200.log; \
+	$(call signoff_background,dmac_top_1200) top_grade=$$!; \
 	for check in $(PROJECT_CHECKS); do $(CHECK_MAKE) LAYOUT=$(ECO) $$check || status=1; done; \
-	wait $$job || status=1; cat $(BUILD)/signoff/dmac_top_1200.log; \
 	for check in $(GRADE_CHECKS); do $(CHECK_MAKE) grade-$$check || status=1; done; \
+	wait $$top_eco || status=1; cat $(BUILD)/signoff/dmac_top_eco.log; \
+	wait $$top_grade || status=1; cat $(BUILD)/signoff/dmac_top_1200.log; \
 	exit $$status
 
 # RELEASE

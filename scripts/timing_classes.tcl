@@ -1,12 +1,11 @@
-# Failing endpoints of a level's final layout, grouped by register: the
-# instance path with bit indices taken off. For each group, the number of
-# endpoints below zero slack and the worst slack, setup at the slow corner
-# and hold at the fast one, in the functional mode of the level's
-# constraints (of the speed grade when GRADE is set). Used to sort a
-# layout's misses into classes before a plan is made; it judges nothing.
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set out $::env(CLASSES_OUT)
+# Endpoints up to this slack in ps count, 0 for the failing ones only
+set slack_max 0.0
+if {[info exists ::env(CLASSES_SLACK_MAX)]} {
+  set slack_max $::env(CLASSES_SLACK_MAX)
+}
 set block_masters {}
 source flow/scripts/config.tcl
 set_thread_count $::env(THREADS)
@@ -32,14 +31,14 @@ set stream [open $out w]
 foreach {delay corner} {max slow min fast} {
   set report_file $out.$delay.rpt
   report_checks -path_delay $delay -corner $corner -format end -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0.0 > $report_file
+    -endpoint_path_count 1 -slack_max $slack_max > $report_file
   set report_stream [open $report_file]
   set report [read $report_stream]
   close $report_stream
   set groups [dict create]
   set total 0
   foreach line [split $report \n] {
-    if {[regexp {^\s*(\S+)\s+(\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s*(\(\w+\))?\s*$} $line -> endpoint cell required arrival slack]} {
+    if {[regexp {^\s*(\S+)\s+(\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\(\w+\))?\s*$} $line -> endpoint cell required arrival slack]} {
       set group [endpoint_group $endpoint]
       incr total
       if {[dict exists $groups $group]} {
@@ -51,7 +50,7 @@ foreach {delay corner} {max slow min fast} {
     }
   }
   set kind [dict get {max setup min hold} $delay]
-  puts $stream "$kind $corner: $total endpoints below zero"
+  puts $stream "$kind $corner: $total endpoints at or below $slack_max ps"
   set rows {}
   dict for {group values} $groups {
     lappend rows [list $group {*}$values]

@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [
-      "build/grade_1200/source/tests/cases"
+      "build/eco/source/tests/cases"
     ],
     "instance": "dut.u_tile0",
     "plusargs": [

@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "build/grade_1200/source/tests/cases"
+      "build/eco/source/tests/cases"
     ],
     "plusargs": [
       "+test=workload",
