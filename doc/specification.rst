@@ -712,3 +712,127 @@ tile of about 21,000 placed cells:
    * - nets rerouted
      - at most 1,200, about 5% of the nets
      - 0
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a faster speed grade of release 1.1. It keeps release 1.1's
+RTL, interface and bench, and lays both levels out anew with ``clk`` at
+833 ps. Releases 1.0 and 1.1 keep their RTL, constraints and scripts, and
+still build from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - 1.2 GHz grade
+   * - ``clk`` in func
+     - 909 ps
+     - 833 ps, uncertainty, corners and OCV as before
+   * - crossings and reset inputs
+     - one core period, 909 ps
+     - one core period, 833 ps
+   * - ``m_axis_*``
+     - 455 ps input and output delay
+     - 455 ps, so the top keeps about 350 ps for insertion, clock to
+       output and the wire to the west edge
+   * - tile ports
+     - 545 ps, 60% of the period
+     - 500 ps, 60% of the period
+   * - ``scan_out`` in func
+     - 91 ps, a tenth of the period
+     - 83 ps, a tenth of the period
+   * - SRAM power for the drop
+     - 1.5, 2.0 and 3.0 mW
+     - 1.64, 2.18 and 3.27 mW, scaled with the clock
+   * - tile outline
+     - 52% starting utilization
+     - the released outline, core and pins
+
+The grade is built by ``make grade-TARGET`` under ``build/grade_1200``.
+The core period stands once, in ``constraints/grade_1200.sdc``, which both
+levels' grade constraints read ahead of release 1.1's own. Each level's
+grade settings, ``flow/LEVEL_1200/config.tcl``, read release 1.0's and
+change only what is listed below.
+
+Misses at 833 ps
+~~~~~~~~~~~~~~~~
+
+Release 1.1's final layouts, timed against the grade, miss setup at SS in
+the tile by 48.9 ps and at the top by 16.4 ps, with no hold miss (record of
+R18). The tile's misses fall in three classes: the banks'
+read-modify-write from ``stage7_data`` into ``stage8_sum`` (97 endpoints,
+-57 ps), the multipliers' products (37 endpoints, -46 ps) and the
+readout's shifted values (9 endpoints, -22 ps). The top misses on four
+endpoints behind ``m_axis_tready`` (-20 ps), and on the minimum period
+that the tile's view gives its clock pin, which is the tile's own setup.
+The arbiter, broadcast and macro inputs have no miss.
+
+Plan
+~~~~
+
+Every class of the tile sits between two registers, so the plan takes the
+picoseconds from the registers and from synthesis, and leaves the
+floorplan and the trees as they are.
+
+- Synthesis for 833 ps. Synthesis estimated release 1.1's tile at +7 ps
+  for 909 ps, which is -69 ps at 833 ps. Given 833 ps it rebuilds the
+  adder and multiplier cones to meet its estimate, for 306 more cells
+  (16,906) and 0.6% more area. At placement the tile then stands at
+  +3.5 ps by the router's estimate, where release 1.1's netlist stood at
+  +54.6 ps for 909 ps, that is -21.4 ps for 833 ps: about 25 ps.
+- LVT scan flops. Every register path has a clock to output and a setup.
+  At SS, for a clock slew of 10 ps and a load of 1.4 fF, the LVT
+  ``SDFHx1`` gives 58.1 ps of clock to output and 24.4 ps of setup where
+  the RVT one gives 80.2 and 35.0 ps, so a path gains 32.7 ps, 34 ps with
+  the late derate. The scan swap gives all 4,109 flops of the tile, which
+  has no synchronizer, the one Vt of the setting ``scan_flop_vt``. At
+  placement the tile went from +3.5 to +12.9 ps, since repair had already
+  closed part of the gap by sizing.
+- SLVT only where synthesis and repair put it. The cap is 32% of
+  instances, and the final tile has 5.3% of its instances in SLVT and the
+  top 8.9%, so no cone is mapped to SLVT by hand.
+- The top keeps its flops in RVT. Synthesis for 833 ps alone takes the
+  ``m_axis_tready`` cone from -20 ps to over +40 ps, since it sees the
+  port's budget against ideal clocks and shortens the path from the port
+  to the readout's control registers.
+- Hold. The LVT flops' clock to output is 22 ps shorter, so hold repair
+  at the fast corner has more to do. The margins stay 10 ps after the
+  tree and 8 ps after routing, and hold inside a tile comes out at +9 ps
+  at FF, which keeps the 4 to 6 ps that flat timing reads worse inside a
+  block than alone.
+- The trees, the macro tree and the repair margins stay release 1.0's.
+
+The cost is power: the tile's sign-off power grows from 34.19 to
+37.25 mW, of which 2.22 mW is the SRAMs' power at 1.2 GHz and 0.84 mW the
+cells' at the higher clock with LVT flops. The tile's drop stays well
+inside 1.0%.
+
+Drop-in
+~~~~~~~
+
+The grade's tile keeps the released core of 2,498 sites by 354 rows
+(setting ``fixed_core_sites``), so its starting utilization follows its
+netlist: 52.7% (make grade-floorplan-check). Its pins are placed from a
+file that ``make pin-template`` writes from release 1.0's tile abstract,
+each on its released layer, place and size. ``make grade-drop-in``
+compares the grade's tile abstract with release 1.0's in size, pins and
+obstructions, and finds them equal, so either tile fits either top.
+
+The bench at 833 ps
+~~~~~~~~~~~~~~~~~~~
+
+The bench takes the core period from the sign-off, but release 1.1's case
+generator sets two numbers of each case for 909 ps: the time-out and the
+least conflict figure of the run ``short_frames``. That run is limited by
+the stream, so its figure per thousand core cycles falls with the core
+period. At 833 ps the generator's rate model gives 1,679 and the design
+gives 1,680, against the least of 1,741 that the case sets for 909 ps. The
+bench and the patch are locked for the grade, and the bench reads its
+cases from release 1.1's folder, so the run stays failed on the grade's
+configurations and stands with its cause in ``tb/pending``, as do
+coverage and mutants, which stop at the same run. ``make grade-bench``
+runs every bench run at 833 ps on cases that the same generator writes
+for 833 ps, whose stimulus and expected readouts equal release 1.1's, and
+shows ``short_frames`` failing on release 1.1's cases.
