@@ -11,17 +11,7 @@ file mkdir $build/final
 # so the top is read from release 1.0's final DEF onto the kit's LEFs and the
 # ECO tile's abstract. The Makefile has compared that abstract with release
 # 1.0's before this script runs.
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform/lef/$macro.lef
-}
-foreach block $block_masters {
-  read_lef [file dirname $build]/$block/abstract/$block.lef
-}
+source flow/scripts/read_lefs.tcl
 set corner slow
 source flow/scripts/read_views.tcl
 

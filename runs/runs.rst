@@ -254,6 +254,63 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R14
      - as R14
+   * - R17
+     - fd2f605
+     - both
+     - survivor of the readout's stage 3 clock gate traced on release 1.1
+       in simulation, shows at no port
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R18
+     - 468bacb
+     - both
+     - release 1.1's final layouts (R16) timed at 833 ps
+     - -48.9 tile, -16.4 top
+     - not read
+     - +6.4 tile, +7.9 top
+     - 0
+     - 0
+     - as R14
+     - as R14
+   * - R19
+     - before 468bacb, without the pin file
+     - dmac_tile
+     - 1.2 GHz grade: synthesis for 833 ps, LVT scan flops, pins placed by
+       the router, SIGNOFF FAIL on the bench's short_frames
+     - +31.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - die 13,395
+     - 21,757 in the final layout
+   * - R20
+     - 468bacb
+     - dmac_tile
+     - 1.2 GHz grade with the released pins, SIGNOFF OPEN
+     - +27.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - die 13,395
+     - 21,204 in the final layout
+   * - R20
+     - 468bacb
+     - dmac_top
+     - 1.2 GHz grade on R20's tile, all but levels passed or open
+     - +59.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - die 127,577 (bounding box)
+     - 24,231 in the final layout
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section

@@ -57,18 +57,8 @@ proc finish {} {
 }
 
 # LAYOUT
-set platform $::env(FLOW_HOME)/platforms/asap7
 if {[catch {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-  }
-  foreach block $block_masters {
-    read_lef [file dirname $build]/$block/abstract/$block.lef
-  }
+  source flow/scripts/read_lefs.tcl
   read_def $def
 } message]} {
   report_check layout 0 "cannot read $def: $message"

@@ -58,11 +58,11 @@ Failing endpoints by class
    * - top, arbiter and broadcast
      - none
      - 0
-     - 
+     - none
    * - hold after the tree, both levels
      - none
      - 0
-     - 
+     - none
 
 The bank's critical path runs from ``stage7_data`` through an AO221 and a
 carry chain of 16 MAJ and FA cells into ``stage8_sum``. Release 1.1's
