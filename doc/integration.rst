@@ -399,6 +399,90 @@ The cell count of the final netlists, from the views of R14:
 
 ``make signoff`` leaves this count in ``build/views/LEVEL/cells.txt``.
 
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 is release 1.1's function at 1.2 GHz, laid out anew at both
+levels (specification, section Release 2.0). Its outline, notch, channels,
+tile places, pins and pin sides are release 1.1's, and its tile abstract
+equals release 1.0's in size, pins and obstructions, so the chip's
+floorplan does not change. Its port budgets are those of release 1.1 but
+for ``clk`` at 833 ps and the crossings bounded to 833 ps. Its
+figures come from run R21, ``make signoff`` from a clean checkout, and its
+views from ``make grade-views`` into ``build/grade_1200/views``. The grade
+is not signed off: both levels give SIGNOFF OPEN, for one bench run whose
+least figure the locked bench sets for 909 ps (README, Status).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - insertion, slow
+     - insertion, typical
+     - insertion, fast
+   * - ``clk``
+     - 833 ps
+     - 321 to 367 ps
+     - 240 to 281 ps
+     - 194 to 231 ps
+   * - ``isp_clk``
+     - 1,818 ps
+     - 83 to 92 ps
+     - 62 to 70 ps
+     - 50 to 56 ps
+   * - ``clk`` of ``dmac_tile``
+     - 833 ps
+     - 158 to 185 ps
+     - 117 to 138 ps
+     - 94 to 112 ps
+
+The mean clock arrival at the top's port registers is 356.9, 265.8 and
+214.7 ps on ``clk`` and 103.7, 75.8 and 60.1 ps on ``isp_clk`` (SS, TT,
+FF), with every port register within 4.9 ps of the mean. The top's tree is
+about 40 ps shorter than release 1.1's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - slow
+     - typical
+     - fast
+   * - ``m_axis_tvalid`` from ``clk``
+     - 511.7 ps
+     - 376.6 ps
+     - 300.6 ps
+   * - ``s_axis_tready`` from ``isp_clk``
+     - 272.6 ps
+     - 188.9 ps
+     - 142.1 ps
+   * - ``ro_valid`` of ``dmac_tile`` from ``clk``
+     - 277.1 ps
+     - 197.9 ps
+     - 153.2 ps
+
+Power and drop at 1.2 GHz, with the SRAMs at 1.64, 2.18 and 3.27 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, workload at TT
+     - drop, VDD / VSS
+     - share of the 3%
+   * - ``dmac_tile``
+     - 37.25 mW
+     - 0.83% / 0.46%
+     - 1.0%
+   * - ``dmac_top``, with its four tiles
+     - 178.5 mW
+     - 1.67% / 1.74%
+     - 2.0%
+
+The tile's worst VDD point is its clock root buffer, at 5.8 mV. The bump
+array and its pads are those under Power.
+
 What the chip provides
 ----------------------
 

@@ -23,7 +23,7 @@ Top-level ports
      - 1
      - in
      -
-     - core clock, 909 ps
+     - core clock, 909 ps (833 ps in the 1.2 GHz grade)
    * - ``rst_n``
      - 1
      - in

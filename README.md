@@ -8,7 +8,7 @@ into 8,192 persistent 24-bit pre-activations held in SRAM. A readout
 streams them out through ReLU and a shift requantizer. It is built on
 ASAP7 with the product's restricted cell list as a top level (`dmac_top`)
 with four hardened tiles (`dmac_tile`), 66 SRAM macros in all, at
-1.1 GHz.
+1.1 GHz, and as a 1.2 GHz grade of the same function (release 2.0).
 
 ![dmac_top after routing, run R11; release 1.1 keeps this layout](runs/img/dmac_top_final.png)
 
@@ -57,13 +57,68 @@ The cell-list script counts the final netlists by threshold voltage
 | `dmac_tile` | 4,091 | 16,305 | 1,193 (5.5%) | 14 | 0 |
 | `dmac_top` | 1,891 | 19,759 | 1,781 (7.6%) | 14 | 0 |
 
+## The 1.2 GHz grade (release 2.0)
+
+![dmac_top of the 1.2 GHz grade after routing, run R21](runs/img/dmac_top_1200_final.png)
+
+Release 2.0 is release 1.1's RTL, interface and bench laid out anew at
+both levels with `clk` at 833 ps (specification, section Release 2.0). It
+is built from commit 1a41f25. Every figure below comes from run R21,
+`make signoff` from a clean checkout at that commit, unless the row names
+another run. The plan, the misses of release 1.1 at 833 ps and each layout
+attempt are in the records of R18 to R20.
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| core clock, setup | 833 ps at SS with 5% OCV | tile +27.9 ps, top +59.0 ps | R21, 1a41f25 |
+| hold | SS and FF | tile +9.3 ps, top +9.2 ps | R21, 1a41f25 |
+| stream clock | 1,818 ps, crossings bounded to 833 ps | met, inside the top's setup figure | R21, 1a41f25 |
+| flat timing across the hierarchy | no negative slack | setup +22.6 ps at SS, hold +9.5 ps at FF | R21, 1a41f25 |
+| sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R21, 1a41f25 |
+| peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak) | R21, 1a41f25 |
+| bench | every run passes | 11 of 12; short_frames fails its least figure, set for 909 ps (see Status) | R21, 1a41f25 |
+| cells, tile | 36,000 planned | 16,892 synthesized, 21,204 in the final layout | R21, 1a41f25 |
+| cells, top | 24,000 planned | 13,758 synthesized, 24,231 in the final layout | R21, 1a41f25 |
+| off-list instances | 0 at every level | 0 at both levels | R21, 1a41f25 |
+| SLVT share | at most 32% at each level | tile 5.3%, top 8.9% | R21, 1a41f25 |
+| tile outline | the released outline, port edge and pin order | 137.05 x 97.74 um, abstract equal to release 1.0's, 52.7% at start | R21, 1a41f25 |
+| top outline | the released L, notch, channels and pin sides | 437.51 x 291.60 um box, 127,577 um2, channels 11.99 um | R21, 1a41f25 |
+| static IR drop, tile | 1.0% of the 3% per rail | 0.83% on the worse rail | R21, 1a41f25 |
+| static IR drop, top | 2.0% of the 3% per rail | 1.74% on the worse rail | R21, 1a41f25 |
+| power, workload at TT | reported | tile 37.25 mW, top 178.5 mW | R21, 1a41f25 |
+| mutants and coverage | as release 1.1 | not measured on the grade's configurations, which stop at short_frames; release 1.1's RTL and bench give R14's figures | R14, 46b550c |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels, every other check passes | R21, 1a41f25 |
+
+The cell-list script counts the grade's final netlists by threshold
+voltage (R21):
+
+| level | LVT | RVT | SLVT | off-list |
+| --- | --- | --- | --- | --- |
+| `dmac_tile` | 4,248 (20.0%) | 15,838 | 1,118 (5.3%) | 0 |
+| `dmac_top` | 2,206 (9.1%) | 19,875 | 2,150 (8.9%) | 0 |
+
 ## Status
 
 Release 1.1 is built from commit 46b550c. Both levels give SIGNOFF PASS
 on their release 1.1 configurations in one `make signoff` from a clean
 checkout (R14), with the project's own checks passing on the final
-layouts, and pass the release bars (R15). Nothing stands in
-`signoff/pending`.
+layouts, and pass the release bars (R15). R21 repeats this at
+1a41f25.
+
+Release 2.0, the 1.2 GHz grade, is not signed off. Its timing, layout,
+power, drop and every project check pass at both levels (R21), but both
+levels give SIGNOFF OPEN, and so the release bars fail (R22). The bench's
+run short_frames is limited by the stream, so its figure per thousand
+core cycles falls with the core period: at 833 ps the case generator's
+rate model gives 1,679 and the design 1,680. The locked bench reads
+release 1.1's cases, whose least figure of 1,741 the generator sets for
+909 ps. That run fails on the grade's configurations, and coverage and
+mutants stop at it. These items stand with their cause in `tb/pending`.
+`make grade-bench` runs all twelve bench runs at 833 ps on cases that
+the same generator writes for 833 ps, with release 1.1's stimulus and
+expected readouts, and they pass. Closing the items needs the generator
+to take the core period of the run, a change to the bench, which is
+locked for this release.
 
 What changed since release 1.0 (commit be3b243):
 
@@ -83,28 +138,66 @@ What changed since release 1.0 (commit be3b243):
   levels (with faults on the top's final layout), and scan shift and
   four-state simulation on the final netlists.
 
-Release 1.0 is still built from this checkout: its RTL, constraints and
-scripts are unchanged, `make dmac_tile-final dmac_top-final` builds it
+Release 1.0 is still built from this checkout. Its RTL is unchanged, and
+its constraints and scripts changed only in form for the grade: the
+constraints take the core period as a variable whose default is 909 ps,
+and the scripts read their settings and LEFs through shared files. R21
+rebuilt both levels of release 1.0, and release 1.1's tile, into final
+DEFs equal byte for byte to those of R16. `make dmac_tile-final dmac_top-final` builds it
 under `build/dmac_tile` and `build/dmac_top`, and
 `signoff/dmac_tile.toml` and `signoff/dmac_top.toml` sign it off. Its
 figures are those of R11 at commit be3b243.
 
+What the grade adds:
+
+- `constraints/grade_1200.sdc` holds the core period, which both levels'
+  grade constraints read ahead of release 1.1's. `flow/LEVEL_1200` holds
+  each level's grade settings: the released tile core and pins, and LVT
+  scan flops in the tile.
+- `make grade-TARGET` runs any target for the grade in
+  `build/grade_1200`, such as `make grade-dmac_top-final` or
+  `make grade-views`.
+- `signoff/dmac_tile_1200.toml` and `signoff/dmac_top_1200.toml` sign the
+  grade off with its locked limits. The open list is `tb/pending`.
+
 Open points:
 
+- Release 2.0 is not signed off, for the bench item above.
+- The grade's tile drops 0.83% on VDD against its 1.0% share, at its
+  clock root buffer, where release 1.1's dropped 0.42%.
 - The bump array (43.2 um per rail, 8 um pads) is a requirement on the
   chip that a package must confirm (integration notes, section Power).
 - Fourteen surviving mutants remain in each release, none of them visible
   at a port (record of R9). Top mutant 19 only moves the cycle at which a
   later configuration header acts, which the Interface does not fix.
+- The tile's survivor that holds the readout's stage 3 clock gate open
+  (number 21 in the draw of release 1.0, 24 in that of release 1.1) was
+  traced again on the rounding readout (record of R17). It changes no
+  value at the top's ports and no `ro_valid` or valid `ro_data` of a
+  tile, also while `m_axis_tready` holds the output back, because stage 3
+  never holds a row. It shows only at a tile's `ro_data` for one cycle
+  after the first edge of a clear or reset, while `ro_valid` is low,
+  which the Interface leaves undefined, so the bench is not changed. The
+  other survivors of release 1.1 were not traced again.
 - The SRAM timing rests on typical-only views with a derate.
 - The top's final DEF of release 1.1 is release 1.0's own, and the
   sign-off refuses a frozen start equal to the final layout. So the top's
-  configuration of release 1.1 has no frozen table, and its ECO stage
+  configuration of release 1.1 has no frozen table, where the statement of
+  work asks one of every ECO configuration, and its ECO stage
   compares the tile's abstract with release 1.0's instead (record of R13
   and R14). The ECO row for the top in the table above comes from R14,
   whose frozen check compared the DEF with a copy of itself.
 
 ## Using the repository
+
+Each release builds from this checkout:
+
+| release | what it is | command | build folder | sign-off configurations |
+| --- | --- | --- | --- | --- |
+| 1.0 | the RTL and flow as frozen, 1.1 GHz | `make dmac_tile-final dmac_top-final` | `build/dmac_tile`, `build/dmac_top` | `signoff/dmac_tile.toml`, `signoff/dmac_top.toml` |
+| 1.1 | rounding readout, an ECO on 1.0's layouts | `make eco` | `build/eco` | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
+| 2.0 | 1.1's function at 1.2 GHz, laid out anew | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
+
 
 The sign-off command `signoff`, installed on the build machine, is the
 project's sign-off and is needed to run the checks. The design tools, their
@@ -112,27 +205,43 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 
 - `make ci` is the test command, and `bash .ci/run` installs what it needs
   and runs it. It runs the sign-off's lock, design, bench, mutants and
-  coverage checks at both levels of both releases, the run rounding on
+  coverage checks at both levels of releases 1.0 and 1.1, the lock and
+  design checks on the grade's configurations, the run rounding on
   release 1.0 (which must fail), the readout's unit bench on both
   releases (which must fail on 1.0), the cell-list check and its bad case,
   synthesis and placement of the tile, equivalence of the placed tile with
-  the RTL, the early sign-off of both levels, and the project's floorplan,
-  scan shift and four-state checks with their bad cases.
-- `make dmac_tile-final` and `make dmac_top-final` build a level to GDS.
+  the RTL, the early sign-off of both levels and of the grade's placed
+  tile, and the project's floorplan, scan shift and four-state checks with
+  their bad cases.
+- `make dmac_tile-final` and `make dmac_top-final` build a level of
+  release 1.0 to GDS.
 - `make eco` applies the ECO of release 1.1 to release 1.0's databases,
   into `build/eco`.
+- `make grade-dmac_tile-final`, `make grade-dmac_top-final` and any other
+  `make grade-TARGET` build the 1.2 GHz grade in `build/grade_1200`.
+  `make grade-bench` runs the bench at 833 ps on the grade's cases, and
+  `make grade-drop-in` compares the grade's tile abstract with release
+  1.0's. `make pin-template` writes the grade tile's pin file from release
+  1.0's abstract.
 - `make signoff` rebuilds release 1.0 from a clean checkout, applies the
-  ECO, runs the sign-off of release 1.1 at both levels, and runs the
-  project's own checks on its final layouts: the readout's unit bench,
-  floorplan (placed tile, both final layouts, top faults), scan shift
-  through every chain, four-state reset, flat timing, SRAM view timing and
-  the hand-off views.
-- `make release` runs the release bars on both levels of release 1.1 after
-  `make signoff`.
+  ECO, builds the grade, runs the sign-off of release 1.1 and of the grade
+  at both levels, and runs the project's own checks on both sets of final
+  layouts: the readout's unit bench and the abstract comparison with a
+  moved pin (release 1.1), the grade's bench at 833 ps and drop-in check,
+  floorplan (placed tile, both final layouts, top faults on release 1.1),
+  scan shift through every chain, four-state reset, flat timing, SRAM view
+  timing, the cell count by Vt, equivalence of the grade's final tile with
+  the RTL, and the hand-off views.
+- `make release` runs the release bars on both levels of release 1.1 and
+  of the grade after `make signoff`.
 - `make views` builds the hand-off views of release 1.1 (GDS, LEF,
   Liberty at three corners, netlist, SPEF, SDC of each mode) into
-  `build/views/`; with `LAYOUT=build` they come from release 1.0. The
-  project's checks take `LAYOUT` the same way.
+  `build/views/`; with `LAYOUT=build` they come from release 1.0, and
+  `make grade-views` builds the grade's into `build/grade_1200/views/`.
+  The project's checks take `LAYOUT` the same way.
+- `make timing-classes` groups the failing endpoints of the final layouts
+  in `LAYOUT` by register, for the grade's constraints with
+  `CLASSES_GRADE=1200`.
 - `build/` holds every result and is never committed.
 
 ## Layout of the repository
@@ -140,14 +249,14 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 | folder | contents |
 | --- | --- |
 | `rtl/` | RTL: `common/` wrappers, `tile/`, `top/`; `models/` behavioural macro models for simulation |
-| `tb/` | testbenches |
+| `tb/` | testbenches and the open items (`tb/pending`) |
 | `model/` | reference model and case generator |
 | `tests/` | generated cases and bad inputs of the project's checks |
-| `eco/` | the patch of release 1.1 and the ECO scripts |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view scripts, settings by level |
-| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures |
-| `signoff/` | sign-off configurations, locked limits, design descriptions, pending items |
+| `eco/` | the patch of release 1.1 and the ECO scripts of both levels |
+| `constraints/` | SDC by level and mode, and the 1.2 GHz grade's period and SDC by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view scripts, settings by level and grade |
+| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures, abstract comparison, pin template, the grade's cases, timing classes |
+| `signoff/` | sign-off configurations, locked limits, design descriptions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, their records and excerpts of the sign-off reports |
 | `tools/` | everything specific to the design tools |
