@@ -311,8 +311,34 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - die 127,577 (bounding box)
      - 24,231 in the final layout
+   * - R21
+     - 1a41f25
+     - both
+     - make signoff from a clean checkout: release 1.1 SIGNOFF PASS at
+       both levels with R14's figures, the 1.2 GHz grade SIGNOFF OPEN at
+       both levels on the bench item of ``tb/pending``
+     - +27.9 tile, +59.0 top (grade)
+     - 0
+     - +9.3 tile, +9.2 top (grade)
+     - 0
+     - 0
+     - as R20
+     - as R20
+   * - R22
+     - 1a41f25
+     - both
+     - release bars after R21: release 1.1 SIGNOFF PASS at both levels,
+       the grade SIGNOFF FAIL on the same open items
+     - as R21
+     - 0
+     - as R21
+     - 0
+     - 0
+     - as R21
+     - as R21
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
-Flat timing across both levels. R13 and R14 share one record. Cell counts
+Flat timing across both levels. R13 and R14 share one record, as do R19
+and R20, and R21 and R22. Cell counts
 of the routed stages exclude fill.
