@@ -102,7 +102,7 @@ voltage (R21):
 Release 1.1 is built from commit 46b550c. Both levels give SIGNOFF PASS
 on their release 1.1 configurations in one `make signoff` from a clean
 checkout (R14), with the project's own checks passing on the final
-layouts, and pass the release bars (R15). R21 repeats this at
+layouts, and pass the release bars (R15). R21 and R22 repeat this at
 1a41f25.
 
 Release 2.0, the 1.2 GHz grade, is not signed off. Its timing, layout,
