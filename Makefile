@@ -314,11 +314,16 @@ dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 # ECO: RELEASE 1.1
 # Release 1.0 builds as above and is the ECO's start. The patch in eco/
 # brings the RTL, model and bench of release 1.1 into a copy under
-# build/eco/source, where the copy's generator writes every case anew. The
-# ECO takes the changed cones of the new synthesis into the tile's routed
-# database. The top keeps its layout and takes the new tile's layout and views.
+# build/eco/source, where the copy's generator writes every case anew: in
+# tests/cases for 909 ps, and in a folder of its own for the 1.2 GHz grade's
+# core period, which the grade's runs name with +cases. The ECO takes the
+# changed cones of the new synthesis into the tile's routed database. The
+# top keeps its layout and takes the new tile's layout and views.
 ECO := $(RELEASE_BUILD)/eco
 ECO_SOURCE := $(ECO)/source
+GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period //p' constraints/grade_1200.sdc)
+GRADE_PERIOD_NS := $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
+GRADE_CASES := $(ECO_SOURCE)/tests/cases_$(GRADE_PERIOD_PS)ps
 ECO_PATCH := eco/release_1_1.patch
 ECO_COPIED := rtl tb model tests
 ECO_COPIED_FILES := $(sort $(wildcard rtl/*/*.v tb/*.sv model/*.py tests/cases/*/*))
@@ -327,7 +332,7 @@ dmac_tile_ECO_RTL := $(dmac_tile_BASE_RTL:%=$(ECO_SOURCE)/%)
 dmac_top_ECO_RTL := $(dmac_top_BASE_RTL:%=$(ECO_SOURCE)/%)
 
 $(ECO_SOURCE)/inputs.sha: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES))
+	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES) scripts/compare_cases.py,$(GRADE_PERIOD_PS))
 
 $(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs.sha
 	@echo "release 1.1 sources in $(ECO_SOURCE)"
@@ -335,7 +340,12 @@ $(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs.sha
 	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	@patch -s -p1 --fuzz=0 -d $(ECO_SOURCE) < $(ECO_PATCH)
 	@$(call logged,$(ECO_SOURCE)/cases.log,python3 $(ECO_SOURCE)/model/generate_cases.py)
-	$(call hash_outputs,$(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/tests/cases/*/*)
+	@$(call logged,$(ECO_SOURCE)/cases_$(GRADE_PERIOD_PS)ps.log,python3 $(ECO_SOURCE)/model/generate_cases.py \
+	  --core-period-ns $(GRADE_PERIOD_NS) --out $(GRADE_CASES))
+	@python3 scripts/compare_cases.py $(ECO_SOURCE)/tests/cases $(GRADE_CASES) > $(ECO_SOURCE)/cases_compare.log \
+	  || { cat $(ECO_SOURCE)/cases_compare.log; exit 1; }
+	$(call hash_outputs,$(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/tests/cases/*/* \
+	  $(GRADE_CASES)/*/*)
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/done
@@ -541,62 +551,52 @@ drop-in: $(BUILD)/dmac_tile/abstract/done $(RELEASE_BUILD)/dmac_tile/abstract/do
 	  $(BUILD)/dmac_tile/abstract/dmac_tile.lef
 endif
 
-# THE GRADE'S CASES
-# The bench of release 1.1 with the cases of its generator at the grade's
-# core period. The generator derives two numbers from the period: each run's
-# time-out and the least conflict figure of short_frames. Every stimulus and
-# expected readout must stay release 1.1's.
-GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period //p' constraints/grade_1200.sdc)
-GRADE_CASES := $(GRADE_BUILD)/source/tests/cases
-
-$(GRADE_BUILD)/source/inputs.sha: FORCE $(ECO_SOURCE)/done
-	$(call hash_inputs,scripts/grade_cases.py constraints/grade_1200.sdc $(ECO_SOURCE)/outputs.sha,$(GRADE_PERIOD_PS))
-
-$(GRADE_BUILD)/source/done: $(GRADE_BUILD)/source/inputs.sha
-	@echo "cases of the 1.2 GHz grade in $(GRADE_CASES), core period $(GRADE_PERIOD_PS) ps"
-	@rm -rf $(GRADE_CASES)
-	@$(call logged,$(@D)/cases.log,python3 scripts/grade_cases.py --model $(ECO_SOURCE)/model \
-	  --period-ns $$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') --out $(GRADE_CASES))
-	@for case in $(ECO_SOURCE)/tests/cases/*/; do \
-	  name=$$(basename $$case); \
-	  for file in stimulus.hex expected.hex; do \
-	    if [ -f $$case/$$file ] && ! cmp -s $$case/$$file $(GRADE_CASES)/$$name/$$file; then \
-	      echo "FAILED: $(GRADE_CASES)/$$name/$$file differs from release 1.1's"; exit 1; fi; \
-	  done; \
-	done
-	$(call hash_outputs,$(GRADE_CASES)/*/*)
-
-.PHONY: grade-cases
-grade-cases: $(GRADE_BUILD)/source/done
-
-# The bench of release 1.1 reads its cases from build/eco/source/tests/cases,
-# where short_frames asks for a conflict figure set at 909 ps, so the
-# grade's sign-off runs it against that figure. This check runs every bench
-# run at the grade's period from a folder in which that path leads to the
-# grade's cases: each must pass there, and short_frames must fail on
-# release 1.1's cases.
+# THE GRADE'S BENCH
+# Release 1.1's bench at the grade's core period, on the cases that its
+# generator writes for that period (make eco-source). Every run must pass.
+# Two bad inputs must fail on the figure of short_frames: release 1.1's
+# cases, whose least figure is set for 909 ps, and the grade's case with its
+# least figure set one update above the figure that the grade's run measures.
+# The cases' own comparison must refuse a stimulus word changed by one bit.
 GRADE_BENCH_RUNS := workload peak config readout_stall short_frames reset_core reset_stream reset_cross \
   reset_random reset_ones reset_packet_cut rounding
+GRADE_BENCH := $(RELEASE_BUILD)/grade_bench
 
 # $(1) folder, $(2) cases folder, $(3) run
-grade_bench_run = rm -rf $(1); mkdir -p $(1)/build/eco/source/tests; ln -s $(abspath $(2)) $(1)/build/eco/source/tests/cases; \
+grade_bench_run = rm -rf $(1); mkdir -p $(1); \
   printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/dmac_tb.sv) +test=$(3) \
-    +period_ns=$$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') > $(1)/files.f; \
+    +period_ns=$(GRADE_PERIOD_NS) +cases=$(abspath $(2)) > $(1)/files.f; \
   ( cd $(1) && $(call SIM_RUN,files.f,dmac_tb,sim.log) )
 
+# $(1) folder, $(2) cases folder: short_frames must fail on its figure
+grade_bench_refused = if $(call grade_bench_run,$(1),$(2),short_frames); then \
+    echo "FAIL short_frames on $(2) passed at $(GRADE_PERIOD_PS) ps"; status=1; \
+  elif grep -q '^BENCH FAIL .* updates per 1000 cycles' $(1)/sim.log; then \
+    echo "PASS short_frames on $(2) fails: $$(grep -m 1 '^BENCH FAIL' $(1)/sim.log)"; \
+  else tail -n 5 $(1)/sim.log; echo "FAIL short_frames on $(2): no figure miss"; status=1; fi
+
 .PHONY: grade-bench
-grade-bench: $(GRADE_BUILD)/source/done
-	@folder=$(GRADE_BUILD)/bench; status=0; \
+grade-bench: $(ECO_SOURCE)/done
+	@folder=$(GRADE_BENCH); status=0; \
 	for run in $(GRADE_BENCH_RUNS); do \
 	  if $(call grade_bench_run,$$folder/$$run,$(GRADE_CASES),$$run) && grep -q '^BENCH PASS' $$folder/$$run/sim.log; then \
 	    echo "PASS $$run at $(GRADE_PERIOD_PS) ps: $$(grep -m 1 '^FIGURE' $$folder/$$run/sim.log || tail -n 1 $$folder/$$run/sim.log)"; \
 	  else tail -n 5 $$folder/$$run/sim.log; echo "FAIL $$run: see $$folder/$$run/sim.log"; status=1; fi; \
 	done; \
-	if $(call grade_bench_run,$$folder/release,$(ECO_SOURCE)/tests/cases,short_frames); then \
-	  echo "FAIL short_frames on release 1.1's cases: it passed at the grade's period"; status=1; \
-	elif grep -q '^BENCH FAIL .* updates per 1000 cycles' $$folder/release/sim.log; then \
-	  echo "PASS short_frames on release 1.1's cases fails: $$(grep -m 1 '^BENCH FAIL' $$folder/release/sim.log)"; \
-	else tail -n 5 $$folder/release/sim.log; echo "FAIL short_frames on release 1.1's cases: no figure miss"; status=1; fi; \
+	$(call grade_bench_refused,$$folder/release,$(ECO_SOURCE)/tests/cases); \
+	figure=$$(sed -n 's/^FIGURE conflict_deltas_per_kcycle //p' $$folder/short_frames/sim.log); \
+	if [ -z "$$figure" ]; then echo "FAIL no figure of short_frames at $(GRADE_PERIOD_PS) ps"; status=1; else \
+	  above=$$folder/above_cases; rm -rf $$above; mkdir -p $$above; cp -r $(GRADE_CASES)/short_frames $$above/; \
+	  sed -i "5s/.*/$$(printf '%08x' $$((figure + 1)))/" $$above/short_frames/counts.hex; \
+	  echo "short_frames with its least figure at $$((figure + 1)), one above the $$figure measured"; \
+	  $(call grade_bench_refused,$$folder/above,$$above); \
+	fi; \
+	bad=$$folder/bad_cases; rm -rf $$bad; cp -r $(GRADE_CASES) $$bad; \
+	word=$$(sed -n 2p $$bad/workload/stimulus.hex); word=$${word%?}$$(printf '%x' $$((0x$${word: -1} ^ 1))); \
+	sed -i "2s/.*/$$word/" $$bad/workload/stimulus.hex; \
+	if python3 scripts/compare_cases.py $(ECO_SOURCE)/tests/cases $$bad > $$folder/bad_cases.log 2>&1; then \
+	  echo "FAIL the case comparison took a changed stimulus word"; status=1; \
+	else echo "PASS the case comparison refuses a changed stimulus word: $$(grep -m 1 workload $$folder/bad_cases.log)"; fi; \
 	exit $$status
 
 # HAND-OFF VIEWS
