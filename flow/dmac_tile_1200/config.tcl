@@ -16,3 +16,10 @@ set scan_flop_vt L
 # The released tile's pins, each on its released layer and place
 # (make pin-template writes the file from release 1.0's abstract).
 set pin_template flow/dmac_tile_1200/pins.tcl
+
+# POWER GRID
+# The core's straps stop at the weight SRAMs' halo, so the VDD rail of the row
+# beneath them reaches the straps only at its ends, 37.8 um apart. At 833 ps
+# the clock tree's root landed in its middle and read the tile's worst drop
+# (0.83% of VDD in R21). Stretches longer than this get a placement blockage.
+set rail_feed_span 25.0

@@ -63,6 +63,9 @@ source flow/scripts/scan_swap.tcl
 
 # POWER GRID
 source flow/scripts/power_grid.tcl
+if {[info exists rail_feed_span]} {
+  source flow/scripts/rail_blockages.tcl
+}
 
 # OUTPUT
 report_design_area
