@@ -806,8 +806,8 @@ floorplan and the trees as they are.
 
 The cost is power: the tile's sign-off power grows from 34.19 to
 37.25 mW, of which 2.22 mW is the SRAMs' power at 1.2 GHz and 0.84 mW the
-cells' at the higher clock with LVT flops. The tile's drop stays well
-inside 1.0%.
+cells' at the higher clock with LVT flops. The tile's drop depends on
+where the clock tree's root stands (section Drop at the clock root).
 
 Drop-in
 ~~~~~~~
@@ -820,19 +820,118 @@ each on its released layer, place and size. ``make grade-drop-in``
 compares the grade's tile abstract with release 1.0's in size, pins and
 obstructions, and finds them equal, so either tile fits either top.
 
+Drop at the clock root
+~~~~~~~~~~~~~~~~~~~~~~
+
+In R21 the grade's tile dropped 0.83% of VDD (5.78 mV) at its clock
+root buffer ``clkbuf_0_clk``, while its VSS dropped 0.46% and release
+1.1's tile 0.42%. The root is the same cell in both, and it draws less in
+the grade, so its place is the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root buffer (R21)
+     - release 1.1
+     - 1.2 GHz grade
+   * - cell
+     - ``BUFx12f_ASAP7_75t_L``
+     - ``BUFx12f_ASAP7_75t_L``
+   * - power, workload at TT
+     - 32.8 uW
+     - 19.4 uW
+   * - place
+     - (62.80, 42.39) um
+     - (69.66, 45.36) um, the last row beneath the weight SRAMs
+   * - VDD rail, feeds
+     - a via stack to the M5 straps every 2.7 um
+     - none from x = 49.98 to 87.78 um
+
+The core's M5 straps stop at the weight SRAMs' halo, where each SRAM's
+own grid takes over. The VDD rail at y = 45.63 um, the top edge of the row
+beneath them, falls inside that stop, so over 37.8 um it reaches the
+straps and the M6 landing points only at its two ends. Its VSS rail, at
+the row's lower edge, is fed at every strap. Release 1.1's tree put its
+root eleven rows lower. The grade's tree, built for a different netlist,
+put it in the middle of that stretch, 18.9 um from the nearest feed.
+
+The grade's tile settings now keep every cell off such a rail. After the
+grid, ``flow/scripts/rail_blockages.tcl`` finds each stretch of rail
+between feeds longer than ``rail_feed_span`` (25 um) and puts a placement
+blockage over both rows beside it, leaving out taps and end caps. In the
+grade's tile it finds that one stretch. The grid, the strap landings and
+the abstract are as released (``make grade-drop-in``), and releases 1.0
+and 1.1 do not set it. The root now stands at (66.85, 45.09) um, one row
+lower, on a rail fed at every strap. The tile's worst points are then the
+SRAM clock buffers in the channels between register file pairs, as in
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade's tile
+     - R21
+     - R23
+   * - VDD drop
+     - 0.83%, at ``clkbuf_0_clk``
+     - 0.54%, at ``sram_clock_buffer_6``
+   * - VSS drop
+     - 0.46%, at ``sram_clock_buffer_4``
+     - 0.51%, at ``sram_clock_buffer_12``
+   * - power, workload at TT
+     - 37.25 mW
+     - 37.41 mW
+   * - setup at SS, hold at FF
+     - +27.9 ps, +9.3 ps
+     - +25.9 ps, +8.7 ps
+
 The bench at 833 ps
 ~~~~~~~~~~~~~~~~~~~
 
-The bench takes the core period from the sign-off, but release 1.1's case
-generator sets two numbers of each case for 909 ps: the time-out and the
-least conflict figure of the run ``short_frames``. That run is limited by
-the stream, so its figure per thousand core cycles falls with the core
-period. At 833 ps the generator's rate model gives 1,679 and the design
-gives 1,680, against the least of 1,741 that the case sets for 909 ps. The
-bench and the patch are locked for the grade, and the bench reads its
-cases from release 1.1's folder, so the run stays failed on the grade's
-configurations and stands with its cause in ``tb/pending``, as do
-coverage and mutants, which stop at the same run. ``make grade-bench``
-runs every bench run at 833 ps on cases that the same generator writes
-for 833 ps, whose stimulus and expected readouts equal release 1.1's, and
-shows ``short_frames`` failing on release 1.1's cases.
+The bench takes the core period from the sign-off, and release 1.1's case
+generator derives two numbers of each case from a core period: the
+time-out, and the least conflict figure of the run ``short_frames``, 95%
+of its rate model at the ratio of the stream clock to the core clock. That
+run is limited by the stream, so its figure per thousand core cycles falls
+with the core period. At 833 ps the model gives 1,679 and the design
+1,680, against the least of 1,741 that the generator sets for 909 ps.
+
+The generator therefore takes the core period and the cases folder as
+arguments (``--core-period-ns``, ``--out``), and the bench reads its
+cases from the folder that the plusarg ``+cases`` names, release 1.1's
+folder when none is given. ``make eco-source`` writes one set for 909 ps
+in ``tests/cases`` and one for the grade in ``tests/cases_833ps``, and
+each grade run names the second. We chose a folder for each period over
+a bar that the bench derives from both clocks for three reasons.
+
+- The least figure comes from the generator's rate model of the
+  compactor, lists and arbiter, and the time-out from its estimate of
+  each run's cycles. A bar in the bench would need a second copy of that
+  model in SystemVerilog, or a scaling rule that holds only where a run is
+  bound by the stream.
+- Release 1.1's cases stay byte for byte R21's, so each of its bars,
+  1,741 included, is unchanged. A bar derived in the bench could round
+  differently at 909 ps.
+- A configuration reads another period's cases only where its own runs
+  name that folder, and a wrong folder shows: the grade's
+  ``short_frames`` fails on release 1.1's cases.
+
+``scripts/compare_cases.py`` requires both sets to hold the same stimulus
+and expected readouts, byte for byte, and to differ only in the
+time-outs (every run, at the same number of cycles) and in the least
+figure of ``short_frames`` (1,741 at 909 ps, 1,595 at 833 ps). No check,
+run, seed or watchdog of the bench changes, and the other eleven runs keep
+their bars. ``make grade-bench`` runs all twelve runs at 833 ps on the
+grade's set, and shows three bad inputs refused: ``short_frames`` on
+release 1.1's cases, ``short_frames`` with its least figure set one above
+the figure that the grade's run measures, and a stimulus word changed by
+one bit in the case comparison.
+
+The run ``peak`` gives 1,999 deltas per thousand cycles at 833 ps, where
+release 1.1 gives 2,000. The design loses no update. It issues the
+window's 8,192 updates in 4,096 cycles, two in every cycle. The bench
+takes the window's edges at the stream clock edges that accept the two
+marked beats and counts the core clock edges between them. At 833 ps those
+edges are 1,877 stream periods apart, which is 4,096.5 core periods, so
+the bench counts 4,097 cycles. At 909 ps a stream period is exactly two
+core periods and the count is 4,096.
