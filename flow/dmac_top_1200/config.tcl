@@ -1,3 +1,12 @@
 # The top of the 1.2 GHz grade: release 1.0's settings (flow/dmac_top), with
 # the changes below.
 source flow/dmac_top/config.tcl
+
+# PORT BUFFERS
+# In R23 setup repair at placement took out the buffer of m_axis_tready.
+set keep_input_buffers 1
+
+# TIMING REPAIR
+# The repair stages read flow/dmac_top_1200/repair.sdc after the
+# constraints (the sign-off reads the constraints alone).
+set repair_sdc_file flow/dmac_top_1200/repair.sdc

@@ -10,6 +10,7 @@ read_db $build/place/place.odb
 set corners {slow fast}
 source flow/scripts/read_views.tcl
 read_modes
+read_repair_constraints -mode func
 # Functional mode leaves scan_en free, so that it gets its buffer tree.
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -217,6 +218,7 @@ detailed_placement
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 read_modes
+read_repair_constraints -mode func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 puts "after the tree, before repair:"

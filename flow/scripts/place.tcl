@@ -10,6 +10,7 @@ read_db $build/floorplan/floorplan.odb
 set corner slow
 source flow/scripts/read_views.tcl
 read_sdc $sdc_file
+read_repair_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST GLOBAL PLACEMENT
@@ -34,6 +35,23 @@ global_placement \
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+# Setup repair may take out an input's buffer, which the sign-off requires
+# between each port and its logic.
+if {[info exists keep_input_buffers] && $keep_input_buffers} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+}
 repair_design
 
 # LEGALIZATION

@@ -66,6 +66,15 @@ proc read_modes {} {
   }
 }
 
+# Constraints that a level's repair stages read after the sign-off's own,
+# where its settings name a file (repair_sdc_file)
+proc read_repair_constraints {args} {
+  global repair_sdc_file
+  if {[info exists repair_sdc_file]} {
+    read_sdc {*}$args $repair_sdc_file
+  }
+}
+
 # APPROVED CELL LIST
 set dont_use_file [file dirname $build]/cells/dont_use.txt
 set dont_use_stream [open $dont_use_file]

@@ -12,6 +12,7 @@ set corners {slow fast}
 source flow/scripts/read_views.tcl
 set ::clock_tree_built 1
 read_modes
+read_repair_constraints -mode func
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
