@@ -408,10 +408,15 @@ tile places, pins and pin sides are release 1.1's, and its tile abstract
 equals release 1.0's in size, pins and obstructions, so the chip's
 floorplan does not change. Its port budgets are those of release 1.1 but
 for ``clk`` at 833 ps and the crossings bounded to 833 ps. Its
-figures come from run R21, ``make signoff`` from a clean checkout, and its
-views from ``make grade-views`` into ``build/grade_1200/views``. The grade
-is not signed off: both levels give SIGNOFF OPEN, for one bench run whose
-least figure the locked bench sets for 909 ps (README, Status).
+figures come from run R24, ``make signoff`` from a clean checkout at
+commit dcda51d, and from the views that R24 wrote with ``make
+grade-views`` into ``build/grade_1200/views``.
+
+The grade is not signed off. In R24 both levels pass every check of the
+sign-off but the lock, which fails because release 1.1's bench patch
+changed to take the run's core period and the sign-off's locked copy of
+the bench has not yet taken that change (README, Status). The top's
+levels item fails with it, because the tile's report does not pass.
 
 .. list-table::
    :header-rows: 1
@@ -423,24 +428,24 @@ least figure the locked bench sets for 909 ps (README, Status).
      - insertion, fast
    * - ``clk``
      - 833 ps
-     - 321 to 367 ps
-     - 240 to 281 ps
-     - 194 to 231 ps
+     - 330 to 376 ps
+     - 249 to 280 ps
+     - 203 to 227 ps
    * - ``isp_clk``
      - 1,818 ps
-     - 83 to 92 ps
-     - 62 to 70 ps
-     - 50 to 56 ps
+     - 80 to 89 ps
+     - 59 to 66 ps
+     - 48 to 53 ps
    * - ``clk`` of ``dmac_tile``
      - 833 ps
-     - 158 to 185 ps
-     - 117 to 138 ps
-     - 94 to 112 ps
+     - 161 to 188 ps
+     - 120 to 140 ps
+     - 97 to 113 ps
 
-The mean clock arrival at the top's port registers is 356.9, 265.8 and
-214.7 ps on ``clk`` and 103.7, 75.8 and 60.1 ps on ``isp_clk`` (SS, TT,
-FF), with every port register within 4.9 ps of the mean. The top's tree is
-about 40 ps shorter than release 1.1's at SS.
+The mean clock arrival at the top's port registers is 373.3, 276.7 and
+222.3 ps on ``clk`` and 100.0, 72.2 and 57.2 ps on ``isp_clk`` (SS, TT,
+FF), with every port register within 6.9 ps of the mean. The top's tree is
+about 30 ps shorter than release 1.1's at SS.
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +455,17 @@ about 40 ps shorter than release 1.1's at SS.
      - typical
      - fast
    * - ``m_axis_tvalid`` from ``clk``
-     - 511.7 ps
-     - 376.6 ps
-     - 300.6 ps
+     - 507.8 ps
+     - 370.7 ps
+     - 293.2 ps
    * - ``s_axis_tready`` from ``isp_clk``
-     - 272.6 ps
-     - 188.9 ps
-     - 142.1 ps
+     - 290.8 ps
+     - 200.2 ps
+     - 149.5 ps
    * - ``ro_valid`` of ``dmac_tile`` from ``clk``
-     - 277.1 ps
-     - 197.9 ps
-     - 153.2 ps
+     - 282.9 ps
+     - 203.5 ps
+     - 158.7 ps
 
 Power and drop at 1.2 GHz, with the SRAMs at 1.64, 2.18 and 3.27 mW:
 
@@ -472,16 +477,19 @@ Power and drop at 1.2 GHz, with the SRAMs at 1.64, 2.18 and 3.27 mW:
      - drop, VDD / VSS
      - share of the 3%
    * - ``dmac_tile``
-     - 37.25 mW
-     - 0.83% / 0.46%
+     - 37.41 mW
+     - 0.54% / 0.51%
      - 1.0%
    * - ``dmac_top``, with its four tiles
-     - 178.5 mW
-     - 1.67% / 1.74%
+     - 179.0 mW
+     - 1.68% / 1.75%
      - 2.0%
 
-The tile's worst VDD point is its clock root buffer, at 5.8 mV. The bump
-array and its pads are those under Power.
+The tile's worst VDD point is the SRAM clock buffer
+``sram_clock_buffer_6``, at 3.76 mV. The grade's tile keeps its cells off
+the VDD rail beneath the weight SRAMs, which reaches the straps only at
+its ends (specification, section Drop at the clock root). The bump array
+and its pads are those under Power.
 
 What the chip provides
 ----------------------

@@ -871,7 +871,7 @@ release 1.1.
 
    * - grade's tile
      - R21
-     - R23
+     - R23 and R24
    * - VDD drop
      - 0.83%, at ``clkbuf_0_clk``
      - 0.54%, at ``sram_clock_buffer_6``
@@ -884,6 +884,26 @@ release 1.1.
    * - setup at SS, hold at FF
      - +27.9 ps, +9.3 ps
      - +25.9 ps, +8.7 ps
+
+The top's repair
+~~~~~~~~~~~~~~~~
+
+The tile's new views moved the top's synthesis and layout, and R23 found
+two misses at the top that R21 had passed by chance. Setup repair at
+placement took out the buffer between ``m_axis_tready`` and its logic,
+which the sign-off requires, and flat timing across both levels missed
+setup by 1.6 ps from ``m_axis_tdata[63]`` at SS. Flat timing takes the
+output budget from the register whose clock arrival is nearest the mean
+over every register, the tiles' included, and that register stood 73 ps
+before the top's output registers. The top's own timing counts its own
+registers alone and met the path.
+
+The grade top's settings therefore keep each input's buffer through
+repair (``keep_input_buffers``) and give the repair stages an SDC of their
+own, ``flow/dmac_top_1200/repair.sdc``, which sets the ``m_axis`` outputs'
+max delay 50 ps above the budget. The final stage and the sign-off read
+the constraints alone. In R24 the output stream keeps +81.3 ps in flat
+timing at SS, and the top +25.2 ps in its own.
 
 The bench at 833 ps
 ~~~~~~~~~~~~~~~~~~~

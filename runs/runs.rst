@@ -336,9 +336,36 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R21
      - as R21
+   * - R23
+     - a4e66ef
+     - both
+     - make signoff from a clean checkout: bench at the run's core period,
+       rail blockage in the grade's tile; every configuration SIGNOFF FAIL
+       on the lock, the grade's top also on electrical (``m_axis_tready``
+       unbuffered), grade flat timing -1.6 ps at SS
+     - +25.9 tile, +31.6 top (grade)
+     - 0
+     - +8.7 tile, +8.2 top (grade)
+     - 0
+     - 0
+     - as R20
+     - tile 21,335, top 24,192 in the final layout (grade)
+   * - R24
+     - dcda51d
+     - both
+     - make signoff from a clean checkout after the grade top's fix:
+       every configuration SIGNOFF FAIL on the lock alone (the tops'
+       levels with it), every project check passed
+     - +25.9 tile, +25.2 top (grade)
+     - 0
+     - +8.7 tile, +9.7 top (grade)
+     - 0
+     - 0
+     - as R20
+     - tile 21,335, top 23,911 in the final layout (grade)
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
-and R20, and R21 and R22. Cell counts
+and R20, R21 and R22, and R23 and R24. Cell counts
 of the routed stages exclude fill.

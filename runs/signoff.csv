@@ -71,7 +71,7 @@ dmac_top_1200,exceptions,17
 dmac_top_1200,hold_slack_ns,0.009661
 dmac_top_1200,max_delays_ns,0.833
 dmac_top_1200,period_ns,0.833
-dmac_top_1200,power_mw,179.096
+dmac_top_1200,power_mw,179.021
 dmac_top_1200,setup_slack_ns,0.02516
 dmac_top_1200,synth_cells,13801
 dmac_top_1200,timed_endpoints,23182

@@ -59,43 +59,45 @@ The cell-list script counts the final netlists by threshold voltage
 
 ## The 1.2 GHz grade (release 2.0)
 
-![dmac_top of the 1.2 GHz grade after routing, run R21](runs/img/dmac_top_1200_final.png)
+![dmac_top of the 1.2 GHz grade after routing, run R24](runs/img/dmac_top_1200_final.png)
 
 Release 2.0 is release 1.1's RTL, interface and bench laid out anew at
 both levels with `clk` at 833 ps (specification, section Release 2.0). It
-is built from commit 1a41f25. Every figure below comes from run R21,
+is built from commit dcda51d. Every figure below comes from run R24,
 `make signoff` from a clean checkout at that commit, unless the row names
 another run. The plan, the misses of release 1.1 at 833 ps and each layout
-attempt are in the records of R18 to R20.
+attempt are in the records of R18 to R20, and the bench at the run's core
+period, the tile's drop and the top's repair in the record of R23 and R24.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup | 833 ps at SS with 5% OCV | tile +27.9 ps, top +59.0 ps | R21, 1a41f25 |
-| hold | SS and FF | tile +9.3 ps, top +9.2 ps | R21, 1a41f25 |
-| stream clock | 1,818 ps, crossings bounded to 833 ps | met, inside the top's setup figure | R21, 1a41f25 |
-| flat timing across the hierarchy | no negative slack | setup +22.6 ps at SS, hold +9.5 ps at FF | R21, 1a41f25 |
-| sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R21, 1a41f25 |
-| peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak) | R21, 1a41f25 |
-| bench | every run passes | 11 of 12; short_frames fails its least figure, set for 909 ps (see Status) | R21, 1a41f25 |
-| cells, tile | 36,000 planned | 16,892 synthesized, 21,204 in the final layout | R21, 1a41f25 |
-| cells, top | 24,000 planned | 13,758 synthesized, 24,231 in the final layout | R21, 1a41f25 |
-| off-list instances | 0 at every level | 0 at both levels | R21, 1a41f25 |
-| SLVT share | at most 32% at each level | tile 5.3%, top 8.9% | R21, 1a41f25 |
-| tile outline | the released outline, port edge and pin order | 137.05 x 97.74 um, abstract equal to release 1.0's, 52.7% at start | R21, 1a41f25 |
-| top outline | the released L, notch, channels and pin sides | 437.51 x 291.60 um box, 127,577 um2, channels 11.99 um | R21, 1a41f25 |
-| static IR drop, tile | 1.0% of the 3% per rail | 0.83% on the worse rail | R21, 1a41f25 |
-| static IR drop, top | 2.0% of the 3% per rail | 1.74% on the worse rail | R21, 1a41f25 |
-| power, workload at TT | reported | tile 37.25 mW, top 178.5 mW | R21, 1a41f25 |
-| mutants and coverage | as release 1.1 | not measured on the grade's configurations, which stop at short_frames; release 1.1's RTL and bench give R14's figures | R14, 46b550c |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels, every other check passes | R21, 1a41f25 |
+| core clock, setup | 833 ps at SS with 5% OCV | tile +25.9 ps, top +25.2 ps | R24, dcda51d |
+| hold | SS and FF | tile +8.7 ps, top +9.7 ps, both at FF | R24, dcda51d |
+| stream clock | 1,818 ps, crossings bounded to 833 ps | met, inside the top's setup figure | R24, dcda51d |
+| flat timing across the hierarchy | no negative slack | setup +21.1 ps at SS, hold +8.8 ps at FF | R24, dcda51d |
+| sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R24, dcda51d |
+| peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak); the design issues two updates in every cycle, and the bench's window, taken on the stream clock, reads 4,097 cycles for 4,096 | R24, dcda51d |
+| bench | every run passes | 12 of 12 on the 833 ps cases, short_frames 1,680 against its least of 1,595 | R24, dcda51d |
+| cells, tile | 36,000 planned | 16,892 synthesized, 21,335 in the final layout | R24, dcda51d |
+| cells, top | 24,000 planned | 13,801 synthesized, 23,911 in the final layout | R24, dcda51d |
+| off-list instances | 0 at every level | 0 at both levels | R24, dcda51d |
+| SLVT share | at most 32% at each level | tile 4.4%, top 7.9% | R24, dcda51d |
+| tile outline | the released outline, port edge and pin order | 137.05 x 97.74 um, abstract equal to release 1.0's, 52.7% at start | R24, dcda51d |
+| top outline | the released L, notch, channels and pin sides | 437.51 x 291.60 um box, 127,577 um2, channels 11.99 um | R24, dcda51d |
+| static IR drop, tile | 1.0% of the 3% per rail | 0.54% on the worse rail (R21: 0.83% at the clock root) | R24, dcda51d |
+| static IR drop, top | 2.0% of the 3% per rail | 1.75% on the worse rail | R24, dcda51d |
+| power, workload at TT | reported | tile 37.41 mW, top 179.0 mW | R24, dcda51d |
+| mutants caught | 26 of 30, and 14 of 20 in control | top 26 and 18, tile 27 and 15, the survivors of release 1.1 | R24, dcda51d |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R24, dcda51d |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels on the lock item alone (see Status) | R24, dcda51d |
 
 The cell-list script counts the grade's final netlists by threshold
-voltage (R21):
+voltage (R24):
 
 | level | LVT | RVT | SLVT | off-list |
 | --- | --- | --- | --- | --- |
-| `dmac_tile` | 4,248 (20.0%) | 15,838 | 1,118 (5.3%) | 0 |
-| `dmac_top` | 2,206 (9.1%) | 19,875 | 2,150 (8.9%) | 0 |
+| `dmac_tile` | 4,171 (19.6%) | 16,232 | 932 (4.4%) | 0 |
+| `dmac_top` | 2,339 (9.8%) | 19,684 | 1,888 (7.9%) | 0 |
 
 ## Status
 
@@ -103,22 +105,31 @@ Release 1.1 is built from commit 46b550c. Both levels give SIGNOFF PASS
 on their release 1.1 configurations in one `make signoff` from a clean
 checkout (R14), with the project's own checks passing on the final
 layouts, and pass the release bars (R15). R21 and R22 repeat this at
-1a41f25.
+1a41f25. Since commit c6ff8d4 its configurations fail the lock item, as
+below, and R24 gives R14's figures otherwise.
 
-Release 2.0, the 1.2 GHz grade, is not signed off. Its timing, layout,
-power, drop and every project check pass at both levels (R21), but both
-levels give SIGNOFF OPEN, and so the release bars fail (R22). The bench's
-run short_frames is limited by the stream, so its figure per thousand
-core cycles falls with the core period: at 833 ps the case generator's
-rate model gives 1,679 and the design 1,680. The locked bench reads
-release 1.1's cases, whose least figure of 1,741 the generator sets for
-909 ps. That run fails on the grade's configurations, and coverage and
-mutants stop at it. These items stand with their cause in `tb/pending`.
-`make grade-bench` runs all twelve bench runs at 833 ps on cases that
-the same generator writes for 833 ps, with release 1.1's stimulus and
-expected readouts, and they pass. Closing the items needs the generator
-to take the core period of the run, a change to the bench, which is
-locked for this release.
+Release 2.0, the 1.2 GHz grade, waits only for the sign-off's locked
+copy of the bench to take the corrected bench. Release 1.1's case
+generator now takes the core period and writes a case set for each
+period, and the bench reads the set that its runs name with `+cases`
+(specification, section The bench at 833 ps). Release 1.1's runs read
+cases equal byte for byte to those of R21, and the grade's runs read a
+set with the same stimulus and expected readouts, whose time-outs and
+least figure of short_frames (1,595) are those of 833 ps. The change is
+commit c6ff8d4, in `eco/release_1_1.patch`; `tb/`, release 1.0's bench,
+is unchanged. In R24 (`make signoff` from a clean checkout at commit
+dcda51d) the grade passes every check at both levels, bench, gate-level
+runs, coverage and mutants included, but for that one item. R23, the same
+run at a4e66ef, had also failed two items of the grade's top, which its
+settings now mend (record of R23 and R24).
+
+The patch now differs from the locked copy, so the lock check fails at
+every configuration, release 1.1's included. The sign-off refuses a
+pending row for the lock ("the lock can't be left open"), so each
+configuration gives SIGNOFF FAIL with the lock as its only failed check,
+and each top's levels item fails with it, because its tile's report says
+FAIL. Nothing else is open, and there is no open list. Release 1.1 keeps
+R14's figures.
 
 What changed since release 1.0 (commit be3b243):
 
@@ -142,8 +153,8 @@ Release 1.0 is still built from this checkout. Its RTL is unchanged, and
 its constraints and scripts changed only in form for the grade: the
 constraints take the core period as a variable whose default is 909 ps,
 and the scripts read their settings and LEFs through shared files. R21
-rebuilt both levels of release 1.0, and release 1.1's tile, into final
-DEFs equal byte for byte to those of R16. `make dmac_tile-final dmac_top-final` builds it
+and R24 rebuilt both levels of release 1.0, and release 1.1's tile, into
+final DEFs equal byte for byte to those of R16. `make dmac_tile-final dmac_top-final` builds it
 under `build/dmac_tile` and `build/dmac_top`, and
 `signoff/dmac_tile.toml` and `signoff/dmac_top.toml` sign it off. Its
 figures are those of R11 at commit be3b243.
@@ -152,24 +163,28 @@ What the grade adds:
 
 - `constraints/grade_1200.sdc` holds the core period, which both levels'
   grade constraints read ahead of release 1.1's. `flow/LEVEL_1200` holds
-  each level's grade settings: the released tile core and pins, and LVT
-  scan flops in the tile.
+  each level's grade settings: the released tile core and pins, LVT
+  scan flops and a placement blockage over the one rail stretch that
+  reaches the straps only at its ends in the tile, and at the top kept
+  input buffers and an output stream repaired against 50 ps more than its
+  budget (record of R23 and R24).
 - `make grade-TARGET` runs any target for the grade in
   `build/grade_1200`, such as `make grade-dmac_top-final` or
   `make grade-views`.
 - `signoff/dmac_tile_1200.toml` and `signoff/dmac_top_1200.toml` sign the
-  grade off with its locked limits. The open list is `tb/pending`.
+  grade off with its locked limits.
 
 Open points:
 
-- Release 2.0 is not signed off, for the bench item above.
-- The grade's tile drops 0.83% on VDD against its 1.0% share, at its
-  clock root buffer, where release 1.1's dropped 0.42%.
+- Release 2.0 is not signed off until the lock takes commit c6ff8d4's
+  patch, and until then no configuration can give SIGNOFF PASS.
 - The bump array (43.2 um per rail, 8 um pads) is a requirement on the
   chip that a package must confirm (integration notes, section Power).
 - Fourteen surviving mutants remain in each release, none of them visible
   at a port (record of R9). Top mutant 19 only moves the cycle at which a
-  later configuration header acts, which the Interface does not fix.
+  later configuration header acts, which the Interface does not fix. The
+  grade has the same draw and the same survivors, traced again at 833 ps
+  in the simulator (record of R23 and R24).
 - The tile's survivor that holds the readout's stage 3 clock gate open
   (number 21 in the draw of release 1.0, 24 in that of release 1.1) was
   traced again on the rounding readout (record of R17). It changes no
@@ -177,9 +192,16 @@ Open points:
   tile, also while `m_axis_tready` holds the output back, because stage 3
   never holds a row. It shows only at a tile's `ro_data` for one cycle
   after the first edge of a clear or reset, while `ro_valid` is low,
-  which the Interface leaves undefined, so the bench is not changed. The
-  other survivors of release 1.1 were not traced again.
+  which the Interface leaves undefined, so the bench is not changed. All
+  survivors were traced again at 833 ps for the grade (record of R23 and
+  R24).
 - The SRAM timing rests on typical-only views with a derate.
+- The grade top's flat timing takes the output budget from the mean clock
+  arrival of every register, the tiles' included, which stands before the
+  top's output registers, while the top's own sign-off counts the top's
+  registers alone. The top's repair therefore gives the output stream a
+  margin of 50 ps. Flat timing at SS gives +21.1 ps inside a tile,
+  +81.3 ps on the output stream and +29.3 ps from `m_axis_tready` (R24).
 - The top's final DEF of release 1.1 is release 1.0's own, and the
   sign-off refuses a frozen start equal to the final layout. So the top's
   configuration of release 1.1 has no frozen table, where the statement of
@@ -219,8 +241,8 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   into `build/eco`.
 - `make grade-dmac_tile-final`, `make grade-dmac_top-final` and any other
   `make grade-TARGET` build the 1.2 GHz grade in `build/grade_1200`.
-  `make grade-bench` runs the bench at 833 ps on the grade's cases, and
-  `make grade-drop-in` compares the grade's tile abstract with release
+  `make grade-bench` runs the bench at 833 ps on the grade's cases and
+  shows it refusing three bad inputs, and `make grade-drop-in` compares the grade's tile abstract with release
   1.0's. `make pin-template` writes the grade tile's pin file from release
   1.0's abstract.
 - `make signoff` rebuilds release 1.0 from a clean checkout, applies the
@@ -249,13 +271,13 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 | folder | contents |
 | --- | --- |
 | `rtl/` | RTL: `common/` wrappers, `tile/`, `top/`; `models/` behavioural macro models for simulation |
-| `tb/` | testbenches and the open items (`tb/pending`) |
+| `tb/` | testbenches |
 | `model/` | reference model and case generator |
 | `tests/` | generated cases and bad inputs of the project's checks |
 | `eco/` | the patch of release 1.1 and the ECO scripts of both levels |
 | `constraints/` | SDC by level and mode, and the 1.2 GHz grade's period and SDC by level |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view scripts, settings by level and grade |
-| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures, abstract comparison, pin template, the grade's cases, timing classes |
+| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures, abstract comparison, pin template, case-set comparison, timing classes |
 | `signoff/` | sign-off configurations, locked limits, design descriptions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, their records and excerpts of the sign-off reports |
