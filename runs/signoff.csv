@@ -14,7 +14,6 @@ dmac_tile,setup_slack_ns,0.033723
 dmac_tile,synth_cells,15973
 dmac_tile,timed_endpoints,18770
 dmac_tile,wire_length_um,177589
-dmac_tile_1200,bench_conflict_deltas_per_kcycle,1680
 dmac_tile_1200,bench_deltas_per_kcycle,1872
 dmac_tile_1200,bench_peak_deltas_per_kcycle,1999
 dmac_tile_1200,cell_area_um2,3285.03
@@ -60,7 +59,6 @@ dmac_top,setup_slack_ns,0.059583
 dmac_top,synth_cells,13598
 dmac_top,timed_endpoints,23182
 dmac_top,wire_length_um,265328
-dmac_top_1200,bench_conflict_deltas_per_kcycle,1680
 dmac_top_1200,bench_deltas_per_kcycle,1872
 dmac_top_1200,bench_peak_deltas_per_kcycle,1999
 dmac_top_1200,cell_area_um2,3566.22
