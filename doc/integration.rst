@@ -412,11 +412,14 @@ figures come from run R24, ``make signoff`` from a clean checkout at
 commit dcda51d, and from the views that R24 wrote with ``make
 grade-views`` into ``build/grade_1200/views``.
 
-The grade is not signed off. In R24 both levels pass every check of the
-sign-off but the lock, which fails because release 1.1's bench patch
-changed to take the run's core period and the sign-off's locked copy of
-the bench has not yet taken that change (README, Status). The top's
-levels item fails with it, because the tile's report does not pass.
+The grade is not signed off. Its sign-off runs release 1.1's locked
+bench, whose run short_frames asks for the least figure set for a 909 ps
+core clock, so both levels stand open on that run and on the checks that
+stop at it (gate-level runs, coverage, mutants), with every other check
+passing (R26). The bench at the run's core period passes all twelve runs
+at 833 ps and waits for the sign-off's locked copy of the bench to take
+it (README, Status). R25 and R26 rebuilt the grade's final layouts equal
+byte for byte to R24's.
 
 .. list-table::
    :header-rows: 1

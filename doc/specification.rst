@@ -919,10 +919,8 @@ with the core period. At 833 ps the model gives 1,679 and the design
 The generator therefore takes the core period and the cases folder as
 arguments (``--core-period-ns``, ``--out``), and the bench reads its
 cases from the folder that the plusarg ``+cases`` names, release 1.1's
-folder when none is given. ``make eco-source`` writes one set for 909 ps
-in ``tests/cases`` and one for the grade in ``tests/cases_833ps``, and
-each grade run names the second. We chose a folder for each period over
-a bar that the bench derives from both clocks for three reasons.
+folder when none is given. We chose a folder for each period over a bar
+that the bench derives from both clocks for three reasons.
 
 - The least figure comes from the generator's rate model of the
   compactor, lists and arbiter, and the time-out from its estimate of
@@ -936,16 +934,31 @@ a bar that the bench derives from both clocks for three reasons.
   name that folder, and a wrong folder shows: the grade's
   ``short_frames`` fails on release 1.1's cases.
 
+The sign-off holds a locked copy of release 1.1's bench patch
+(``eco/release_1_1.patch``), compares it at every run and can leave no
+difference open. The change is therefore a patch of its own,
+``eco/bench_core_period.patch``, which applies to the copy that the
+release patch writes, and which the sign-off configurations do not read
+until the lock takes it. Until then the grade's sign-off runs the locked
+bench on release 1.1's cases, and ``short_frames`` stands open there with
+the checks that stop at it (the gate-level runs of that case, coverage and
+mutants). ``make eco-proposed`` applies the change in a copy of its own,
+``build/eco/proposed``, requires its 909 ps set to equal release 1.1's
+byte for byte, and writes the grade's set for 833 ps.
+
 ``scripts/compare_cases.py`` requires both sets to hold the same stimulus
 and expected readouts, byte for byte, and to differ only in the
 time-outs (every run, at the same number of cycles) and in the least
 figure of ``short_frames`` (1,741 at 909 ps, 1,595 at 833 ps). No check,
 run, seed or watchdog of the bench changes, and the other eleven runs keep
 their bars. ``make grade-bench`` runs all twelve runs at 833 ps on the
-grade's set, and shows three bad inputs refused: ``short_frames`` on
-release 1.1's cases, ``short_frames`` with its least figure set one above
-the figure that the grade's run measures, and a stimulus word changed by
-one bit in the case comparison.
+grade's set with the changed bench, and shows three bad inputs refused:
+``short_frames`` on release 1.1's cases, ``short_frames`` with its least
+figure set one above the figure that the grade's run measures, and a
+stimulus word changed by one bit in the case comparison. R24 ran the
+grade's whole sign-off with the same change inside the release patch:
+bench, gate-level runs, coverage and mutants passed at both levels, and
+the lock failed at every configuration.
 
 The run ``peak`` gives 1,999 deltas per thousand cycles at 833 ps, where
 release 1.1 gives 2,000. The design loses no update. It issues the

@@ -363,9 +363,38 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R20
      - tile 21,335, top 23,911 in the final layout (grade)
+   * - R25
+     - 4a62e84
+     - both
+     - make signoff from a clean checkout, release 1.1's bench patch back to
+       the locked copy: release 1.1 SIGNOFF PASS at both levels; the grade
+       SIGNOFF FAIL on the record item (a conflict figure that the locked
+       bench does not measure), with short_frames, coverage and mutants
+       open; final DEFs equal R24's
+     - as R24
+     - 0
+     - as R24
+     - 0
+     - 0
+     - as R20
+     - as R24
+   * - R26
+     - a8a4113
+     - both
+     - make signoff from a clean checkout after the record's fix: release
+       1.1 SIGNOFF PASS at both levels; the grade SIGNOFF OPEN at both
+       levels on short_frames and the checks that stop at it (the top's
+       levels with it); every project check passed; final DEFs equal R24's
+     - as R24
+     - 0
+     - as R24
+     - 0
+     - 0
+     - as R20
+     - as R24
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
-and R20, R21 and R22, and R23 and R24. Cell counts
+and R20, R21 and R22, R23 and R24, and R25 and R26. Cell counts
 of the routed stages exclude fill.

@@ -62,12 +62,15 @@ The cell-list script counts the final netlists by threshold voltage
 ![dmac_top of the 1.2 GHz grade after routing, run R24](runs/img/dmac_top_1200_final.png)
 
 Release 2.0 is release 1.1's RTL, interface and bench laid out anew at
-both levels with `clk` at 833 ps (specification, section Release 2.0). It
-is built from commit dcda51d. Every figure below comes from run R24,
-`make signoff` from a clean checkout at that commit, unless the row names
+both levels with `clk` at 833 ps (specification, section Release 2.0).
+Its layouts are those of commit dcda51d, which R25 and R26 rebuilt byte
+for byte at 4a62e84 and a8a4113. Every figure below comes from run R24,
+`make signoff` from a clean checkout at dcda51d, unless the row names
 another run. The plan, the misses of release 1.1 at 833 ps and each layout
-attempt are in the records of R18 to R20, and the bench at the run's core
-period, the tile's drop and the top's repair in the record of R23 and R24.
+attempt are in the records of R18 to R20, the bench at the run's core
+period, the tile's drop and the top's repair in the record of R23 and R24,
+and why the bench change stands beside release 1.1's patch in the record
+of R25 and R26.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -77,7 +80,7 @@ period, the tile's drop and the top's repair in the record of R23 and R24.
 | flat timing across the hierarchy | no negative slack | setup +21.1 ps at SS, hold +8.8 ps at FF | R24, dcda51d |
 | sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R24, dcda51d |
 | peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak); the design issues two updates in every cycle, and the bench's window, taken on the stream clock, reads 4,097 cycles for 4,096 | R24, dcda51d |
-| bench | every run passes | 12 of 12 on the 833 ps cases, short_frames 1,680 against its least of 1,595 | R24, dcda51d |
+| bench | every run passes | 11 of 12 on the locked bench, whose short_frames asks for 1,741, the least for 909 ps; 12 of 12 on the bench at the run's core period, short_frames 1,680 against its least of 1,595 (`make grade-bench`) | R26, a8a4113 |
 | cells, tile | 36,000 planned | 16,892 synthesized, 21,335 in the final layout | R24, dcda51d |
 | cells, top | 24,000 planned | 13,801 synthesized, 23,911 in the final layout | R24, dcda51d |
 | off-list instances | 0 at every level | 0 at both levels | R24, dcda51d |
@@ -87,9 +90,9 @@ period, the tile's drop and the top's repair in the record of R23 and R24.
 | static IR drop, tile | 1.0% of the 3% per rail | 0.54% on the worse rail (R21: 0.83% at the clock root) | R24, dcda51d |
 | static IR drop, top | 2.0% of the 3% per rail | 1.75% on the worse rail | R24, dcda51d |
 | power, workload at TT | reported | tile 37.41 mW, top 179.0 mW | R24, dcda51d |
-| mutants caught | 26 of 30, and 14 of 20 in control | top 26 and 18, tile 27 and 15, the survivors of release 1.1 | R24, dcda51d |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | R24, dcda51d |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels on the lock item alone (see Status) | R24, dcda51d |
+| mutants caught | 26 of 30, and 14 of 20 in control | top 26 and 18, tile 27 and 15, the survivors of release 1.1, on the bench at the run's core period; not measured on the locked bench | R24, dcda51d |
+| coverage | 90% of lines and branches | 100% and 100% at both levels on the bench at the run's core period; not measured on the locked bench | R24, dcda51d |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels, on short_frames and the checks that stop at it (see Status) | R26, a8a4113 |
 
 The cell-list script counts the grade's final netlists by threshold
 voltage (R24):
@@ -105,31 +108,34 @@ Release 1.1 is built from commit 46b550c. Both levels give SIGNOFF PASS
 on their release 1.1 configurations in one `make signoff` from a clean
 checkout (R14), with the project's own checks passing on the final
 layouts, and pass the release bars (R15). R21 and R22 repeat this at
-1a41f25. Since commit c6ff8d4 its configurations fail the lock item, as
-below, and R24 gives R14's figures otherwise.
+1a41f25, and R25 and R26 give SIGNOFF PASS again at 4a62e84 and a8a4113,
+with R14's figures.
 
 Release 2.0, the 1.2 GHz grade, waits only for the sign-off's locked
-copy of the bench to take the corrected bench. Release 1.1's case
-generator now takes the core period and writes a case set for each
-period, and the bench reads the set that its runs name with `+cases`
-(specification, section The bench at 833 ps). Release 1.1's runs read
-cases equal byte for byte to those of R21, and the grade's runs read a
-set with the same stimulus and expected readouts, whose time-outs and
-least figure of short_frames (1,595) are those of 833 ps. The change is
-commit c6ff8d4, in `eco/release_1_1.patch`; `tb/`, release 1.0's bench,
-is unchanged. In R24 (`make signoff` from a clean checkout at commit
-dcda51d) the grade passes every check at both levels, bench, gate-level
-runs, coverage and mutants included, but for that one item. R23, the same
-run at a4e66ef, had also failed two items of the grade's top, which its
-settings now mend (record of R23 and R24).
+copy of the bench to take the bench at the run's core period. Release
+1.1's bench asks short_frames for the least figure that its case
+generator sets for a 909 ps core clock (1,741), and that run is bound by
+the stream clock, so at 833 ps the design gives 1,680 and the run fails.
+The change, `eco/bench_core_period.patch`, lets the generator write a
+case set for each core period and the bench read the set that its runs
+name with `+cases` (specification, section The bench at 833 ps). It
+applies on top of release 1.1's patch, and both together give the patch
+of commit c6ff8d4, which is the copy for the lock to take. Release 1.1's
+runs would read cases equal byte for byte to those of R21, and the
+grade's runs a set with the same stimulus and expected readouts, whose
+time-outs and least figure of short_frames (1,595) are those of 833 ps.
+`tb/`, release 1.0's bench, is unchanged.
 
-The patch now differs from the locked copy, so the lock check fails at
-every configuration, release 1.1's included. The sign-off refuses a
-pending row for the lock ("the lock can't be left open"), so each
-configuration gives SIGNOFF FAIL with the lock as its only failed check,
-and each top's levels item fails with it, because its tile's report says
-FAIL. Nothing else is open, and there is no open list. Release 1.1 keeps
-R14's figures.
+The sign-off compares `eco/release_1_1.patch` with its locked copy at
+every run and can leave no difference open, so the change stays out of
+the sign-off's configurations until the lock takes it (record of R25 and
+R26). The grade's sign-off runs the locked bench: in R26 (`make signoff`
+from a clean checkout at commit a8a4113) both grade levels give SIGNOFF
+OPEN, with short_frames, its gate-level runs, coverage and mutants on the
+open list (`tb/pending`) and every other check passing. In R24, which ran
+the change inside the release patch, the grade passed bench, gate-level
+runs, coverage and mutants at both levels, and failed only the lock.
+`make grade-bench` runs the changed bench at 833 ps in every CI run.
 
 What changed since release 1.0 (commit be3b243):
 
@@ -153,7 +159,7 @@ Release 1.0 is still built from this checkout. Its RTL is unchanged, and
 its constraints and scripts changed only in form for the grade: the
 constraints take the core period as a variable whose default is 909 ps,
 and the scripts read their settings and LEFs through shared files. R21
-and R24 rebuilt both levels of release 1.0, and release 1.1's tile, into
+and R24 to R26 rebuilt both levels of release 1.0, and release 1.1's tile, into
 final DEFs equal byte for byte to those of R16. `make dmac_tile-final dmac_top-final` builds it
 under `build/dmac_tile` and `build/dmac_top`, and
 `signoff/dmac_tile.toml` and `signoff/dmac_top.toml` sign it off. Its
@@ -176,8 +182,11 @@ What the grade adds:
 
 Open points:
 
-- Release 2.0 is not signed off until the lock takes commit c6ff8d4's
-  patch, and until then no configuration can give SIGNOFF PASS.
+- Release 2.0 is not signed off until the lock takes the bench at the
+  run's core period (commit c6ff8d4's release patch, which is
+  `eco/release_1_1.patch` with `eco/bench_core_period.patch` applied).
+  Until then its two levels stand open on short_frames, and its coverage
+  and mutant figures come from R24.
 - The bump array (43.2 um per rail, 8 um pads) is a requirement on the
   chip that a package must confirm (integration notes, section Power).
 - Fourteen surviving mutants remain in each release, none of them visible
@@ -228,7 +237,9 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 - `make ci` is the test command, and `bash .ci/run` installs what it needs
   and runs it. It runs the sign-off's lock, design, bench, mutants and
   coverage checks at both levels of releases 1.0 and 1.1, the lock and
-  design checks on the grade's configurations, the run rounding on
+  design checks on the grade's configurations, the grade's twelve bench
+  runs at 833 ps on the bench at the run's core period with its three bad
+  inputs (`make grade-bench`), the run rounding on
   release 1.0 (which must fail), the readout's unit bench on both
   releases (which must fail on 1.0), the cell-list check and its bad case,
   synthesis and placement of the tile, equivalence of the placed tile with
