@@ -314,14 +314,16 @@ dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 # ECO: RELEASE 1.1
 # Release 1.0 builds as above and is the ECO's start. The patch in eco/
 # brings the RTL, model and bench of release 1.1 into a copy under
-# build/eco/source, where the copy's generator writes every case anew. The
-# ECO takes the changed cones of the new synthesis into the tile's routed
-# database. The top keeps its layout and takes the new tile's layout and
-# views.
+# build/eco/source, where the copy's generator writes every case anew: in
+# tests/cases for 909 ps, and in a folder of its own for the 1.2 GHz grade's
+# core period, which the grade's runs name with +cases. The ECO takes the
+# changed cones of the new synthesis into the tile's routed database. The
+# top keeps its layout and takes the new tile's layout and views.
 ECO := $(RELEASE_BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period //p' constraints/grade_1200.sdc)
 GRADE_PERIOD_NS := $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
+GRADE_CASES := $(ECO_SOURCE)/tests/cases_$(GRADE_PERIOD_PS)ps
 ECO_PATCH := eco/release_1_1.patch
 ECO_COPIED := rtl tb model tests
 ECO_COPIED_FILES := $(sort $(wildcard rtl/*/*.v tb/*.sv model/*.py tests/cases/*/*))
@@ -330,7 +332,7 @@ dmac_tile_ECO_RTL := $(dmac_tile_BASE_RTL:%=$(ECO_SOURCE)/%)
 dmac_top_ECO_RTL := $(dmac_top_BASE_RTL:%=$(ECO_SOURCE)/%)
 
 $(ECO_SOURCE)/inputs.sha: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES))
+	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES) scripts/compare_cases.py,$(GRADE_PERIOD_PS))
 
 $(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs.sha
 	@echo "release 1.1 sources in $(ECO_SOURCE)"
@@ -338,47 +340,15 @@ $(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs.sha
 	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	@patch -s -p1 --fuzz=0 -d $(ECO_SOURCE) < $(ECO_PATCH)
 	@$(call logged,$(ECO_SOURCE)/cases.log,python3 $(ECO_SOURCE)/model/generate_cases.py)
-	$(call hash_outputs,$(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/tests/cases/*/*)
+	@$(call logged,$(ECO_SOURCE)/cases_$(GRADE_PERIOD_PS)ps.log,python3 $(ECO_SOURCE)/model/generate_cases.py \
+	  --core-period-ns $(GRADE_PERIOD_NS) --out $(GRADE_CASES))
+	@python3 scripts/compare_cases.py $(ECO_SOURCE)/tests/cases $(GRADE_CASES) > $(ECO_SOURCE)/cases_compare.log \
+	  || { cat $(ECO_SOURCE)/cases_compare.log; exit 1; }
+	$(call hash_outputs,$(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/tests/cases/*/* \
+	  $(GRADE_CASES)/*/*)
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/done
-
-# THE BENCH AT THE RUN'S CORE PERIOD (PROPOSED)
-# eco/bench_core_period.patch lets release 1.1's generator write its cases for
-# a given core period and its bench read the folder that +cases names. The
-# sign-off's locked copy of the bench is release 1.1's as eco/release_1_1.patch
-# writes it, so the change stays out of build/eco/source and of every sign-off
-# configuration until the lock takes it: it applies to a copy in
-# build/eco/proposed, whose generator writes the 909 ps set (which must equal
-# release 1.1's byte for byte) and the grade's set, which may differ from it
-# only in the clock-dependent numbers (scripts/compare_cases.py).
-PROPOSED := $(ECO)/proposed
-PROPOSED_PATCH := eco/bench_core_period.patch
-GRADE_CASES := $(PROPOSED)/tests/cases_$(GRADE_PERIOD_PS)ps
-
-$(PROPOSED)/inputs.sha: FORCE $(ECO_SOURCE)/done
-	$(call hash_inputs,$(PROPOSED_PATCH) scripts/compare_cases.py $(ECO_SOURCE)/outputs.sha,$(GRADE_PERIOD_PS))
-
-$(PROPOSED)/done: $(PROPOSED)/inputs.sha
-	@echo "release 1.1's bench at the run's core period in $(PROPOSED)"
-	@cd $(PROPOSED) && rm -rf tb model tests
-	@mkdir -p $(PROPOSED)/tests && cp -r $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(PROPOSED)/
-	@patch -s -p1 --fuzz=0 -d $(PROPOSED) < $(PROPOSED_PATCH)
-	@$(call logged,$(PROPOSED)/cases.log,python3 $(PROPOSED)/model/generate_cases.py --out $(PROPOSED)/tests/cases)
-	@for case in $(PROPOSED)/tests/cases/*/; do \
-	  diff -r $$case $(ECO_SOURCE)/tests/cases/$$(basename $$case) || exit 1; \
-	done > $(PROPOSED)/cases_909.log \
-	  || { echo "FAILED: the 909 ps cases differ from release 1.1's"; head -n 20 $(PROPOSED)/cases_909.log; exit 1; }
-	@echo "the proposed generator's 909 ps cases equal release 1.1's: $$(ls -d $(PROPOSED)/tests/cases/*/ | wc -l) runs"
-	@$(call logged,$(PROPOSED)/cases_$(GRADE_PERIOD_PS)ps.log,python3 $(PROPOSED)/model/generate_cases.py \
-	  --core-period-ns $(GRADE_PERIOD_NS) --out $(GRADE_CASES))
-	@python3 scripts/compare_cases.py $(ECO_SOURCE)/tests/cases $(GRADE_CASES) > $(PROPOSED)/cases_compare.log \
-	  || { cat $(PROPOSED)/cases_compare.log; exit 1; }
-	@cat $(PROPOSED)/cases_compare.log
-	$(call hash_outputs,$(PROPOSED)/tb/*.sv $(PROPOSED)/model/*.py $(GRADE_CASES)/*/*)
-
-.PHONY: eco-proposed
-eco-proposed: $(PROPOSED)/done
 
 # The ECO's tree reads the kit's cell list and SRAM views where release 1.0 does.
 $(ECO)/cells $(ECO)/sram_views:
@@ -582,8 +552,8 @@ drop-in: $(BUILD)/dmac_tile/abstract/done $(RELEASE_BUILD)/dmac_tile/abstract/do
 endif
 
 # THE GRADE'S BENCH
-# The proposed bench at the grade's core period, on the cases that its
-# generator writes for that period (make eco-proposed). Every run must pass.
+# Release 1.1's bench at the grade's core period, on the cases that its
+# generator writes for that period (make eco-source). Every run must pass.
 # Two bad inputs must fail on the figure of short_frames: release 1.1's
 # cases, whose least figure is set for 909 ps, and the grade's case with its
 # least figure set one update above the figure that the grade's run measures.
@@ -594,7 +564,7 @@ GRADE_BENCH := $(RELEASE_BUILD)/grade_bench
 
 # $(1) folder, $(2) cases folder, $(3) run
 grade_bench_run = rm -rf $(1); mkdir -p $(1); \
-  printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(dmac_top_ECO_RTL) $(PROPOSED)/tb/dmac_tb.sv) +test=$(3) \
+  printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/dmac_tb.sv) +test=$(3) \
     +period_ns=$(GRADE_PERIOD_NS) +cases=$(abspath $(2)) > $(1)/files.f; \
   ( cd $(1) && $(call SIM_RUN,files.f,dmac_tb,sim.log) )
 
@@ -606,7 +576,7 @@ grade_bench_refused = if $(call grade_bench_run,$(1),$(2),short_frames); then \
   else tail -n 5 $(1)/sim.log; echo "FAIL short_frames on $(2): no figure miss"; status=1; fi
 
 .PHONY: grade-bench
-grade-bench: $(PROPOSED)/done
+grade-bench: $(ECO_SOURCE)/done
 	@folder=$(GRADE_BENCH); status=0; \
 	for run in $(GRADE_BENCH_RUNS); do \
 	  if $(call grade_bench_run,$$folder/$$run,$(GRADE_CASES),$$run) && grep -q '^BENCH PASS' $$folder/$$run/sim.log; then \

@@ -189,7 +189,7 @@
  def short_frames(script):
      rng = script.rng
      thresholds = [rng.randrange(0, 3) for _ in range(CHANNELS)]
-@@ -749,6 +850,7 @@
+@@ -749,13 +850,21 @@
      "reset_random": (reset_start, 9),
      "reset_ones": (reset_start, 10),
      "reset_packet_cut": (reset_packet_cut, 11),
@@ -197,6 +197,21 @@
  }
  
  
+ def main():
++    global CASES, CORE_PERIOD_NS
+     parser = argparse.ArgumentParser(description="Write the bench's stimulus and expected readouts to tests/cases.")
+     parser.add_argument("runs", nargs="*", default=list(RUNS))
+-    for name in parser.parse_args().runs:
++    parser.add_argument("--core-period-ns", type=float, default=CORE_PERIOD_NS,
++                        help="core clock period of the runs, which sets each time-out and the least figure of short_frames")
++    parser.add_argument("--out", type=Path, default=CASES, help="cases folder, one for each core period")
++    args = parser.parse_args()
++    CORE_PERIOD_NS = args.core_period_ns
++    CASES = args.out.resolve()
++    for name in args.runs:
+         build, seed = RUNS[name]
+         script = Script(name, seed)
+         build(script)
 --- a/tb/dmac_tb.sv
 +++ b/tb/dmac_tb.sv
 @@ -18,7 +18,7 @@
@@ -208,12 +223,23 @@
    localparam int READOUT_BEATS = 1024;
    localparam int ISP_OFFSET_PS = 137;  // odd phase against the core clock
    localparam int CLEAR_CYCLES = 128;
-@@ -130,7 +130,7 @@
+@@ -123,6 +123,7 @@
+   // SET-UP
+   initial begin
+     string folder;
++    string cases;
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "";
+     void'($value$plusargs("seed=%d", seed));
+@@ -130,7 +131,10 @@
      core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
      core_high_ps = core_period_ps / 2;
      void'($urandom(seed));
 -    folder = {"tests/cases/", test_name, "/"};
-+    folder = {"build/eco/source/tests/cases/", test_name, "/"};
++    // A core clock other than 909 ps reads the cases written for its period.
++    if (!$value$plusargs("cases=%s", cases))
++      cases = "build/eco/source/tests/cases";
++    folder = {cases, "/", test_name, "/"};
      for (int i = 0; i < 8; i++)
        counts[i] = 32'd0;
      $readmemh({folder, "counts.hex"}, counts);

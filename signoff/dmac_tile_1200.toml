@@ -74,4 +74,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # 2.0 um (VSS) from the tile's origin, and each lands on all 18 M6 pins of
 # its net: VDD at 1.593 um and VSS at 1.977 um, then every 5.4 um.
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/source/tests/cases_833ps"

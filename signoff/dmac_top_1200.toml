@@ -113,7 +113,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # holds its 24 mW of SRAMs (the tile's macro_mw) and its cell power, so the
 # table below has no dmac_tile entry.
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/source/tests/cases_833ps"
 # BUMPS
 # Each rail has its bumps on a square array of 43.2 um on its own M9 straps,
 # and the two arrays are offset by half a pitch both ways: 51 VDD bumps from

@@ -42,22 +42,22 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "build/eco/source/tests/cases_833ps"
     ],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload",
-      "+test=peak",
-      "+test=config",
-      "+test=readout_stall",
-      "+test=short_frames",
-      "+test=reset_core",
-      "+test=reset_stream",
-      "+test=reset_cross",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_ones +verilator+rand+reset+1",
-      "+test=reset_packet_cut",
-      "+test=rounding"
+      "+test=workload +cases=build/eco/source/tests/cases_833ps",
+      "+test=peak +cases=build/eco/source/tests/cases_833ps",
+      "+test=config +cases=build/eco/source/tests/cases_833ps",
+      "+test=readout_stall +cases=build/eco/source/tests/cases_833ps",
+      "+test=short_frames +cases=build/eco/source/tests/cases_833ps",
+      "+test=reset_core +cases=build/eco/source/tests/cases_833ps",
+      "+test=reset_stream +cases=build/eco/source/tests/cases_833ps",
+      "+test=reset_cross +cases=build/eco/source/tests/cases_833ps",
+      "+test=reset_random +cases=build/eco/source/tests/cases_833ps +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_ones +cases=build/eco/source/tests/cases_833ps +verilator+rand+reset+1",
+      "+test=reset_packet_cut +cases=build/eco/source/tests/cases_833ps",
+      "+test=rounding +cases=build/eco/source/tests/cases_833ps"
     ]
   },
   "spec": "doc/specification.rst",
