@@ -80,7 +80,9 @@ if {$hold_wns < 0} {
 # PATH CLASSES
 # Every tile port is registered on both sides, so a path through a tile's
 # inputs runs from a top register to a tile register, and one through its
-# outputs the other way.
+# outputs the other way. The output stream's ports are a class of their own,
+# since their budget counts from the mean clock arrival over every register,
+# the tiles' included, where the top's own timing counts its registers alone.
 set tile_cells [get_cells $tiles]
 set tile_inputs [get_pins -of_objects $tile_cells -filter "direction == input"]
 set tile_outputs [get_pins -of_objects $tile_cells -filter "direction == output"]
@@ -88,7 +90,8 @@ set tile_inside [get_cells [lmap tile $tiles { string cat $tile/* }]]
 set classes [dict create \
   into [list "into the tiles" -through $tile_inputs] \
   out [list "out of the tiles" -through $tile_outputs] \
-  inside [list "inside the tiles" -from $tile_inside -to $tile_inside]]
+  inside [list "inside the tiles" -from $tile_inside -to $tile_inside] \
+  stream [list "to the output stream" -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]]]
 
 proc ps {value} {
   expr {$value eq "" ? "none" : [format %.1f $value]}
@@ -278,14 +281,17 @@ set figures {}
 foreach check {setup hold} {
   dict set figures $check across [ps [worst [list [dict get $slack $check into] [dict get $slack $check out]]]]
   dict set figures $check inside [ps [dict get $slack $check inside]]
+  dict set figures $check stream [ps [dict get $slack $check stream]]
 }
 set latency_range "[ps [worst $skews]] to [ps [expr {[llength $skews] ? [tcl::mathfunc::max {*}$skews] : ""}]]"
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set summary [join [list \
   "flat timing $corner: setup WNS [ps $setup_wns] ps (TNS [ps $setup_tns]," \
-  "across tiles [dict get $figures setup across], inside [dict get $figures setup inside])," \
+  "across tiles [dict get $figures setup across], inside [dict get $figures setup inside]," \
+  "output stream [dict get $figures setup stream])," \
   "hold WNS [ps $hold_wns] ps (THS [ps $hold_tns]," \
-  "across tiles [dict get $figures hold across], inside [dict get $figures hold inside])," \
+  "across tiles [dict get $figures hold across], inside [dict get $figures hold inside]," \
+  "output stream [dict get $figures hold stream])," \
   "tile minus top register latency $latency_range ps," \
   "[llength $unannotated] timed nets unannotated: $verdict"]]
 set stream [open $reports/summary.txt w]
