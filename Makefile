@@ -306,7 +306,8 @@ $(BUILD)/dmac_tile/abstract/done: $(BUILD)/dmac_tile/abstract/inputs.sha
 	  $(call logged,$(BUILD)/dmac_tile/abstract/run_$$corner.log,LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile \
 	    THREADS=$(THREADS) CORNER=$$corner $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
 	done
-	$(call hash_outputs,$(BUILD)/dmac_tile/abstract/*.lef $(BUILD)/dmac_tile/abstract/*.lib)
+	$(call hash_outputs,$(BUILD)/dmac_tile/abstract/*.lef $(BUILD)/dmac_tile/abstract/*.lib \
+	  $(BUILD)/dmac_tile/abstract/*.clock)
 
 .PHONY: dmac_tile-abstract
 dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
@@ -418,7 +419,7 @@ $(ECO)/dmac_tile/abstract/done: $(ECO)/dmac_tile/abstract/inputs.sha
 	  $(call logged,$(@D)/run_$$corner.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile ABSTRACT_SOURCE=final \
 	    THREADS=$(THREADS) CORNER=$$corner $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
 	done
-	$(call hash_outputs,$(@D)/*.lef $(@D)/*.lib)
+	$(call hash_outputs,$(@D)/*.lef $(@D)/*.lib $(@D)/*.clock)
 
 # The top's layout is release 1.0's. Its wires end on the tile's pins, so the
 # stage first compares the ECO tile's abstract with release 1.0's in size,

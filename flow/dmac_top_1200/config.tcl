@@ -6,12 +6,10 @@ source flow/dmac_top/config.tcl
 # In R23 setup repair at placement took out the buffer of m_axis_tready.
 set keep_input_buffers 1
 
-# OUTPUT STAGE
-# The registers of the output stream and the cells between them and the
-# m_axis ports stand in a region at the west end of the channel between
-# u_tile0 and u_tile1, where the ports are, west of the tiles' own pins
-# (which start 31 um from the tiles' west edge). The readout's row buffers
-# stay by the tiles, and the one-cycle path from them carries the data along
-# the channel, where the output path used to.
-set output_stage_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}
-set output_stage_length 20.0
+# TIMING REPAIR
+# The repair stages read flow/dmac_top_1200/repair.sdc after the
+# constraints (the sign-off reads the constraints alone): the output
+# stream's budget less the margin that the tree stage measures between the
+# flat and the top's own clock reference (output_margin_clock).
+set repair_sdc_file flow/dmac_top_1200/repair.sdc
+set output_margin_clock clk

@@ -218,6 +218,14 @@ detailed_placement
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 read_modes
+# Where the settings name output_margin_clock, the margin of the repair
+# constraints is measured on the tree (flow/scripts/output_margin.tcl).
+if {[info exists output_margin_clock]} {
+  source flow/scripts/output_margin.tcl
+  estimate_parasitics -placement
+  set ::output_margin_ps [output_margin $output_margin_clock $build/cts/output_margin.txt]
+  puts "output stream margin: $::output_margin_ps ps ($build/cts/output_margin.txt)"
+}
 read_repair_constraints -mode func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

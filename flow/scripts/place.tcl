@@ -13,15 +13,6 @@ read_sdc $sdc_file
 read_repair_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# OUTPUT STAGE
-# Where the settings name output_stage_ports, the last register stage of
-# those ports keeps to a region beside them (flow/scripts/output_stage.tcl).
-set output_stage [info exists output_stage_ports]
-if {$output_stage} {
-  source flow/scripts/output_stage.tcl
-  output_stage_region
-}
-
 # FIRST GLOBAL PLACEMENT
 global_placement \
   -timing_driven \
@@ -62,9 +53,6 @@ if {[info exists keep_input_buffers] && $keep_input_buffers} {
   }
 }
 repair_design
-if {$output_stage} {
-  puts "output stage: [output_stage_group] cells added by the port buffers and repair"
-}
 
 # LEGALIZATION
 detailed_placement
@@ -76,9 +64,6 @@ optimize_mirroring
 estimate_parasitics -placement
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
-  if {$output_stage} {
-    puts "output stage: [output_stage_group] cells added by setup repair"
-  }
   detailed_placement
 }
 

@@ -12,6 +12,14 @@ set corners {slow fast}
 source flow/scripts/read_views.tcl
 set ::clock_tree_built 1
 read_modes
+# The margin of the repair constraints that the tree stage measured.
+if {[info exists output_margin_clock]} {
+  set margin_stream [open $build/cts/output_margin.txt]
+  if {![regexp {margin (\d+) ps} [read $margin_stream] -> ::output_margin_ps]} {
+    error "no margin in $build/cts/output_margin.txt"
+  }
+  close $margin_stream
+}
 read_repair_constraints -mode func
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
