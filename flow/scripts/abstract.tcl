@@ -63,24 +63,27 @@ if {$abstract_source eq "final"} {
 # clock pin, which a level above counts into the mean over every register
 # (flow/scripts/output_margin.tcl). The arrivals are those that the
 # constraints' helper measures for its reference; before the tree there are
-# none.
-if {[info commands ::clock_arrival::sinks] eq ""} {
-  source /opt/signoff/sdc.tcl
-}
-set clock_stream [open $folder/${level}_$corner.clock w]
-foreach clock [all_clocks] {
-  if {[$clock is_virtual]} {
-    continue
+# none. A level with blocks records nothing, since their registers are not
+# in its session.
+if {![llength $block_masters]} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    source /opt/signoff/sdc.tcl
   }
-  set found [::clock_arrival::sinks [get_name $clock]]
-  if {[dict size $found] != 1} {
-    continue
+  set clock_stream [open $folder/${level}_$corner.clock w]
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    set found [::clock_arrival::sinks [get_name $clock]]
+    if {[dict size $found] != 1} {
+      continue
+    }
+    set pins [lindex [dict values $found] 0]
+    puts $clock_stream [format "clock %s registers %d mean %.1f ps" [get_name $clock] [dict size $pins] \
+      [::clock_arrival::mean $pins]]
   }
-  set pins [lindex [dict values $found] 0]
-  puts $clock_stream [format "clock %s registers %d mean %.1f ps" [get_name $clock] [dict size $pins] \
-    [::clock_arrival::mean $pins]]
+  close $clock_stream
 }
-close $clock_stream
 
 # TIMING VIEW
 write_timing_model \
