@@ -768,7 +768,7 @@ SIGNOFF_JOBS := 5
 PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
   scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
 GRADE_CHECKS := bench floorplan-check floorplan-check-final drop-in scan-shift-dmac_tile scan-shift-dmac_top \
-  four-state-netlist flat-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
+  four-state-netlist flat-timing port-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
 CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final EQUIV_STAGE=final
 
 # $(1) configuration. Runs in the background, its log under build/signoff.
@@ -1047,6 +1047,21 @@ flat-timing: $(call flat_stage,dmac_tile,$(FLAT_TILE_STAGE))/done $(call flat_st
 	    || status=1; \
 	  grep '^FAIL\|^flat timing' $(FLAT_BUILD)/$$corner.log || tail -n 20 $(FLAT_BUILD)/$$corner.log; \
 	  echo "$$corner corner timed in $$((SECONDS - start)) s, reports in $(FLAT_BUILD)/$$corner"; \
+	done; \
+	exit $$status
+
+# PORT TIMING
+# Clock to output at the top's stream ports on the final layout in LAYOUT,
+# one corner a session, for the integration notes.
+PORT_TIMING_CORNERS := slow typical fast
+
+.PHONY: port-timing
+port-timing: $(LAYOUT)/dmac_top/final/done
+	@mkdir -p $(BUILD)/port_timing; status=0; \
+	for corner in $(PORT_TIMING_CORNERS); do \
+	  LEVEL=dmac_top BUILD=$(LAYOUT)/dmac_top PORT_CORNER=$$corner $(PIN) $(call FLAT_TIMING_RUN,scripts/port_timing.tcl) \
+	    > $(BUILD)/port_timing/$$corner.log 2>&1 || status=1; \
+	  grep '^port timing' $(BUILD)/port_timing/$$corner.log || { tail -n 5 $(BUILD)/port_timing/$$corner.log; status=1; }; \
 	done; \
 	exit $$status
 
