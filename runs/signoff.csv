@@ -14,6 +14,7 @@ dmac_tile,setup_slack_ns,0.033723
 dmac_tile,synth_cells,15973
 dmac_tile,timed_endpoints,18770
 dmac_tile,wire_length_um,177589
+dmac_tile_1200,bench_conflict_deltas_per_kcycle,1680
 dmac_tile_1200,bench_deltas_per_kcycle,1872
 dmac_tile_1200,bench_peak_deltas_per_kcycle,1999
 dmac_tile_1200,cell_area_um2,3285.03
@@ -59,21 +60,22 @@ dmac_top,setup_slack_ns,0.059583
 dmac_top,synth_cells,13598
 dmac_top,timed_endpoints,23182
 dmac_top,wire_length_um,265328
+dmac_top_1200,bench_conflict_deltas_per_kcycle,1680
 dmac_top_1200,bench_deltas_per_kcycle,1872
 dmac_top_1200,bench_peak_deltas_per_kcycle,1999
-dmac_top_1200,cell_area_um2,3566.22
+dmac_top_1200,cell_area_um2,3559.7
 dmac_top_1200,core_area_um2,82986
 dmac_top_1200,die_area_um2,127577
 dmac_top_1200,excepted_endpoints,1704
 dmac_top_1200,exceptions,17
-dmac_top_1200,hold_slack_ns,0.009661
+dmac_top_1200,hold_slack_ns,0.008882
 dmac_top_1200,max_delays_ns,0.833
 dmac_top_1200,period_ns,0.833
-dmac_top_1200,power_mw,179.021
-dmac_top_1200,setup_slack_ns,0.02516
+dmac_top_1200,power_mw,179.1
+dmac_top_1200,setup_slack_ns,0.035752
 dmac_top_1200,synth_cells,13801
 dmac_top_1200,timed_endpoints,23182
-dmac_top_1200,wire_length_um,268970
+dmac_top_1200,wire_length_um,265020
 dmac_top_eco,bench_conflict_deltas_per_kcycle,1833
 dmac_top_eco,bench_deltas_per_kcycle,1872
 dmac_top_eco,bench_peak_deltas_per_kcycle,2000
