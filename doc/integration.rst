@@ -408,18 +408,20 @@ tile places, pins and pin sides are release 1.1's, and its tile abstract
 equals release 1.0's in size, pins and obstructions, so the chip's
 floorplan does not change. Its port budgets are those of release 1.1 but
 for ``clk`` at 833 ps and the crossings bounded to 833 ps. Its
-figures come from run R24, ``make signoff`` from a clean checkout at
-commit dcda51d, and from the views that R24 wrote with ``make
-grade-views`` into ``build/grade_1200/views``.
+figures come from run R27, ``make signoff`` from a clean checkout at the
+release commit named in the README, which also wrote the views below
+(``make grade-views``, into ``build/grade_1200/views``). R27 gives
+SIGNOFF PASS at both levels, and R28 passes the release bars.
 
-The grade is not signed off. Its sign-off runs release 1.1's locked
-bench, whose run short_frames asks for the least figure set for a 909 ps
-core clock, so both levels stand open on that run and on the checks that
-stop at it (gate-level runs, coverage, mutants), with every other check
-passing (R26). The bench at the run's core period passes all twelve runs
-at 833 ps and waits for the sign-off's locked copy of the bench to take
-it (README, Status). R25 and R26 rebuilt the grade's final layouts equal
-byte for byte to R24's.
+The grade's bench is release 1.1's, from the same patch. Its sign-off
+configurations give it the core period (``+period_ns``, 0.833) and the
+case set that release 1.1's generator writes for 833 ps (``+cases``,
+``build/eco/source/tests/cases_833ps``), whose least figure of
+short_frames is 1,595 where release 1.1's is 1,741; every other bar is
+release 1.1's. The bench does not compare the two plusargs, so a run at
+909 ps given the 833 ps set would be held to the lower bar: only the
+configurations keep each on its own set (specification, section The bench
+at 833 ps).
 
 .. list-table::
    :header-rows: 1

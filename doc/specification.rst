@@ -885,25 +885,119 @@ release 1.1.
      - +27.9 ps, +9.3 ps
      - +25.9 ps, +8.7 ps
 
-The top's repair
-~~~~~~~~~~~~~~~~
+The top's output stream
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's new views moved the top's synthesis and layout, and R23 found
 two misses at the top that R21 had passed by chance. Setup repair at
 placement took out the buffer between ``m_axis_tready`` and its logic,
 which the sign-off requires, and flat timing across both levels missed
-setup by 1.6 ps from ``m_axis_tdata[63]`` at SS. Flat timing takes the
-output budget from the register whose clock arrival is nearest the mean
-over every register, the tiles' included, and that register stood 73 ps
-before the top's output registers. The top's own timing counts its own
-registers alone and met the path.
+setup by 1.6 ps from ``m_axis_tdata[63]`` at SS. The grade top's settings
+keep each input's buffer through repair (``keep_input_buffers``), and give
+the repair stages an SDC of their own, ``flow/dmac_top_1200/repair.sdc``,
+read after the constraints. The final stage and the sign-off read the
+constraints alone.
 
-The grade top's settings therefore keep each input's buffer through
-repair (``keep_input_buffers``) and give the repair stages an SDC of their
-own, ``flow/dmac_top_1200/repair.sdc``, which sets the ``m_axis`` outputs'
-max delay 50 ps above the budget. The final stage and the sign-off read
-the constraints alone. In R24 the output stream keeps +81.3 ps in flat
-timing at SS, and the top +25.2 ps in its own.
+The output stream's budget counts from the register nearest the mean clock
+arrival of ``clk``. In the top's own timing that mean counts the top's
+registers alone, since a tile is a timing view without registers; in the
+flat timing of both levels it counts every register, the tiles' 16,492
+included. Where the flat reference arrives earlier, the flat budget is
+shorter by the difference.
+
+Two ways were tried against that difference, where R24 had carried a
+margin of 50 ps taken from R23's gap of 73 ps.
+
+The output stage beside its ports. The output registers stand by the
+readout's row buffers, about 150 um east of the ``m_axis`` ports on the
+west edge, and their path to the ports runs along the channel between
+``u_tile0`` and ``u_tile1``. A trial (commit 51cc621) kept the registers
+that start every path to those ports, and the cells between them and the
+ports, in a region at the channel's west end, found by a fan-in query on
+the ports, with no repair margin. It was timed in a scratch build at 8
+threads on R24's synthesis and tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R24 (margin 50 ps)
+     - region by the ports, no margin
+     - margin measured on the tree (R27)
+   * - register to port, distance
+     - 153.9 to 177.5 um
+     - 10.7 to 28.6 um
+     - 152.1 to 186.1 um
+   * - cells after the register, worst path
+     - 4 (an inverter, 3 buffers)
+     - 3 (an inverter, 2 buffers)
+     - 6 (an inverter, 5 buffers)
+   * - clock pin to port, worst path, SS
+     - 216.4 ps
+     - 214.9 ps
+     - 255.6 ps
+   * - output stream, top's own timing, SS
+     - +105.0 ps
+     - +108.4 ps
+     - +76.8 ps
+   * - output stream, flat timing, SS
+     - +81.3 ps
+     - +102.6 ps
+     - +55.6 ps
+   * - top's setup at SS, final stage
+     - +21.5 ps
+     - +25.4 ps
+     - +34.4 ps
+   * - top's hold, final stage
+     - +9.7 ps
+     - +7.8 ps
+     - +9.0 ps
+   * - flat setup WNS at SS, hold WNS at FF
+     - +21.1 ps, +8.8 ps
+     - +19.5 ps, +8.3 ps
+     - +21.1 ps, +8.8 ps
+
+The region shortened the wire but not the delay, since without a miss no
+repair sized the stage's small cells up. It cost flat setup and the top's
+hold: the path from ``m_axis_tready`` to the moved registers, whose input
+delay also counts from the reference register, now ran between registers
+that share little of the tree, so hold repair at the fast corner put
+58.7 ps of buffers on it, and that path set the flat WNS at +19.5 ps.
+Releases 1.0 and 1.1 keep their output stage where it was, and so does the
+grade.
+
+The margin measured on the tree. The tree stage now measures both
+references and the repair stages take the difference off the output
+stream's budget (``flow/scripts/output_margin.tcl``). With ``A(r)`` the
+slow corner's clock arrival at register ``r``, midway between early and
+late as the constraints' reference takes it:
+
+- the top's reference ``R_top`` is the arrival of the register that the
+  constraints choose, the one nearest the mean over the top's own
+  registers;
+- the flat reference ``M_all`` is the mean over every register of
+  ``clk``, where a tile's registers arrive at the tile's clock pin's
+  arrival in the top plus the mean that the tile's abstract records from
+  its own layout (``dmac_tile_slow.clock``: registers of ``clk`` and their
+  mean arrival from the clock pin);
+- the margin is ``max(0, ceil(R_top - M_all))``, in whole ps. Before the
+  tree both references are the ideal edge and the margin is 0; the route
+  stage reads the tree stage's figure (``cts/output_margin.txt``).
+
+On R27's tree the top's 4,221 registers average 391.4 ps and the chosen
+register stands at 391.4 ps; each tile's 4,123 registers average 171.8 ps
+from its clock pin, which the tree reaches at 197.7 to 207.9 ps; every
+register together averages 379.0 ps over 20,713. The margin is 13 ps.
+
+The margin is a first-order figure, and after routing the gap came out
+larger: the output stream keeps +76.8 ps in the top's own timing and
++55.6 ps in the flat, 21.2 ps apart. Three things part them. The flat
+reference is one register, the one nearest the mean, not the mean itself.
+Each reference gets its own credit for the clock path that it shares with
+the output registers. The tree's arrivals move from the tree stage to the
+final layout. With 55.6 ps left in the flat timing the grade's figures do
+not depend on it; a path that missed by less than about 10 ps in the flat
+timing and met in the top's own could do so under this margin.
 
 The bench at 833 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -934,17 +1028,11 @@ that the bench derives from both clocks for three reasons.
   name that folder, and a wrong folder shows: the grade's
   ``short_frames`` fails on release 1.1's cases.
 
-The sign-off holds a locked copy of release 1.1's bench patch
-(``eco/release_1_1.patch``), compares it at every run and can leave no
-difference open. The change is therefore a patch of its own,
-``eco/bench_core_period.patch``, which applies to the copy that the
-release patch writes, and which the sign-off configurations do not read
-until the lock takes it. Until then the grade's sign-off runs the locked
-bench on release 1.1's cases, and ``short_frames`` stands open there with
-the checks that stop at it (the gate-level runs of that case, coverage and
-mutants). ``make eco-proposed`` applies the change in a copy of its own,
-``build/eco/proposed``, requires its 909 ps set to equal release 1.1's
-byte for byte, and writes the grade's set for 833 ps.
+The change is part of release 1.1's patch, ``eco/release_1_1.patch``,
+which equals the sign-off's reference copy of the bench and release patch.
+``make eco-source`` applies it, writes release 1.1's cases for 909 ps in
+``build/eco/source/tests/cases`` and the grade's for 833 ps in
+``build/eco/source/tests/cases_833ps``, and compares the two sets.
 
 ``scripts/compare_cases.py`` requires both sets to hold the same stimulus
 and expected readouts, byte for byte, and to differ only in the
@@ -952,13 +1040,47 @@ time-outs (every run, at the same number of cycles) and in the least
 figure of ``short_frames`` (1,741 at 909 ps, 1,595 at 833 ps). No check,
 run, seed or watchdog of the bench changes, and the other eleven runs keep
 their bars. ``make grade-bench`` runs all twelve runs at 833 ps on the
-grade's set with the changed bench, and shows three bad inputs refused:
-``short_frames`` on release 1.1's cases, ``short_frames`` with its least
-figure set one above the figure that the grade's run measures, and a
-stimulus word changed by one bit in the case comparison. R24 ran the
-grade's whole sign-off with the same change inside the release patch:
-bench, gate-level runs, coverage and mutants passed at both levels, and
-the lock failed at every configuration.
+grade's set, and shows three bad inputs refused: ``short_frames`` on
+release 1.1's cases, ``short_frames`` with its least figure set one above
+the figure that the grade's run measures, and a stimulus word changed by
+one bit in the case comparison.
+
+Each sign-off configuration gives the bench its period with
+``+period_ns``, which the sign-off adds from the configuration's clock,
+and its case set with ``+cases`` in each run of its design description
+(``signoff/designs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - bench
+     - ``+period_ns``
+     - case set
+     - least figure of ``short_frames``
+   * - ``dmac_tile``, ``dmac_top`` (release 1.0)
+     - ``tb/dmac_tb.sv``
+     - 0.909
+     - ``tests/cases`` (release 1.0's)
+     - 1,741
+   * - ``dmac_tile_eco``, ``dmac_top_eco`` (release 1.1)
+     - release 1.1's, from the patch
+     - 0.909
+     - ``build/eco/source/tests/cases``, the bench's default
+     - 1,741
+   * - ``dmac_tile_1200``, ``dmac_top_1200`` (release 2.0)
+     - release 1.1's, from the patch
+     - 0.833
+     - ``build/eco/source/tests/cases_833ps``, named by ``+cases``
+     - 1,595
+
+The bench takes the two from separate plusargs and does not compare them.
+A run at 909 ps given the 833 ps set would be held to the lower bar of
+``short_frames`` (1,595 in place of 1,741) and to time-outs that are 8%
+shorter. Only the design descriptions above keep each configuration on
+its own set, and no check refuses a 909 ps run on the 833 ps set; the
+reverse, the grade on release 1.1's set, fails ``short_frames`` (``make
+grade-bench``).
 
 The run ``peak`` gives 1,999 deltas per thousand cycles at 833 ps, where
 release 1.1 gives 2,000. The design loses no update. It issues the
