@@ -433,24 +433,26 @@ at 833 ps).
      - insertion, fast
    * - ``clk``
      - 833 ps
-     - 330 to 376 ps
-     - 249 to 280 ps
-     - 203 to 227 ps
+     - 334 to 376 ps
+     - 251 to 281 ps
+     - 205 to 230 ps
    * - ``isp_clk``
      - 1,818 ps
-     - 80 to 89 ps
-     - 59 to 66 ps
-     - 48 to 53 ps
+     - 78 to 88 ps
+     - 58 to 66 ps
+     - 47 to 54 ps
    * - ``clk`` of ``dmac_tile``
      - 833 ps
      - 161 to 188 ps
      - 120 to 140 ps
      - 97 to 113 ps
 
-The mean clock arrival at the top's port registers is 373.3, 276.7 and
-222.3 ps on ``clk`` and 100.0, 72.2 and 57.2 ps on ``isp_clk`` (SS, TT,
-FF), with every port register within 6.9 ps of the mean. The top's tree is
-about 30 ps shorter than release 1.1's at SS.
+The insertion delays are the timing views' least and greatest clock tree
+paths at a clock transition of 0 ps. The clock to output below is timed on
+R27's final top, one corner a session, from the clock's edge at its port,
+with the constraints' port loads (10 fF on ``m_axis``, 4 fF on
+``s_axis_tready``) and derates (``make grade-port-timing``): the least
+early arrival, and the least and greatest late arrival over the ports.
 
 .. list-table::
    :header-rows: 1
@@ -459,18 +461,15 @@ about 30 ps shorter than release 1.1's at SS.
      - slow
      - typical
      - fast
-   * - ``m_axis_tvalid`` from ``clk``
-     - 507.8 ps
-     - 370.7 ps
-     - 293.2 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` from ``clk``,
+       66 ports
+     - 512.9 ps early, 592.9 to 645.0 ps late
+     - 384.0 ps early, 441.4 to 476.1 ps late
+     - 311.3 ps early, 356.0 to 382.9 ps late
    * - ``s_axis_tready`` from ``isp_clk``
-     - 290.8 ps
-     - 200.2 ps
-     - 149.5 ps
-   * - ``ro_valid`` of ``dmac_tile`` from ``clk``
-     - 282.9 ps
-     - 203.5 ps
-     - 158.7 ps
+     - 295.7 to 354.7 ps
+     - 205.6 to 241.5 ps
+     - 154.5 to 178.7 ps
 
 Power and drop at 1.2 GHz, with the SRAMs at 1.64, 2.18 and 3.27 mW:
 
@@ -486,7 +485,7 @@ Power and drop at 1.2 GHz, with the SRAMs at 1.64, 2.18 and 3.27 mW:
      - 0.54% / 0.51%
      - 1.0%
    * - ``dmac_top``, with its four tiles
-     - 179.0 mW
+     - 179.1 mW
      - 1.68% / 1.75%
      - 2.0%
 
