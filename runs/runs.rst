@@ -392,9 +392,36 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R20
      - as R24
+   * - R27
+     - fd8cd4d
+     - both
+     - make signoff from a clean checkout with the reference copy of the
+       bench taken: SIGNOFF PASS at all four configurations (release 1.1
+       and the grade, both levels), every project check passed; the
+       grade top rebuilt with its output stream's margin measured on the
+       tree (13 ps); every other final DEF equal to R26's
+     - +25.9 tile, +35.8 top (grade)
+     - 0
+     - +8.7 tile, +8.9 top (grade)
+     - 0
+     - 0
+     - as R20
+     - tile 21,335, top 23,981 in the final layout (grade)
+   * - R28
+     - fd8cd4d
+     - both
+     - make release in R27's checkout: SIGNOFF PASS with the release
+       bars at all four configurations
+     - as R27
+     - 0
+     - as R27
+     - 0
+     - 0
+     - as R20
+     - as R27
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
-and R20, R21 and R22, R23 and R24, and R25 and R26. Cell counts
+and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28. Cell counts
 of the routed stages exclude fill.

@@ -59,48 +59,60 @@ The cell-list script counts the final netlists by threshold voltage
 
 ## The 1.2 GHz grade (release 2.0)
 
-![dmac_top of the 1.2 GHz grade after routing, run R24](runs/img/dmac_top_1200_final.png)
+![dmac_top of the 1.2 GHz grade after routing, run R27](runs/img/dmac_top_1200_final.png)
 
 Release 2.0 is release 1.1's RTL, interface and bench laid out anew at
-both levels with `clk` at 833 ps (specification, section Release 2.0).
-Its layouts are those of commit dcda51d, which R25 and R26 rebuilt byte
-for byte at 4a62e84 and a8a4113. Every figure below comes from run R24,
-`make signoff` from a clean checkout at dcda51d, unless the row names
-another run. The plan, the misses of release 1.1 at 833 ps and each layout
-attempt are in the records of R18 to R20, the bench at the run's core
-period, the tile's drop and the top's repair in the record of R23 and R24,
-and why the bench change stands beside release 1.1's patch in the record
-of R25 and R26.
+both levels with `clk` at 833 ps (specification, section Release 2.0). It
+is signed off at commit fd8cd4d: run R27, `make signoff` from a clean
+checkout at that commit, gives SIGNOFF PASS at both levels of the grade
+and of release 1.1 with every project check passing, and R28, `make
+release` in the same checkout, passes the release bars at all four
+configurations. Every figure below comes from R27 unless the row names
+another run. The plan, the misses of release 1.1 at 833 ps and each
+layout attempt are in the records of R18 to R20, the bench at the run's
+core period and the tile's drop in the record of R23 and R24, and the
+top's output stream and the release in the record of R27 and R28.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup | 833 ps at SS with 5% OCV | tile +25.9 ps, top +25.2 ps | R24, dcda51d |
-| hold | SS and FF | tile +8.7 ps, top +9.7 ps, both at FF | R24, dcda51d |
-| stream clock | 1,818 ps, crossings bounded to 833 ps | met, inside the top's setup figure | R24, dcda51d |
-| flat timing across the hierarchy | no negative slack | setup +21.1 ps at SS, hold +8.8 ps at FF | R24, dcda51d |
-| sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R24, dcda51d |
-| peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak); the design issues two updates in every cycle, and the bench's window, taken on the stream clock, reads 4,097 cycles for 4,096 | R24, dcda51d |
-| bench | every run passes | 11 of 12 on the locked bench, whose short_frames asks for 1,741, the least for 909 ps; 12 of 12 on the bench at the run's core period, short_frames 1,680 against its least of 1,595 (`make grade-bench`) | R26, a8a4113 |
-| cells, tile | 36,000 planned | 16,892 synthesized, 21,335 in the final layout | R24, dcda51d |
-| cells, top | 24,000 planned | 13,801 synthesized, 23,911 in the final layout | R24, dcda51d |
-| off-list instances | 0 at every level | 0 at both levels | R24, dcda51d |
-| SLVT share | at most 32% at each level | tile 4.4%, top 7.9% | R24, dcda51d |
-| tile outline | the released outline, port edge and pin order | 137.05 x 97.74 um, abstract equal to release 1.0's, 52.7% at start | R24, dcda51d |
-| top outline | the released L, notch, channels and pin sides | 437.51 x 291.60 um box, 127,577 um2, channels 11.99 um | R24, dcda51d |
-| static IR drop, tile | 1.0% of the 3% per rail | 0.54% on the worse rail (R21: 0.83% at the clock root) | R24, dcda51d |
-| static IR drop, top | 2.0% of the 3% per rail | 1.75% on the worse rail | R24, dcda51d |
-| power, workload at TT | reported | tile 37.41 mW, top 179.0 mW | R24, dcda51d |
-| mutants caught | 26 of 30, and 14 of 20 in control | top 26 and 18, tile 27 and 15, the survivors of release 1.1, on the bench at the run's core period; not measured on the locked bench | R24, dcda51d |
-| coverage | 90% of lines and branches | 100% and 100% at both levels on the bench at the run's core period; not measured on the locked bench | R24, dcda51d |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels, on short_frames and the checks that stop at it (see Status) | R26, a8a4113 |
+| core clock, setup | 833 ps at SS with 5% OCV | SS / TT / FF: tile +25.9 / +148.0 / +185.7 ps, top +35.8 / +125.1 / +168.5 ps | R27, fd8cd4d |
+| hold | every corner | FF / TT / SS: tile +8.7 / +18.2 / +33.3 ps, top +8.9 / +14.1 / +23.1 ps | R27, fd8cd4d |
+| stream clock | 1,818 ps, crossings bounded to 833 ps | met, inside the top's setup figure | R27, fd8cd4d |
+| flat timing across the hierarchy | no negative slack | setup +21.1 ps at SS (inside a tile; output stream +55.6 ps), hold +8.8 ps at FF | R27, fd8cd4d |
+| sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R27, fd8cd4d |
+| peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak); the design issues two updates in every cycle, and the bench's window, taken on the stream clock, reads 4,097 cycles for 4,096 | R27, fd8cd4d |
+| short_frames | the least figure that the case generator sets for 833 ps, 1,595 | 1,680 | R27, fd8cd4d |
+| bench | every run passes | 12 of 12 at both levels, and the three refused inputs of `make grade-bench` | R27, fd8cd4d |
+| cells, tile | 36,000 planned | 16,892 synthesized, 21,335 in the final layout | R27, fd8cd4d |
+| cells, top | 24,000 planned | 13,801 synthesized, 23,981 in the final layout | R27, fd8cd4d |
+| off-list instances | 0 at every level | 0 at both levels | R27, fd8cd4d |
+| SLVT share | at most 32% at each level | tile 4.4%, top 9.3% | R27, fd8cd4d |
+| tile outline | the released outline, port edge and pin order | 137.05 x 97.74 um, abstract equal to release 1.0's, 52.7% at start | R27, fd8cd4d |
+| top outline | the released L, notch, channels and pin sides | 437.51 x 291.60 um box, 127,577 um2, channels 11.99 um | R27, fd8cd4d |
+| static IR drop, tile | 1.0% of the 3% per rail | VDD 0.54%, VSS 0.51% (R21: 0.83% at the clock root) | R27, fd8cd4d |
+| static IR drop, top | 2.0% of the 3% per rail | VDD 1.68%, VSS 1.75% | R27, fd8cd4d |
+| power, workload at TT | reported | tile 37.41 mW, top 179.1 mW with its four tiles | R27, fd8cd4d |
+| mutants caught | 26 of 30, and 14 of 20 in control | tile 27 of 30 and 15 of 20, top 26 of 30 (2 more proved equivalent) and 18 of 20: release 1.1's survivors | R27, fd8cd4d |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R27, fd8cd4d |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | R27, fd8cd4d |
+| release | both levels pass the release bars | SIGNOFF PASS with the release bars at both levels of the grade, and at both of release 1.1 | R28, fd8cd4d |
 
 The cell-list script counts the grade's final netlists by threshold
-voltage (R24):
+voltage (R27):
 
 | level | LVT | RVT | SLVT | off-list |
 | --- | --- | --- | --- | --- |
 | `dmac_tile` | 4,171 (19.6%) | 16,232 | 932 (4.4%) | 0 |
-| `dmac_top` | 2,339 (9.8%) | 19,684 | 1,888 (7.9%) | 0 |
+| `dmac_top` | 2,040 (8.5%) | 19,712 | 2,229 (9.3%) | 0 |
+
+The grade's tile is R24's, rebuilt byte for byte. Its top differs from
+R24's in how the repair stages budget the output stream: R24 carried a
+margin of 50 ps taken from one run, and the tree stage now measures it
+(13 ps in R27) from the mean clock arrival over every register, the
+tiles' included, against the top's own reference (specification, section
+The top's output stream). A trial that kept the output stage by its ports
+shortened its wire from about 165 um to 20 um but cost flat setup
+(+19.5 ps) and the top's hold (+7.8 ps), so it was not kept.
 
 ## Status
 
@@ -108,34 +120,20 @@ Release 1.1 is built from commit 46b550c. Both levels give SIGNOFF PASS
 on their release 1.1 configurations in one `make signoff` from a clean
 checkout (R14), with the project's own checks passing on the final
 layouts, and pass the release bars (R15). R21 and R22 repeat this at
-1a41f25, and R25 and R26 give SIGNOFF PASS again at 4a62e84 and a8a4113,
-with R14's figures.
+1a41f25, and R25 to R27 give SIGNOFF PASS again at 4a62e84, a8a4113 and
+fd8cd4d, with R14's figures; R28 passes its release bars again.
 
-Release 2.0, the 1.2 GHz grade, waits only for the sign-off's locked
-copy of the bench to take the bench at the run's core period. Release
-1.1's bench asks short_frames for the least figure that its case
-generator sets for a 909 ps core clock (1,741), and that run is bound by
-the stream clock, so at 833 ps the design gives 1,680 and the run fails.
-The change, `eco/bench_core_period.patch`, lets the generator write a
-case set for each core period and the bench read the set that its runs
-name with `+cases` (specification, section The bench at 833 ps). It
-applies on top of release 1.1's patch, and both together give the patch
-of commit c6ff8d4, which is the copy for the lock to take. Release 1.1's
-runs would read cases equal byte for byte to those of R21, and the
-grade's runs a set with the same stimulus and expected readouts, whose
-time-outs and least figure of short_frames (1,595) are those of 833 ps.
-`tb/`, release 1.0's bench, is unchanged.
-
-The sign-off compares `eco/release_1_1.patch` with its locked copy at
-every run and can leave no difference open, so the change stays out of
-the sign-off's configurations until the lock takes it (record of R25 and
-R26). The grade's sign-off runs the locked bench: in R26 (`make signoff`
-from a clean checkout at commit a8a4113) both grade levels give SIGNOFF
-OPEN, with short_frames, its gate-level runs, coverage and mutants on the
-open list (`tb/pending`) and every other check passing. In R24, which ran
-the change inside the release patch, the grade passed bench, gate-level
-runs, coverage and mutants at both levels, and failed only the lock.
-`make grade-bench` runs the changed bench at 833 ps in every CI run.
+Release 2.0, the 1.2 GHz grade, is signed off at commit fd8cd4d: in R27
+(`make signoff` from a clean checkout at that commit) both grade levels
+give SIGNOFF PASS with nothing open (`tb/pending` is empty) and every
+project check passes on the grade's final layouts, and R28 (`make
+release` in the same checkout) passes the release bars at the grade's two
+configurations and release 1.1's. The grade's bench is release 1.1's,
+from the same patch, which equals the sign-off's reference copy of the
+bench and release patch: its runs name the case set that release 1.1's
+generator writes for 833 ps with `+cases` (specification, section The
+bench at 833 ps), and `make grade-bench` runs it with three refused bad
+inputs in every CI run.
 
 What changed since release 1.0 (commit be3b243):
 
@@ -159,7 +157,7 @@ Release 1.0 is still built from this checkout. Its RTL is unchanged, and
 its constraints and scripts changed only in form for the grade: the
 constraints take the core period as a variable whose default is 909 ps,
 and the scripts read their settings and LEFs through shared files. R21
-and R24 to R26 rebuilt both levels of release 1.0, and release 1.1's tile, into
+and R24 to R27 rebuilt both levels of release 1.0, and release 1.1's tile, into
 final DEFs equal byte for byte to those of R16. `make dmac_tile-final dmac_top-final` builds it
 under `build/dmac_tile` and `build/dmac_top`, and
 `signoff/dmac_tile.toml` and `signoff/dmac_top.toml` sign it off. Its
@@ -172,8 +170,9 @@ What the grade adds:
   each level's grade settings: the released tile core and pins, LVT
   scan flops and a placement blockage over the one rail stretch that
   reaches the straps only at its ends in the tile, and at the top kept
-  input buffers and an output stream repaired against 50 ps more than its
-  budget (record of R23 and R24).
+  input buffers and an output stream repaired against its budget less a
+  margin that the tree stage measures (specification, section The top's
+  output stream).
 - `make grade-TARGET` runs any target for the grade in
   `build/grade_1200`, such as `make grade-dmac_top-final` or
   `make grade-views`.
@@ -182,11 +181,12 @@ What the grade adds:
 
 Open points:
 
-- Release 2.0 is not signed off until the lock takes the bench at the
-  run's core period (commit c6ff8d4's release patch, which is
-  `eco/release_1_1.patch` with `eco/bench_core_period.patch` applied).
-  Until then its two levels stand open on short_frames, and its coverage
-  and mutant figures come from R24.
+- The bench takes its period (`+period_ns`, from the configuration's
+  clock) and its case set (`+cases`) from two plusargs and does not
+  compare them, so a run at 909 ps given the 833 ps set would be held to
+  the lower bar of short_frames (1,595 in place of 1,741). Only the
+  configurations' design descriptions keep each on its own set, and no
+  check refuses that mix (specification, section The bench at 833 ps).
 - The bump array (43.2 um per rail, 8 um pads) is a requirement on the
   chip that a package must confirm (integration notes, section Power).
 - Fourteen surviving mutants remain in each release, none of them visible
@@ -205,12 +205,14 @@ Open points:
   survivors were traced again at 833 ps for the grade (record of R23 and
   R24).
 - The SRAM timing rests on typical-only views with a derate.
-- The grade top's flat timing takes the output budget from the mean clock
-  arrival of every register, the tiles' included, which stands before the
-  top's output registers, while the top's own sign-off counts the top's
-  registers alone. The top's repair therefore gives the output stream a
-  margin of 50 ps. Flat timing at SS gives +21.1 ps inside a tile,
-  +81.3 ps on the output stream and +29.3 ps from `m_axis_tready` (R24).
+- The grade top's repair margin for the output stream (13 ps in R27) is a
+  first-order figure: after routing the output stream keeps +76.8 ps in
+  the top's own timing and +55.6 ps in the flat timing, 21.2 ps apart,
+  since the flat reference is one register rather than the mean, each
+  reference has its own common-path credit, and the tree moves after the
+  tree stage (specification, section The top's output stream).
+- The grade top's hold at FF is +8.9 ps where R24's was +9.7 ps, above
+  the route stage's hold margin of 8 ps.
 - The top's final DEF of release 1.1 is release 1.0's own, and the
   sign-off refuses a frozen start equal to the final layout. So the top's
   configuration of release 1.1 has no frozen table, where the statement of
@@ -238,8 +240,8 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   and runs it. It runs the sign-off's lock, design, bench, mutants and
   coverage checks at both levels of releases 1.0 and 1.1, the lock and
   design checks on the grade's configurations, the grade's twelve bench
-  runs at 833 ps on the bench at the run's core period with its three bad
-  inputs (`make grade-bench`), the run rounding on
+  runs at 833 ps on the grade's case set with its three bad inputs
+  (`make grade-bench`), the run rounding on
   release 1.0 (which must fail), the readout's unit bench on both
   releases (which must fail on 1.0), the cell-list check and its bad case,
   synthesis and placement of the tile, equivalence of the placed tile with
@@ -264,7 +266,8 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   floorplan (placed tile, both final layouts, top faults on release 1.1),
   scan shift through every chain, four-state reset, flat timing, SRAM view
   timing, the cell count by Vt, equivalence of the grade's final tile with
-  the RTL, and the hand-off views.
+  the RTL, the hand-off views, and the grade top's clock to output at its
+  stream ports (`make grade-port-timing`).
 - `make release` runs the release bars on both levels of release 1.1 and
   of the grade after `make signoff`.
 - `make views` builds the hand-off views of release 1.1 (GDS, LEF,
@@ -288,7 +291,7 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 | `eco/` | the patch of release 1.1 and the ECO scripts of both levels |
 | `constraints/` | SDC by level and mode, and the 1.2 GHz grade's period and SDC by level |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view scripts, settings by level and grade |
-| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures, abstract comparison, pin template, case-set comparison, timing classes |
+| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures, abstract comparison, pin template, case-set comparison, timing classes, port timing |
 | `signoff/` | sign-off configurations, locked limits, design descriptions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, their records and excerpts of the sign-off reports |
