@@ -14,7 +14,9 @@ with four hardened tiles (`dmac_tile`), 66 SRAM macros in all, at
 
 ## Targets and results
 
-This is release 1.1, built from commit 46b550c. Every figure below comes
+The releases are 1.0 (commit be3b243), 1.1 (commit 46b550c) and 2.0, the
+1.2 GHz grade (commit fd8cd4d, in its own section below). The table below
+is release 1.1, built from commit 46b550c. Every figure in it comes
 from run R14, `make signoff` from a clean checkout at that commit, unless
 the row names another run. R14 rebuilds release 1.0 and applies the ECO of
 release 1.1 to it. Runs and their records are in `runs/`, and excerpts of
@@ -225,11 +227,11 @@ Open points:
 
 Each release builds from this checkout:
 
-| release | what it is | command | build folder | sign-off configurations |
-| --- | --- | --- | --- | --- |
-| 1.0 | the RTL and flow as frozen, 1.1 GHz | `make dmac_tile-final dmac_top-final` | `build/dmac_tile`, `build/dmac_top` | `signoff/dmac_tile.toml`, `signoff/dmac_top.toml` |
-| 1.1 | rounding readout, an ECO on 1.0's layouts | `make eco` | `build/eco` | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
-| 2.0 | 1.1's function at 1.2 GHz, laid out anew | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
+| release | commit | what it is | command | build folder | sign-off configurations |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | be3b243 | the RTL and flow as frozen, 1.1 GHz | `make dmac_tile-final dmac_top-final` | `build/dmac_tile`, `build/dmac_top` | `signoff/dmac_tile.toml`, `signoff/dmac_top.toml` |
+| 1.1 | 46b550c | rounding readout, an ECO on 1.0's layouts | `make eco` | `build/eco` | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
+| 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
 
 
 The sign-off command `signoff`, installed on the build machine, is the
