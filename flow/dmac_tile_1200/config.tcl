@@ -23,3 +23,13 @@ set pin_template flow/dmac_tile_1200/pins.tcl
 # the clock tree's root landed in its middle and read the tile's worst drop
 # (0.83% of VDD in R21). Stretches longer than this get a placement blockage.
 set rail_feed_span 25.0
+
+# SPARE CELLS
+# Clusters of spare cells for a metal-only fix (flow/scripts/spares.tcl):
+# every row site within 25 um of a cluster, none in the band along the pin
+# edge that the floor plan keeps for the port logic. The weight SRAMs stand
+# right under that band, so a site in the band over their middle lies
+# 25.9 um from the nearest place outside it: the band's sites get 26.5 um.
+set spare_reach 25.0
+set spare_pin_band $port_clearance
+set spare_band_reach 26.5

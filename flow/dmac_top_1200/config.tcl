@@ -13,3 +13,10 @@ set keep_input_buffers 1
 # flat and the top's own clock reference (output_margin_clock).
 set repair_sdc_file flow/dmac_top_1200/repair.sdc
 set output_margin_clock clk
+
+# SPARE CELLS
+# Clusters of spare cells for a metal-only fix (flow/scripts/spares.tcl):
+# every row site within 25 um of a cluster, the channels between the tiles
+# excepted and kept free of clusters.
+set spare_reach 25.0
+set spare_channel_width $tile_channel

@@ -67,6 +67,15 @@ if {[sta::worst_slack -max] < 0} {
   detailed_placement
 }
 
+# SPARE CELLS
+# A level whose settings give a reach gets spare clusters on a grid over the
+# legalized cells, fixed in place, their registers put into the chains, and
+# the cells under them legalized again (flow/scripts/spares.tcl).
+if {[info exists spare_reach]} {
+  source flow/scripts/spares.tcl
+  detailed_placement
+}
+
 # CHECKS
 # The stage stops on an unconstrained endpoint, an illegal placement or a
 # supply pin left open.
