@@ -672,6 +672,19 @@ pictures: $(LEVELS:%=$(LAYOUT)/%/final/done)
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
 	fi
 
+# A picture of each level's placement with its spare cells drawn in red and
+# larger than they are, for a build with spares (make grade-spare-pictures).
+.PHONY: spare-pictures
+spare-pictures: $(LEVELS:%=$(LAYOUT)/%/place/done)
+	@for level in $(LEVELS); do \
+	  echo "picture of $$level's spare cells"; \
+	  $(call logged,$(LAYOUT)/$$level/place/spare_picture.log,LEVEL=$$level BUILD=$(LAYOUT)/$$level \
+	    RECTANGLES=$(LAYOUT)/$$level/place/spare_rectangles.txt $(PIN) openroad -exit -no_init -no_splash \
+	    scripts/spare_picture.tcl) || exit 1; \
+	  $(PYTHON_EXE) scripts/spare_picture.py $(LAYOUT)/$$level/place/spare_rectangles.txt \
+	    $(LAYOUT)/$$level/place/place_spares.png --width 900 || exit 1; \
+	done
+
 # TIMING CLASSES
 # Endpoints of each level's final layout in LAYOUT that fail, or come within
 # CLASSES_SLACK_MAX ps of failing, grouped by register, setup at SS and hold
@@ -741,6 +754,11 @@ floorplan-check: dmac_tile-place
 	  *) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile bash $$script ;; \
 	esac
 
+# The top's placed layout, which reads the tile's abstract
+.PHONY: floorplan-check-top
+floorplan-check-top: dmac_top-place $(BUILD)/dmac_tile/abstract/done
+	LEVEL=dmac_top BUILD=$(BUILD)/dmac_top THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+
 # Both levels' final layouts in LAYOUT. The top reads the tile's abstract of
 # the same release. The starting utilization is left to floorplan-check.
 FLOORPLAN_LOGS = $(LAYOUT)/floorplan_check
@@ -749,12 +767,19 @@ FLOORPLAN_LOGS = $(LAYOUT)/floorplan_check
 floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/abstract/done
 	@mkdir -p $(FLOORPLAN_LOGS); status=0; \
 	for level in $(LEVELS); do \
-	  echo "floorplan check of $$level on $(LAYOUT)/$$level/final/final.def"; \
+	  echo "floorplan check of $$level on $(LAYOUT)/$$level/final"; \
 	  LEVEL=$$level STAGE=final BUILD=$(LAYOUT)/$$level $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
 	    > $(FLOORPLAN_LOGS)/$$level.log 2>&1 || status=1; \
 	  grep '^PASS\|^FAIL\|^NOTE\|passed,' $(FLOORPLAN_LOGS)/$$level.log || tail -n 20 $(FLOORPLAN_LOGS)/$$level.log; \
 	done; \
 	exit $$status
+
+# Faults in copies of the grade tile's placed database, each of which must
+# fail the spare cells' check that its case names
+.PHONY: spares-bad
+spares-bad: dmac_tile-place
+	LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" sh tests/cases/spares_bad/run.sh \
+	  $(BUILD)/dmac_tile/place/place.odb $(BUILD)/dmac_tile $(BUILD)/tests/spares_bad
 
 # Release 1.0 from the RTL to GDS at both levels, the ECO of release 1.1 on
 # it and the 1.2 GHz grade, then the sign-off command on release 1.1 and on
@@ -767,8 +792,9 @@ SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 5
 PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
   scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
-GRADE_CHECKS := bench floorplan-check floorplan-check-final drop-in scan-shift-dmac_tile scan-shift-dmac_top \
-  four-state-netlist flat-timing port-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
+GRADE_CHECKS := bench floorplan-check floorplan-check-top floorplan-check-final spares-bad drop-in scan-shift-dmac_tile \
+  scan-shift-dmac_top four-state-netlist flat-timing port-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final \
+  equiv-dmac_tile views
 CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final EQUIV_STAGE=final
 
 # $(1) configuration. Runs in the background, its log under build/signoff.
@@ -828,11 +854,13 @@ CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_ec
   eco-readout-unit eco-readout-unit-bad cells-bad dmac_tile-place cells-dmac_tile-place \
   equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
   floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad \
-  design-dmac_tile_1200 design-dmac_top_1200 grade-bench grade-dmac_tile-place grade-early-dmac_tile
+  design-dmac_tile_1200 design-dmac_top_1200 grade-bench grade-dmac_tile-place grade-early-dmac_tile \
+  grade-floorplan-check grade-spares-bad
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
   early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place \
   floorplan-bad:dmac_tile-place scan-shift-dmac_tile:dmac_tile-place scan-shift-bad:dmac_tile-place \
-  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth grade-early-dmac_tile:grade-dmac_tile-place
+  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth grade-early-dmac_tile:grade-dmac_tile-place \
+  grade-floorplan-check:grade-dmac_tile-place grade-spares-bad:grade-dmac_tile-place
 
 .PHONY: ci
 ci:

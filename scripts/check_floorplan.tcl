@@ -11,6 +11,10 @@ set def $build/$stage/$stage.def
 if {[info exists ::env(DEF)]} {
   set def $::env(DEF)
 }
+set odb [file rootname $def].odb
+if {[info exists ::env(ODB)]} {
+  set odb $::env(ODB)
+}
 set block_masters {}
 source flow/scripts/config.tcl
 
@@ -57,11 +61,19 @@ proc finish {} {
 }
 
 # LAYOUT
+# A level with spare cells is read from the stage's .odb, since the DEF keeps
+# no dont_touch, which the spare cells' checks need.
+set spares [info exists spare_reach]
+set layout [expr {$spares ? $odb : $def}]
 if {[catch {
-  source flow/scripts/read_lefs.tcl
-  read_def $def
+  if {$spares} {
+    read_db $odb
+  } else {
+    source flow/scripts/read_lefs.tcl
+    read_def $def
+  }
 } message]} {
-  report_check layout 0 "cannot read $def: $message"
+  report_check layout 0 "cannot read $layout: $message"
   finish
 }
 set block [ord::get_db_block]
@@ -486,6 +498,8 @@ proc clock_root {net} {
 }
 run_check scan_chains {
   set chained {}
+  set chain_members [dict create]
+  set whole_chains {}
   foreach {index clock} $scan_chains {
     set name scan_chain_$index
     set input [$block findBTerm scan_in\[$index\]]
@@ -516,6 +530,7 @@ run_check scan_chains {
         break
       }
       lappend chained $flop
+      dict lappend chain_members $index $flop
       incr length
       if {[regexp $sync_first_stage [$flop getName]]} {
         lappend faults "synchronizer first stage [$flop getName]"
@@ -538,6 +553,9 @@ run_check scan_chains {
     }
     report_check $name [expr {$length > 0 && [llength $faults] == 0}] \
       "$length flops on $clocks from scan_in\[$index\] to $end; faults: [lrange $faults 0 4]"
+    if {$length > 0 && [llength $faults] == 0} {
+      lappend whole_chains $index
+    }
   }
 
   # Full scan: every scan flop is on a chain of this level.
@@ -649,6 +667,520 @@ run_check routing_layers {
     [format "signal routing %s and clock routing %s up to %s, supply up to %s; %d routed nets reach %s (signal) and %s (supply), except %s" \
       $signal_layers $clock_layers $top_layer_limit $supply_layer_limit $routed \
       [dict get $reached signal] [dict get $reached supply] [lrange $faults 0 4]]
+}
+
+# SPARE CELLS
+# Each cluster is spare_NN_ROLE, thirteen cells in two abutting rows. Later
+# stages may resize the register or change its Vt, so only its scan kind is
+# checked.
+if {$spares} {
+  foreach {setting value} [list spare_pin_band 0.0 spare_band_reach $spare_reach spare_channel_width 0.0] {
+    if {![info exists $setting]} {
+      set $setting $value
+    }
+  }
+  set spare_masters {
+    reg SDFH*
+    tiehi TIEHIx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R
+    nand2_0 NAND2x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
+    inv_0 INVx1_ASAP7_75t_R
+    inv_1 INVx1_ASAP7_75t_R
+    nor2_0 NOR2x1_ASAP7_75t_R
+    nor2_1 NOR2x1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    xnor2 XNOR2x1_ASAP7_75t_R
+  }
+  set spare_ties {
+    nand2_0 hi nand2_1 hi aoi22 hi
+    inv_0 lo inv_1 lo nor2_0 lo nor2_1 lo buf lo oai22 lo xnor2 lo
+  }
+
+  # CLUSTERS AND LOGIC CELLS
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d{2,})_(\w+)$} [$inst getName] -> number role]} {
+      dict set clusters $number $role $inst
+    }
+  }
+  set outlines [dict create]
+  dict for {number members} $clusters {
+    set boxes [lmap inst [dict values $members] {box_um [$inst getBBox]}]
+    dict set outlines $number [list \
+      [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+      [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+  }
+
+  # A cell holds logic if its master has a signal pin, which taps, fill and
+  # decaps lack.
+  set signal_masters [dict create]
+  set logic_cells {}
+  set reach_cells {}
+  foreach cell $cells {
+    if {![string match spare_* [$cell getName]]} {
+      lappend reach_cells $cell
+    }
+    set master [$cell getMaster]
+    set name [$master getName]
+    if {![dict exists $signal_masters $name]} {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+        }
+      }
+      dict set signal_masters $name $signal
+    }
+    if {[dict get $signal_masters $name] && ![string match spare_* [$cell getName]]} {
+      lappend logic_cells $cell
+    }
+  }
+
+  # KEEP-OUTS
+  # Macro halos, placement blockages, the channels between facing blocks and
+  # the band along each die edge that holds a signal pin.
+  set halos [lmap macro $macros {
+    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+    list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]
+  }]
+  set blockages [lmap blockage [$block getBlockages] {box_um [$blockage getBBox]}]
+
+  set channels {}
+  set blocks [lmap macro $macros {
+    expr {[[$macro getMaster] getName] in $block_masters ? [box_um [$macro getBBox]] : [continue]}
+  }]
+  foreach a $blocks {
+    foreach b $blocks {
+      lassign $a ax0 ay0 ax1 ay1
+      lassign $b bx0 by0 bx1 by1
+      set gap_x [expr {$bx0 - $ax1}]
+      set gap_y [expr {$by0 - $ay1}]
+      if {$gap_y > 0 && $gap_y <= $spare_channel_width + 1e-6 && min($ax1, $bx1) > max($ax0, $bx0)} {
+        lappend channels [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+      }
+      if {$gap_x > 0 && $gap_x <= $spare_channel_width + 1e-6 && min($ay1, $by1) > max($ay0, $by0)} {
+        lappend channels [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+      }
+    }
+  }
+
+  set bands {}
+  if {$spare_pin_band > 0} {
+    lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+    set edges {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lassign [box_um $box] x0 y0 x1 y1
+          foreach edge {north south west east} touches [list \
+              [expr {abs($y1 - $die_y1) < 1e-6}] [expr {abs($y0 - $die_y0) < 1e-6}] \
+              [expr {abs($x0 - $die_x0) < 1e-6}] [expr {abs($x1 - $die_x1) < 1e-6}]] {
+            if {$touches && $edge ni $edges} {
+              lappend edges $edge
+            }
+          }
+        }
+      }
+    }
+    foreach edge $edges {
+      lappend bands [dict get [dict create \
+        north [list $die_x0 [expr {$core_y1 - $spare_pin_band}] $die_x1 $die_y1] \
+        south [list $die_x0 $die_y0 $die_x1 [expr {$core_y0 + $spare_pin_band}]] \
+        west [list $die_x0 $die_y0 [expr {$core_x0 + $spare_pin_band}] $die_y1] \
+        east [list [expr {$core_x1 - $spare_pin_band}] $die_y0 $die_x1 $die_y1]] $edge]
+    }
+  }
+
+  proc point_inside {x y boxes} {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 - 1e-6 && $x <= $x1 + 1e-6 && $y >= $y0 - 1e-6 && $y <= $y1 + 1e-6} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # CLUSTERS FOUND
+  # Every cluster that the place stage lists in spares.txt must stand at its
+  # listed centre, and no other may appear.
+  run_check spare_clusters {
+    set listed [dict create]
+    set stream [open $build/place/spares.txt]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    set faults {}
+    foreach line [lrange $lines 1 end] {
+      if {[regexp {^spare_(\d{2,}) (\S+) (\S+)$} $line -> number x y]} {
+        dict set listed $number [list $x $y]
+      } else {
+        lappend faults "unread line '$line' in spares.txt"
+      }
+    }
+    if {![string match spares:* [lindex $lines 0]]} {
+      lappend faults "spares.txt starts with '[lindex $lines 0]'"
+    }
+    dict for {number centre} $listed {
+      if {![dict exists $outlines $number]} {
+        lappend faults "spare_$number missing"
+        continue
+      }
+      lassign [dict get $outlines $number] x0 y0 x1 y1
+      lassign $centre x y
+      if {abs(($x0 + $x1) / 2 - $x) > 0.002 || abs(($y0 + $y1) / 2 - $y) > 0.002} {
+        lappend faults [format "spare_%s at (%.3f, %.3f) um, listed at (%.3f, %.3f)" $number \
+          [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x $y]
+      }
+    }
+    foreach number [dict keys $clusters] {
+      if {![dict exists $listed $number]} {
+        lappend faults "spare_$number not listed"
+      }
+    }
+    set count 0
+    set area 0.0
+    dict for {number members} $clusters {
+      foreach inst [dict values $members] {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr count
+      }
+    }
+    report_check spare_clusters [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] \
+      [format "%d clusters of %d listed, %d cells, %.2f um2, %.2f%% of the level's %d logic cells; %d faults: %s" \
+        [dict size $clusters] [dict size $listed] $count $area \
+        [expr {100.0 * $count / max(1, [llength $logic_cells])}] [llength $logic_cells] [llength $faults] [lrange $faults 0 4]]
+  }
+
+  # KITS
+  run_check spare_kits {
+    set faults {}
+    dict for {number members} $clusters {
+      set prefix spare_$number
+      foreach role [dict keys $members] {
+        if {![dict exists $spare_masters $role]} {
+          lappend faults "${prefix}_$role is not in the kit"
+        }
+      }
+      dict for {role pattern} $spare_masters {
+        if {![dict exists $members $role]} {
+          lappend faults "${prefix}_$role missing"
+          continue
+        }
+        set inst [dict get $members $role]
+        set master [[$inst getMaster] getName]
+        if {![string match $pattern $master]} {
+          lappend faults "${prefix}_$role is $master"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+          lappend faults "${prefix}_$role [$inst getPlacementStatus]"
+        }
+      }
+      # Two abutting rows
+      set rows [lsort -real -unique [lmap inst [dict values $members] {um [[$inst getBBox] yMin]}]]
+      set tops [lsort -real -unique [lmap inst [dict values $members] {um [[$inst getBBox] yMax]}]]
+      if {[llength $rows] != 2 || [llength $tops] != 2 || abs([lindex $tops 0] - [lindex $rows 1]) > 1e-6} {
+        lappend faults "$prefix not in two abutting rows"
+      }
+    }
+    report_check spare_kits [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] \
+      "[dict size $clusters] clusters, each with [dict size $spare_masters] fixed cells of the kit in two abutting rows; [llength $faults] faults: [lrange $faults 0 4]"
+  }
+
+  # REACH
+  # Manhattan distance from each cell's centre to the nearest cluster's
+  # outline, taps and fill included. Cells in the channels between blocks
+  # are excepted.
+  run_check spare_reach {
+    if {![dict size $outlines]} {
+      report_check spare_reach 0 "no cluster for [llength $reach_cells] cells"
+    } else {
+      set checked 0
+      set excepted 0
+      set in_band 0
+      set far {}
+      set worst [dict create main {-1 {}} band {-1 {}}]
+      foreach cell $reach_cells {
+        lassign [box_um [$cell getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {[point_inside $x $y $channels]} {
+          incr excepted
+          continue
+        }
+        incr checked
+        set zone main
+        set limit $spare_reach
+        if {[point_inside $x $y $bands]} {
+          set zone band
+          set limit $spare_band_reach
+          incr in_band
+        }
+        set nearest Inf
+        set nearest_cluster ""
+        dict for {number outline} $outlines {
+          lassign $outline cx0 cy0 cx1 cy1
+          set distance [expr {max(0.0, $cx0 - $x, $x - $cx1) + max(0.0, $cy0 - $y, $y - $cy1)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_cluster spare_$number
+          }
+        }
+        if {$nearest > [lindex [dict get $worst $zone] 0]} {
+          dict set worst $zone [list $nearest [format "%s (%.2f, %.2f) to %s" [$cell getName] $x $y $nearest_cluster]]
+        }
+        if {$nearest > $limit + 1e-6} {
+          lappend far [format "%s %.2f um" [$cell getName] $nearest]
+        }
+      }
+      lassign [dict get $worst main] main_distance main_where
+      lassign [dict get $worst band] band_distance band_where
+      set band_text [expr {[llength $bands] ? [format ", %d in the pin-edge band within %.1f um, worst %.2f um at %s" \
+        $in_band $spare_band_reach $band_distance $band_where] : ""}]
+      report_check spare_reach [expr {$checked > 0 && [llength $far] == 0}] \
+        [format "%d cells within %.1f um of %d clusters, worst %.2f um at %s%s; %d in channels excepted; %d out of reach: %s" \
+          $checked $spare_reach [dict size $outlines] $main_distance $main_where $band_text $excepted \
+          [llength $far] [lrange $far 0 4]]
+    }
+  }
+
+  # KEEP-OUTS
+  run_check spare_keepouts {
+    set faults {}
+    dict for {number outline} $outlines {
+      foreach {kind boxes} [list "macro halo" $halos blockage $blockages channel $channels "pin-edge band" $bands] {
+        foreach box $boxes {
+          if {[overlaps $outline $box]} {
+            lappend faults "spare_$number in a $kind"
+          }
+        }
+      }
+    }
+    report_check spare_keepouts [expr {[dict size $outlines] > 0 && [llength $faults] == 0}] \
+      [format "%d clusters against %d macro halos of %.1f um, %d placement blockages, %d channels and %d pin-edge bands of %.1f um; %d faults: %s" \
+        [dict size $outlines] [llength $halos] $macro_halo [llength $blockages] [llength $channels] \
+        [llength $bands] $spare_pin_band [llength $faults] [lrange $faults 0 4]]
+  }
+
+  # TIES
+  # Each gate input is on the net that its own cluster's TIEHI or TIELO
+  # alone drives.
+  proc net_name {net} {
+    return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+  }
+  proc tie_net {members role pin} {
+    if {![dict exists $members $role]} {
+      return NULL
+    }
+    set iterm [[dict get $members $role] findITerm $pin]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  run_check spare_ties {
+    set faults {}
+    set inputs 0
+    dict for {number members} $clusters {
+      set prefix spare_$number
+      set nets [dict create hi [tie_net $members tiehi H] lo [tie_net $members tielo L]]
+      dict for {tie net} $nets {
+        if {$net eq "NULL" || [$net getName] ne "${prefix}_$tie"} {
+          lappend faults "${prefix}_tie$tie drives [net_name $net]"
+          continue
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+          lappend faults "[$net getName] has [llength $drivers] drivers and [llength [$net getBTerms]] ports"
+        }
+      }
+      dict for {role tie} $spare_ties {
+        if {![dict exists $members $role]} {
+          continue
+        }
+        foreach iterm [[dict get $members $role] getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          incr inputs
+          set net [$iterm getNet]
+          if {$net eq "NULL" || $net ne [dict get $nets $tie]} {
+            lappend faults "${prefix}_$role/[[$iterm getMTerm] getName] on [net_name $net]"
+          }
+        }
+      }
+    }
+    report_check spare_ties [expr {$inputs > 0 && [llength $faults] == 0}] \
+      "$inputs gate inputs of [dict size $clusters] clusters, each on its own cluster's tie net; [llength $faults] faults: [lrange $faults 0 4]"
+  }
+
+  # OPEN OUTPUTS
+  # A gate output has no load, and a tie net reaches only its own cluster's
+  # gate inputs and the register's D.
+  run_check spare_outputs {
+    set faults {}
+    set outputs 0
+    dict for {number members} $clusters {
+      set prefix spare_$number
+      dict for {role tie} $spare_ties {
+        if {![dict exists $members $role]} {
+          continue
+        }
+        foreach iterm [[dict get $members $role] getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          incr outputs
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend faults "${prefix}_$role/[[$iterm getMTerm] getName] drives [$net getName]"
+          }
+        }
+      }
+      foreach {role pin tie} {tiehi H hi tielo L lo} {
+        set net [tie_net $members $role $pin]
+        if {$net eq "NULL"} {
+          lappend faults "${prefix}_$role has no net"
+          continue
+        }
+        incr outputs
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set pin_name [[$iterm getMTerm] getName]
+          if {[$inst getName] eq "${prefix}_$role"} {
+            continue
+          }
+          set load_role [string range [$inst getName] [string length ${prefix}_] end]
+          set own [expr {[string match ${prefix}_* [$inst getName]] && [dict exists $members $load_role]
+            && [dict get $members $load_role] eq $inst}]
+          set expected [expr {$own && (($tie eq "lo" && $load_role eq "reg" && $pin_name eq "D")
+            || ([dict exists $spare_ties $load_role] && [dict get $spare_ties $load_role] eq $tie && [$iterm isInputSignal]))}]
+          if {!$expected} {
+            lappend faults "[$net getName] reaches [$inst getName]/$pin_name"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend faults "[$net getName] reaches port [$bterm getName]"
+        }
+      }
+    }
+    report_check spare_outputs [expr {$outputs > 0 && [llength $faults] == 0}] \
+      "$outputs gate and tie outputs of [dict size $clusters] clusters open but for their own cluster's inputs; [llength $faults] faults: [lrange $faults 0 4]"
+  }
+
+  # DONT TOUCH
+  # Gates, ties and tie nets are dont_touch, and the register is not, so
+  # that the tree builder reaches it.
+  run_check spare_dont_touch {
+    set faults {}
+    set marked 0
+    dict for {number members} $clusters {
+      dict for {role inst} $members {
+        set touchable [expr {$role eq "reg"}]
+        if {[$inst isDoNotTouch] == $touchable} {
+          lappend faults "[$inst getName] [expr {$touchable ? "is" : "is not"}] dont_touch"
+        } elseif {!$touchable} {
+          incr marked
+        }
+      }
+      foreach {role pin} {tiehi H tielo L} {
+        set net [tie_net $members $role $pin]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          lappend faults "[$net getName] is not dont_touch"
+        } elseif {$net ne "NULL"} {
+          incr marked
+        }
+      }
+    }
+    report_check spare_dont_touch [expr {$marked > 0 && [llength $faults] == 0}] \
+      "$marked gates, ties and tie nets dont_touch, the registers not; [llength $faults] faults: [lrange $faults 0 4]"
+  }
+
+  # REGISTERS
+  # D on the cluster's TIELO, SE from the port scan_en through buffers, the
+  # clock from the port clk through its tree, and on a whole scan chain of clk.
+  proc scan_enable_root {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [expr {$inverted ? "" : [$bterm getName]}]
+        }
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![is_repeater $driver]} {
+        return ""
+      }
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+  run_check spare_registers {
+    set faults {}
+    set chain_faults {}
+    set registers 0
+    set on_chains [dict create]
+    dict for {index flops} $chain_members {
+      foreach flop $flops {
+        dict set on_chains $flop $index
+      }
+    }
+    set chain_clocks [dict create {*}$scan_chains]
+    dict for {number members} $clusters {
+      if {![dict exists $members reg]} {
+        continue
+      }
+      incr registers
+      set register [dict get $members reg]
+      set name [$register getName]
+      set pins [dict create]
+      foreach pin {D SE CLK} {
+        set iterm [$register findITerm $pin]
+        dict set pins $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      }
+      if {[dict get $pins D] eq "NULL" || [dict get $pins D] ne [tie_net $members tielo L]} {
+        lappend faults "$name/D on [net_name [dict get $pins D]]"
+      }
+      if {[dict get $pins SE] eq "NULL" || [scan_enable_root [dict get $pins SE]] ne "scan_en"} {
+        lappend faults "$name/SE on [net_name [dict get $pins SE]], not from scan_en"
+      }
+      set root [expr {[dict get $pins CLK] eq "NULL" ? "" : [clock_root [dict get $pins CLK]]}]
+      if {$root ne "clk"} {
+        lappend faults "$name clocked from '$root'"
+      }
+      if {![dict exists $on_chains $register]} {
+        lappend chain_faults "$name on no chain"
+      } else {
+        set index [dict get $on_chains $register]
+        if {$index ni $whole_chains || [dict get $chain_clocks $index] ne "clk"} {
+          lappend chain_faults "$name on chain $index, which is broken or not of clk"
+        }
+      }
+    }
+    lappend faults {*}$chain_faults
+    set chains [lsort -integer -unique [lmap register [dict keys $on_chains] {
+      expr {[string match spare_* [$register getName]] ? [dict get $on_chains $register] : [continue]}
+    }]]
+    report_check spare_registers [expr {$registers > 0 && [llength $faults] == 0}] \
+      "$registers registers with D on their TIELO, SE on scan_en, clocked from clk and on the whole chains {$chains} of clk; [llength $faults] faults: [lrange $faults 0 4]"
+  }
 }
 
 finish
