@@ -131,6 +131,37 @@ def derive(args):
     print("physical only   %5d" % len(physical))
 
 
+# SPARE CELLS
+# Spare clusters are instances named spare_NN_ROLE. Everything below a spare
+# instance of a hierarchy is a spare too.
+SPARE = re.compile(r"spare_")
+CLUSTER = re.compile(r"spare_\d+")
+
+
+def spare_cluster(path):
+    for level, name in enumerate(path):
+        name = name.lstrip("\\")
+        if SPARE.match(name):
+            match = CLUSTER.match(name)
+            return "/".join(path[:level] + [match.group(0) if match else name])
+    return None
+
+
+class Counts:
+    def __init__(self):
+        self.design = collections.Counter()
+        self.spares = collections.Counter()
+        self.clusters = set()
+
+    def add(self, master, path):
+        cluster = spare_cluster(path)
+        if cluster is None:
+            self.design[master] += 1
+        else:
+            self.spares[master] += 1
+            self.clusters.add(cluster)
+
+
 # NETLIST READING
 
 VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
@@ -163,32 +194,32 @@ def read_verilog(path):
         match = re.match(r"(\\\S+|[A-Za-z_][\w$]*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*(\s*\[[^\]]*\])?)\s*\(",
                          statement, flags=re.S)
         if match and match.group(1) not in VERILOG_KEYWORDS:
-            current.append(match.group(1))
+            current.append((match.group(1), match.group(3)))
     if not modules:
         raise ValueError("no module in %s" % path)
     return modules
 
 
 def flatten(modules, top):
-    counts = collections.Counter()
+    counts = Counts()
 
-    def walk(name, factor, trail):
+    def walk(name, path, trail):
         if name in trail:
             raise ValueError("recursive module %s" % name)
-        for master in modules[name]:
+        for master, instance in modules[name]:
             if master in modules:
-                walk(master, factor, trail | {name})
+                walk(master, path + [instance], trail | {name})
             else:
-                counts[master] += factor
+                counts.add(master, path + [instance])
 
-    walk(top, 1, frozenset())
+    walk(top, [], frozenset())
     return counts
 
 
 def verilog_counts(path, top):
     modules = read_verilog(path)
     if top is None:
-        used = {master for masters in modules.values() for master in masters}
+        used = {master for instances in modules.values() for master, _ in instances}
         tops = [name for name in modules if name not in used]
         if len(tops) != 1:
             raise ValueError("cannot tell the top module among %s; give --top" % ", ".join(sorted(tops)))
@@ -199,7 +230,8 @@ def verilog_counts(path, top):
 
 
 def def_counts(path):
-    counts = collections.Counter()
+    counts = Counts()
+    listed = 0
     inside = False
     declared = None
     with open_text(path) as handle:
@@ -214,11 +246,12 @@ def def_counts(path):
             if inside and words[0] == "END" and words[1:2] == ["COMPONENTS"]:
                 break
             if inside and words[0] == "-" and len(words) >= 3:
-                counts[words[2]] += 1
+                counts.add(words[2], re.split(r"(?<!\\)/", words[1]))
+                listed += 1
     if declared is None:
         raise ValueError("no COMPONENTS section in %s" % path)
-    if sum(counts.values()) != declared:
-        raise ValueError("%s declares %d components and lists %d" % (path, declared, sum(counts.values())))
+    if listed != declared:
+        raise ValueError("%s declares %d components and lists %d" % (path, declared, listed))
     return counts
 
 
@@ -243,50 +276,78 @@ def check(args):
     else:
         counts = verilog_counts(path, args.top)
 
-    by_vt = collections.Counter()
-    by_kind = collections.Counter()
-    off_list = collections.Counter()
-    kinds = collections.Counter()
-    for master, count in counts.items():
-        if master in blocks:
-            kinds["macros and blocks"] += count
-        elif master in physical:
-            kinds["physical"] += count
-        else:
-            if master not in approved:
-                off_list[master] += count
-            by_vt[vt_of(master) or "other"] += count
-            by_kind[kind_of(master)] += count
-            kinds["standard cells"] += count
+    def tally(instances):
+        by_vt = collections.Counter()
+        by_kind = collections.Counter()
+        off_list = collections.Counter()
+        kinds = collections.Counter()
+        for master, count in instances.items():
+            if master in blocks:
+                kinds["macros and blocks"] += count
+            elif master in physical:
+                kinds["physical"] += count
+            else:
+                if master not in approved:
+                    off_list[master] += count
+                by_vt[vt_of(master) or "other"] += count
+                by_kind[kind_of(master)] += count
+                kinds["standard cells"] += count
+        return by_vt, by_kind, off_list, kinds
+
+    by_vt, by_kind, off_list, kinds = tally(counts.design)
+    spare_vt, spare_kind, spare_off_list, spare_kinds = tally(counts.spares)
+    spares = spare_kinds["standard cells"]
+    all_vt = by_vt + spare_vt
+    all_kind = by_kind + spare_kind
+    all_off_list = off_list + spare_off_list
+    all_kinds = kinds + spare_kinds
 
     logic = kinds["standard cells"]
     if logic == 0:
         print("cell_list: no standard cell instance in %s" % path)
         return 1
+    all_logic = logic + spares
     slvt_share = 100.0 * by_vt["SLVT"] / logic
+    all_slvt_share = 100.0 * all_vt["SLVT"] / all_logic
 
+    # The design's own cells come first, so that the figures without spares
+    # keep their place on each line.
     print("netlist             %s" % path)
+    if spares:
+        print("%-19s %15s   %15s" % ("", "design", "with spares"))
     for vt in ("LVT", "RVT", "SLVT", "SRAM", "other"):
-        print("%-19s %7d  %5.1f%%" % (vt, by_vt[vt], 100.0 * by_vt[vt] / logic))
+        line = "%-19s %7d  %5.1f%%" % (vt, by_vt[vt], 100.0 * by_vt[vt] / logic)
+        if spares:
+            line += "   %7d  %5.1f%%" % (all_vt[vt], 100.0 * all_vt[vt] / all_logic)
+        print(line)
     for kind, pattern in KINDS:
-        print("%-19s %7d" % (kind, by_kind[kind]))
-    print("standard cells      %7d" % logic)
-    print("macros, blocks      %7d" % kinds["macros and blocks"])
-    print("physical            %7d" % kinds["physical"])
-    print("off-list            %7d" % sum(off_list.values()))
-    for master, count in off_list.most_common():
+        print("%-19s %7d" % (kind, by_kind[kind]) + (" " * 11 + "%7d" % all_kind[kind] if spares else ""))
+    print("standard cells      %7d" % logic + (" " * 11 + "%7d" % all_logic if spares else ""))
+    if spares:
+        print("spare clusters      %7d" % len(counts.clusters))
+        print("spare cells         %7d" % spares)
+    print("macros, blocks      %7d" % all_kinds["macros and blocks"])
+    print("physical            %7d" % all_kinds["physical"])
+    print("off-list            %7d" % sum(all_off_list.values()))
+    for master, count in all_off_list.most_common():
         reason = "barred" if master in dont_use else "not in the libraries"
+        if spare_off_list[master]:
+            reason += ", %d of them spares" % spare_off_list[master]
         print("  %-32s %6d  %s" % (master, count, reason))
 
     failed = False
-    if off_list:
-        print("FAIL: %d off-list instances" % sum(off_list.values()))
+    if all_off_list:
+        print("FAIL: %d off-list instances" % sum(all_off_list.values()))
         failed = True
     if slvt_share > args.max_slvt:
         print("FAIL: SLVT is %.1f%% of instances, over %.0f%%" % (slvt_share, args.max_slvt))
         failed = True
+    if spares and all_slvt_share > args.max_slvt:
+        print("FAIL: SLVT is %.1f%% of instances with the spares, over %.0f%%" % (all_slvt_share, args.max_slvt))
+        failed = True
     if not failed:
-        print("PASS: no off-list instance, SLVT %.1f%%" % slvt_share)
+        print("PASS: no off-list instance, SLVT %.1f%%" % slvt_share
+              + (" (%.1f%% with the spares)" % all_slvt_share if spares else ""))
     return 1 if failed else 0
 
 
