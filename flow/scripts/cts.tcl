@@ -38,6 +38,24 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $sram_clock_pins] SRAM clock pins taken off the clock nets"
 
+# SPARE REGISTERS OFF THE TREE
+# Spare clusters stand on a grid over every row, so their registers spread
+# beyond the logic, and the tree builder stretched the whole tree to reach
+# them: at the grade's top the registers' mean arrival rose from 398 to
+# 448 ps at the tree stage. Their clock pins leave the clock net here, and
+# each joins the tree once it is built.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_reg$} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    dict set spare_clock_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+if {[dict size $spare_clock_pins]} {
+  puts "[dict size $spare_clock_pins] spare register clock pins taken off the clock nets"
+}
+
 # CLOCK TREE
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -210,6 +228,113 @@ foreach pass {1 2} {
       puts $result
     }
   }
+}
+
+# SPARE REGISTERS ON THE TREE
+# Each spare register gets two buffers of its own, as an SRAM clock pin
+# does: one beside the register, and one beside a load of an ungated leaf of
+# the tree, so that leaf gains one input and the wire to the spare runs on a
+# branch of its own. The leaf is the one that brings the spare
+# closest to the registers' mean arrival, so the spares widen neither the
+# tree's insertion nor the level's timing view: leaves are ranked by the
+# SRAM pins' model and the best few tried with the timer at the slow corner.
+proc spare_tap {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || [string match sram_clock_* $name] || [string match *spare_* $name]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $tap_x $tap_y]
+    }
+  }
+  return $best
+}
+# Only leaves, nets that clock a register or a clock gate, take a spare: a
+# tap on a trunk net delays every register below it.
+proc spare_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[dict size $spare_clock_pins]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  set spare_target [mean $arrivals]
+  puts [format "spare registers: target %.1f ps, the mean arrival of %d registers" $spare_target [llength $arrivals]]
+}
+set spare_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+dict for {iterm root} $spare_clock_pins {
+  if {![dict exists $nets_of $root]} {
+    dict set nets_of $root [ungated_nets $root]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set ranked {}
+  foreach net [dict get $nets_of $root] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match sram_clock_* [[$driver getInst] getName]]
+        || [string match *spare_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set nearest [spare_tap $net $x $y]
+    if {![llength $nearest] || ![spare_leaf $net]} {
+      continue
+    }
+    set distance [expr {[lindex $nearest 0] / double($dbu)}]
+    set predicted [expr {[get_property [get_pins [$driver getName]] arrival_max_rise] + 59 + 0.37 * $distance}]
+    lappend ranked [list [expr {abs($predicted - $spare_target)}] $net [lrange $nearest 1 2]]
+  }
+  if {![llength $ranked]} {
+    error "no ungated net of the tree for [$iterm getName]"
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_trials - 1}]]
+  set name clock_[[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block $spare_clock_master ${name}_tap]
+  set branch [odb::dbNet_create $block ${name}_branch]
+  set local [odb::dbInst_create $block $spare_clock_master $name]
+  set pin_net [odb::dbNet_create $block $name]
+  foreach new_net [list $branch $pin_net] {
+    $new_net setSigType CLOCK
+  }
+  [$buffer findITerm Y] connect $branch
+  [$local findITerm A] connect $branch
+  [$local findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $local setLocation $x $y
+  foreach new_inst [list $buffer $local] {
+    $new_inst setPlacementStatus PLACED
+  }
+  set input [$buffer findITerm A]
+  set spare_pin [get_pins [$iterm getName]]
+  set best {}
+  foreach entry $ranked {
+    lassign $entry cost parent location
+    $input disconnect
+    $input connect $parent
+    $buffer setLocation {*}$location
+    estimate_parasitics -placement
+    set offset [expr {[get_property $spare_pin arrival_max_rise] - $spare_target}]
+    if {![llength $best] || abs($offset) < abs([lindex $best 0])} {
+      set best [list $offset $parent $location]
+    }
+  }
+  lassign $best offset parent location
+  $input disconnect
+  $input connect $parent
+  $buffer setLocation {*}$location
+  puts [format "%s on %s by %s: target %.1f ps, off by %+.1f ps" [$iterm getName] [$parent getName] $name \
+    $spare_target $offset]
 }
 detailed_placement
 
