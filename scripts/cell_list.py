@@ -132,10 +132,12 @@ def derive(args):
 
 
 # SPARE CELLS
-# Spare clusters are instances named spare_NN_ROLE. Everything below a spare
-# instance of a hierarchy is a spare too.
-SPARE = re.compile(r"spare_")
-CLUSTER = re.compile(r"spare_\d+")
+# Spare clusters are instances named spare_NN_ROLE. The two clock buffers
+# that the tree stage gives each spare register, clock_spare_NN_reg and its
+# _tap, count with its cluster. Everything below a spare instance of a
+# hierarchy is a spare too.
+SPARE = re.compile(r"(clock_)?spare_")
+CLUSTER = re.compile(r"(?:clock_)?(spare_\d+)")
 
 
 def spare_cluster(path):
@@ -143,7 +145,7 @@ def spare_cluster(path):
         name = name.lstrip("\\")
         if SPARE.match(name):
             match = CLUSTER.match(name)
-            return "/".join(path[:level] + [match.group(0) if match else name])
+            return "/".join(path[:level] + [match.group(1) if match else name])
     return None
 
 
