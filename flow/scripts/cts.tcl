@@ -303,7 +303,7 @@ dict for {iterm root} $spare_clock_pins {
   set buffer [odb::dbInst_create $block $spare_clock_master ${name}_tap]
   set branch [odb::dbNet_create $block ${name}_branch]
   set local [odb::dbInst_create $block $spare_clock_master $name]
-  set pin_net [odb::dbNet_create $block $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
   foreach new_net [list $branch $pin_net] {
     $new_net setSigType CLOCK
   }
