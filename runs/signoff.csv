@@ -17,18 +17,18 @@ dmac_tile,wire_length_um,177589
 dmac_tile_1200,bench_conflict_deltas_per_kcycle,1680
 dmac_tile_1200,bench_deltas_per_kcycle,1872
 dmac_tile_1200,bench_peak_deltas_per_kcycle,1999
-dmac_tile_1200,cell_area_um2,3285.03
+dmac_tile_1200,cell_area_um2,3336.39
 dmac_tile_1200,core_area_um2,12893
 dmac_tile_1200,die_area_um2,13395.5
 dmac_tile_1200,excepted_endpoints,0
 dmac_tile_1200,exceptions,4
-dmac_tile_1200,hold_slack_ns,0.008707
+dmac_tile_1200,hold_slack_ns,0.008364
 dmac_tile_1200,period_ns,0.833
-dmac_tile_1200,power_mw,37.4064
-dmac_tile_1200,setup_slack_ns,0.025943
+dmac_tile_1200,power_mw,37.8361
+dmac_tile_1200,setup_slack_ns,0.029667
 dmac_tile_1200,synth_cells,16892
-dmac_tile_1200,timed_endpoints,18770
-dmac_tile_1200,wire_length_um,186214
+dmac_tile_1200,timed_endpoints,18812
+dmac_tile_1200,wire_length_um,189592
 dmac_tile_eco,bench_conflict_deltas_per_kcycle,1833
 dmac_tile_eco,bench_deltas_per_kcycle,1872
 dmac_tile_eco,bench_peak_deltas_per_kcycle,2000
@@ -63,19 +63,19 @@ dmac_top,wire_length_um,265328
 dmac_top_1200,bench_conflict_deltas_per_kcycle,1680
 dmac_top_1200,bench_deltas_per_kcycle,1872
 dmac_top_1200,bench_peak_deltas_per_kcycle,1999
-dmac_top_1200,cell_area_um2,3559.7
+dmac_top_1200,cell_area_um2,3709.0
 dmac_top_1200,core_area_um2,82986
 dmac_top_1200,die_area_um2,127577
 dmac_top_1200,excepted_endpoints,1704
 dmac_top_1200,exceptions,17
-dmac_top_1200,hold_slack_ns,0.008882
+dmac_top_1200,hold_slack_ns,0.004349
 dmac_top_1200,max_delays_ns,0.833
 dmac_top_1200,period_ns,0.833
-dmac_top_1200,power_mw,179.1
-dmac_top_1200,setup_slack_ns,0.035752
-dmac_top_1200,synth_cells,13801
-dmac_top_1200,timed_endpoints,23182
-dmac_top_1200,wire_length_um,265020
+dmac_top_1200,power_mw,182.4
+dmac_top_1200,setup_slack_ns,0.047086
+dmac_top_1200,synth_cells,13791
+dmac_top_1200,timed_endpoints,23294
+dmac_top_1200,wire_length_um,285720
 dmac_top_eco,bench_conflict_deltas_per_kcycle,1833
 dmac_top_eco,bench_deltas_per_kcycle,1872
 dmac_top_eco,bench_peak_deltas_per_kcycle,2000
