@@ -1090,3 +1090,199 @@ marked beats and counts the core clock edges between them. At 833 ps those
 edges are 1,877 stream periods apart, which is 4,096.5 core periods, so
 the bench counts 4,097 cycles. At 909 ps a stream period is exactly two
 core periods and the count is 4,096.
+
+Release 2.1, Spare cells
+------------------------
+
+Release 2.1 is release 2.0 laid out anew at both levels with spare cells
+in its base layers, so that a fix after tape-out can be made in the metal
+and via layers alone. The RTL, bench, constraints, limits and targets are
+release 2.0's. Releases 1.0 and 1.1 build from the same checkout as
+before, and release 2.0 builds from its own commit.
+
+What a metal-only fix needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix changes a few gates of logic and now and then a register. It needs
+those cells already placed near the logic that it changes, with inputs
+that can be cut from their ties and outputs that can be routed in metal.
+A spare register must also stay testable once it is taken into use, so
+it is clocked from the tree and sits on a scan chain from the start.
+
+The kit
+~~~~~~~
+
+Every cluster holds the same 13 cells from the approved list, in two
+abutting rows of 2.646 um each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - inputs on
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - TIEHI
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - TIELO
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - TIELO
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - TIELO
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - TIEHI
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - TIELO
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_R``
+     - TIELO
+   * - ``reg``
+     - the level's most common scan flop, ``SDFHx1_ASAP7_75t_R`` at both
+       levels
+     - D on TIELO, SE on ``scan_en``, CLK on the tree of ``clk``
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - none
+
+The cells of cluster NN are named ``spare_NN_ROLE`` and its tie nets
+``spare_NN_hi`` and ``spare_NN_lo``. Every gate output is open. The gates,
+ties and tie nets are dont_touch, so no repair removes or resizes them.
+The register is left free of dont_touch, so that the tree stage can
+clock it and repair can size it like any register. Its D pin is on
+TIELO, so it holds 0 in functional mode, and it shifts with its chain in
+test mode.
+
+The register's kind is taken from the netlist when the clusters are
+placed. The grade tile's scan swap gives all 4,109 flops LVT, but by the
+end of the placement stage 3,560 of them are ``SDFHx1`` in RVT (R27's
+placement stage gave 3,539; we did not trace which step changes them), so
+the tile's spare register is the RVT ``SDFHx1`` like the top's.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Every standard cell of a level, taps and fill included, lies within
+25 um (Manhattan, from the cell's centre to a cluster's outline) of a
+cluster. Cells in the top's channels between tiles are excepted. The
+clusters keep out of the macros' halos, the placement blockages (the
+grade tile's rail blockages), the top's channels and the tile's pin-edge
+band, the 8 um along the north edge that the floor plan keeps for the
+port logic.
+
+Diamonds of radius r, centred on the points (i r, j r) with i + j even,
+cover the plane. ``flow/scripts/spares.tcl`` lays that grid over the core
+with r equal to the reach less a sampling margin, and measures coverage
+on a sample every micron along each row's centre line. It first places a
+cluster for each site of the pin-edge band that nothing reaches yet,
+then one at each grid point whose diamond still holds an unreached
+sample, each at the legal place nearest to the point, and last one for
+each sample that the moved grid points left out of reach. Legal places
+come from a query of the rows, the fixed cells, the macros, the
+placement blockages, the channels and the band, so no coordinate is
+typed.
+
+The tile's weight SRAMs stand right under the pin-edge band and span
+33.6 um together. A site of the band over their middle lies 17.9 um in x
+and 8.0 um in y from the nearest place outside the band and the halos,
+25.9 um in all, so the 25 um reach cannot be met there without a cluster
+in the band. We keep the band free and give its sites a reach of
+26.5 um (setting ``spare_band_reach``). The worst cell of the band in
+R31 is 25.65 um from its cluster.
+
+The clusters are placed after the placement stage has legalized and
+repaired the logic, fixed (FIRM) there, and the cells under them are
+legalized again. Each spare register then goes into a chain of ``clk``
+just ahead of the chain register nearest to it, so the longest chain
+grows from 2,055 to 2,065 flops. A first build (R29)
+covered only the cells that placement had left, and the route stage's
+repair put three buffers of long nets 27.0 to 34.3 um from a cluster, in
+the empty rows north of ``u_tile0`` and in the strip north of
+``u_tile3``. The grid therefore covers every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rows outside the channels
+     - clusters
+     - spare cells
+     - area
+     - share of the level's cells
+   * - ``dmac_tile``
+     - 8,059 um2
+     - 21
+     - 273, and 42 clock buffers
+     - 30.01 um2
+     - 1.25% of 21,802
+   * - ``dmac_top``
+     - 37,093 um2
+     - 56
+     - 728, and 112 clock buffers
+     - 80.02 um2
+     - 2.88% of 25,249
+
+The tile comes out near the 1% that the plan expects. The top's share is
+nearly three times that, because its rows spread over the strips between
+and around the tiles and SRAM columns, with 0.66 cells per square micron
+of row against the tile's 2.7, and the reach is set by area. Figures are
+from R31's final layouts (``make grade-cells-LEVEL-final`` and the
+floorplan check); the share counts the kit's cells against all the
+level's standard cells, spares included.
+
+Clock of the spare registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a first build with the grid over every row (R30) the spare registers
+were ordinary sinks of the tree builder. Those in the empty rows north of
+``u_tile0`` and in the strip north of ``u_tile3`` stretched the top's whole
+tree: at the tree stage the top's registers' mean arrival rose from
+397.6 ps (the same placement with the spare registers left off the clock)
+to 448.3 ps, the tiles' clock pins from 190 to 205 ps to 244 to 252 ps,
+and the top's signed-off setup at SS fell from +35.8 ps (R27) to
++29.5 ps, on the input ``m_axis_tready``, whose budget counts from that
+mean.
+
+The tree stage (``flow/scripts/cts.tcl``) therefore takes the spare
+registers' clock pins off the clock net before the tree is built, and
+hangs each on the built tree as it hangs an SRAM clock pin: a tap buffer
+beside a load of an ungated leaf, a long branch, and a buffer beside the
+register. The leaf is the one that brings the register nearest the mean
+arrival of the design's registers, ranked by the SRAM pins' model and the
+best six tried with the timer at SS. An ungated leaf keeps the spare free
+of the design's clock gates, which come after it, so a tile's spares
+arrive 9 to 28 ps before the tile's mean, and the top's from 54 ps before
+to 43 ps after its mean (R31). The two buffers of each spare register,
+``clock_spare_NN_reg_tap`` and ``clock_spare_NN_reg``, are counted with
+its cluster.
+
+Checks
+~~~~~~
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds, on the
+grade's placed and final layouts of both levels, every cluster against
+the list that the placement stage writes: the kit complete, the reach,
+the keep-outs, every gate input on its own cluster's ties, every output
+open, the dont_touch marks, and each register's D on TIELO, SE on
+``scan_en``, its clock from the tree of ``clk`` and its place on a whole
+chain. ``make grade-spares-bad`` plants three faults in copies of the
+tile's placed database and requires each to fail: a cluster removed, a
+spare gate input on a signal net of the design, a spare register taken
+off its chain. The cell list gives every figure with and without the
+spares, and counts off-list cells over both. The scan shift runs through
+every chain with the spares in, and the tile's equivalence with its RTL
+proves with them in, since with ``scan_en`` at 0 nothing reads a spare.
+
+Use in release 2.2
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 will be a metal-only functional change on release 2.1's
+routed databases. A fix cuts a spare's inputs from the ties and routes
+them and its output in metal, and is signed off with a ``[frozen]``
+table that keeps the base layers, with the spares that it uses listed as
+excepted.
