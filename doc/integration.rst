@@ -495,6 +495,142 @@ the VDD rail beneath the weight SRAMs, which reaches the straps only at
 its ends (specification, section Drop at the clock root). The bump array
 and its pads are those under Power.
 
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is the 1.2 GHz grade of release 2.0 with spare cells in its
+base layers, at both levels (specification, section Release 2.1, Spare
+cells). Its outline, pins, port budgets, tile abstract and modes are
+release 2.0's. Its figures come from run R32, ``make signoff`` from a
+clean checkout at the release commit named in the README, which also
+wrote the views (``make grade-views``, into ``build/grade_1200/views``).
+
+A cluster holds two NAND2, two NOR2, two INV, one BUF, one AOI22, one
+OAI22 and one XNOR2 at RVT and x1 or x2 drive, one ``SDFHx1`` scan flop,
+and a TIEHI and a TIELO, in two abutting rows of 2.646 um. Cluster NN's
+cells are ``spare_NN_ROLE`` (``nand2_0``, ``reg``, ``tiehi`` and so on),
+fixed in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - reach
+     - where they stand
+   * - ``dmac_tile``
+     - 21
+     - 273, and 42 clock buffers
+     - 25 um, 26.5 um in the 8 um band along the pin edge
+     - on a diamond grid over the rows, none in the band or the SRAM halos
+   * - ``dmac_top``
+     - 56
+     - 728, and 112 clock buffers
+     - 25 um, the channels between the tiles excepted
+     - over every row outside the tiles and channels, the empty rows north
+       of ``u_tile0`` and the strip north of ``u_tile3`` included
+
+A metal-only fix reaches a spare gate by cutting its inputs from the
+cluster's tie nets (``spare_NN_hi``, ``spare_NN_lo``) and routing its
+inputs and its open output in metal. A spare register is already clocked
+from an ungated leaf of the tree of ``clk`` through two buffers of its own
+(``clock_spare_NN_reg_tap``, ``clock_spare_NN_reg``), and sits on a scan
+chain, so once its D pin is cut from TIELO it is a working, scanned
+register. Its D pin holds 0 in functional mode, so a spare register holds 0
+and changes no port.
+
+The spare registers lengthen the chains of ``clk`` by one flop each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - release 2.0 (R27)
+     - release 2.1 (R32)
+   * - ``dmac_tile``, chains 0 and 1
+     - 2,054 and 2,055
+     - 2,065 and 2,065
+   * - ``dmac_top``, chains 8, 9 and 10
+     - 1,401, 1,402 and 1,402
+     - 1,428, 1,407 and 1,426
+   * - ``dmac_top``, chain 11 (``isp_clk``)
+     - 623
+     - 623
+
+The longest chain takes 2,065 shift cycles, where release 2.0's took
+2,055.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, slow
+     - insertion, typical
+     - insertion, fast
+   * - ``clk``
+     - 262 to 401 ps
+     - 203 to 301 ps
+     - 170 to 245 ps
+   * - ``isp_clk``
+     - 82 to 91 ps
+     - 61 to 68 ps
+     - 50 to 56 ps
+   * - ``clk`` of ``dmac_tile``
+     - 142 to 190 ps
+     - 107 to 141 ps
+     - 86 to 113 ps
+
+The insertion delays are the timing views' least and greatest clock tree
+paths at a clock transition of 0 ps, as under The 1.2 GHz grade. The
+least path of the top's ``clk`` is 72 ps shorter than release 2.0's
+(334 ps); we did not trace which sink sets it. At SS after routing, the
+clock pins of ``clk`` lie between 293.0 and 408.9 ps at the top, against
+279.1 to 402.0 ps in release 2.0, and the spare registers' between 295.8
+and 381.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - slow
+     - typical
+     - fast
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` from ``clk``,
+       66 ports
+     - 492.7 ps early, 569.0 to 664.1 ps late
+     - 361.8 ps early, 416.9 to 484.7 ps late
+     - 287.3 ps early, 329.1 to 384.5 ps late
+   * - ``s_axis_tready`` from ``isp_clk``
+     - 292.7 to 350.1 ps
+     - 203.2 to 238.3 ps
+     - 152.5 to 176.5 ps
+
+Power and drop of release 2.1 at 1.2 GHz, with the SRAMs at 1.64, 2.18
+and 3.27 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, workload at TT
+     - drop, VDD / VSS
+     - share of the 3%
+   * - ``dmac_tile``
+     - 37.84 mW
+     - 0.49% / 0.51%
+     - 1.0%
+   * - ``dmac_top``, with its four tiles
+     - 182.4 mW
+     - 1.70% / 1.78%
+     - 2.0%
+
+The spare gates and ties draw only leakage, since their inputs are tied,
+and the spare registers hold 0 while their clock runs. The tile's worst
+VDD point is the SRAM clock buffer ``sram_clock_buffer_14``, at 3.43 mV,
+and the top's lie inside ``u_tile1`` (VDD, 11.9 mV) and ``u_tile2``
+(VSS, 12.4 mV), as in release 2.0.
+
 What the chip provides
 ----------------------
 
