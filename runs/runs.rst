@@ -419,9 +419,76 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R20
      - as R27
+   * - R29
+     - 38254e5, before it (grid over the placed logic)
+     - both
+     - the grade with spare clusters, in the working build folder: the
+       top's final layout fails the reach on three route-stage buffers
+       26.95 to 34.34 um from a cluster
+     - flow's estimate +15.8 tile, +6.0 top
+     - 0
+     - flow's estimate +9.2 tile, +9.3 top
+     - 0
+     - not run
+     - as R20
+     - tile 20 clusters, top 40
+   * - R30
+     - 38254e5
+     - both
+     - the grid over every row, spare registers among the tree's sinks:
+       every spare check passes; tile SIGNOFF PASS; top fails only the
+       record, and the tree stretched to the spares (top mean arrival
+       448.3 ps at the tree stage)
+     - +40.3 tile, +29.5 top
+     - 0
+     - +7.3 tile, +5.5 top
+     - 0
+     - 0
+     - as R20
+     - tile 21,893, top 23,839 with 21 and 56 clusters
+   * - R31
+     - 78e089c
+     - both
+     - spare registers hung on the built tree: every project check
+       passes; tile SIGNOFF PASS; top fails only the record against
+       release 2.0's figures, whose rows then took R31's (20f3937)
+     - +29.7 tile, +47.1 top
+     - 0
+     - +8.4 tile, +4.3 top
+     - 0
+     - 0
+     - as R20
+     - tile 21,802, top 25,249 with the spares
+   * - R32
+     - 20f3937
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at all four configurations
+       (release 1.1 and the grade, both levels), every project check
+       passed, the spare cells' checks and faults included; the grade's
+       final DEFs equal R31's, every other final DEF R27's
+     - +29.7 tile, +47.1 top (grade)
+     - 0
+     - +8.4 tile, +4.3 top (grade)
+     - 0
+     - 0
+     - as R20
+     - tile 21,802, top 25,249 with the spares (grade)
+   * - R33
+     - 20f3937
+     - both
+     - make release in R32's checkout: SIGNOFF PASS with the release
+       bars at all four configurations
+     - as R32
+     - 0
+     - as R32
+     - 0
+     - 0
+     - as R20
+     - as R32
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
-and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28. Cell counts
+and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28, and R29
+to R33 share one. Cell counts
 of the routed stages exclude fill.
