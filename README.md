@@ -8,15 +8,17 @@ into 8,192 persistent 24-bit pre-activations held in SRAM. A readout
 streams them out through ReLU and a shift requantizer. It is built on
 ASAP7 with the product's restricted cell list as a top level (`dmac_top`)
 with four hardened tiles (`dmac_tile`), 66 SRAM macros in all, at
-1.1 GHz, and as a 1.2 GHz grade of the same function (release 2.0).
+1.1 GHz, and as a 1.2 GHz grade of the same function (release 2.0),
+which release 2.1 lays out again with spare cells in its base layers.
 
 ![dmac_top after routing, run R11; release 1.1 keeps this layout](runs/img/dmac_top_final.png)
 
 ## Targets and results
 
-The releases are 1.0 (commit be3b243), 1.1 (commit 46b550c) and 2.0, the
-1.2 GHz grade (commit fd8cd4d, in its own section below). The table below
-is release 1.1, built from commit 46b550c. Every figure in it comes
+The releases are 1.0 (commit be3b243), 1.1 (commit 46b550c), 2.0, the
+1.2 GHz grade (commit fd8cd4d), and 2.1, the grade with spare cells
+(commit 20f3937), each of the last two in a section of its own below.
+The table below is release 1.1, built from commit 46b550c. Every figure in it comes
 from run R14, `make signoff` from a clean checkout at that commit, unless
 the row names another run. R14 rebuilds release 1.0 and applies the ECO of
 release 1.1 to it. Runs and their records are in `runs/`, and excerpts of
@@ -58,6 +60,63 @@ The cell-list script counts the final netlists by threshold voltage
 | --- | --- | --- | --- | --- | --- |
 | `dmac_tile` | 4,091 | 16,305 | 1,193 (5.5%) | 14 | 0 |
 | `dmac_top` | 1,891 | 19,759 | 1,781 (7.6%) | 14 | 0 |
+
+## Release 2.1, spare cells in the 1.2 GHz grade
+
+![dmac_top of release 2.1 after routing, run R32](runs/img/dmac_top_2_1_final.png)
+
+| placed `dmac_tile`, spares in red | placed `dmac_top`, spares in red |
+| --- | --- |
+| ![tile placement with spare clusters, R32](runs/img/dmac_tile_2_1_spares.png) | ![top placement with spare clusters, R32](runs/img/dmac_top_2_1_spares.png) |
+
+Release 2.1 is release 2.0 laid out anew at both levels with clusters of
+spare cells in its base layers, for a later fix in the metal and via
+layers alone (specification, section Release 2.1, Spare cells). The RTL,
+bench, constraints, locked limits and targets are release 2.0's. It is
+signed off at commit 20f3937: run R32, `make signoff` from a clean
+checkout at that commit, gives SIGNOFF PASS at the grade's two
+configurations and at release 1.1's with every project check passing, the
+spares' checks and faults included, and R33, `make release` in the same
+checkout, passes the release bars at all four. Every figure below comes
+from R32, and the record of R29 to R33 compares each with R27's and gives
+the builds that led to it. The spare cells are drawn in red in the
+pictures, 2 um larger than they are.
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| core clock, setup | 833 ps at SS with 5% OCV | SS / TT / FF: tile +29.7 / +149.8 / +188.3 ps, top +47.1 / +121.9 / +159.9 ps | R32, 20f3937 |
+| hold | every corner | FF / TT / SS: tile +8.4 / +17.9 / +32.8 ps, top +4.3 / +10.1 / +18.8 ps | R32, 20f3937 |
+| flat timing across the hierarchy | no negative slack | setup +24.6 ps at SS (inside a tile; across tiles +117.6 ps, output stream +57.4 ps), hold +4.0 ps at FF | R32, 20f3937 |
+| spare cells | a cluster within 25 um of every cell, about 1% of the cells | tile 21 clusters, 273 cells and 42 clock buffers, 1.25% of 21,802, worst cell 24.49 um (25.65 um in the pin-edge band, limit 26.5 um); top 56 clusters, 728 cells and 112 clock buffers, 2.88% of 25,249, worst cell 23.57 um | R32, 20f3937 |
+| spare checks | kit, reach, keep-outs, ties, open outputs, registers on the tree and on a chain | pass on the placed and final layouts of both levels; a removed cluster, a spare input on a design net and a spare register off its chain each fail | R32, 20f3937 |
+| scan shift | every chain flushed | 2,065 shift cycles on the longest chain (release 2.0: 2,055), all 12 chains of the top pass | R32, 20f3937 |
+| sustained throughput | at least 1,500 deltas per kcycle | 1,872 (bench run workload at 833 ps) | R32, 20f3937 |
+| peak throughput | two deltas per cycle | 1,999 deltas per kcycle (bench run peak), as in release 2.0 | R32, 20f3937 |
+| bench | every run passes | 12 of 12 at both levels, and the three refused inputs of `make grade-bench` | R32, 20f3937 |
+| cells, tile | 36,000 planned | 16,892 synthesized, 21,487 in the final layout, 21,802 with the spares | R32, 20f3937 |
+| cells, top | 24,000 planned | 13,791 synthesized, 24,409 in the final layout, 25,249 with the spares | R32, 20f3937 |
+| off-list instances | 0 at every level | 0 at both levels, spares included | R32, 20f3937 |
+| SLVT share | at most 32% at each level | tile 4.4% (4.4% with the spares), top 9.8% (9.5%) | R32, 20f3937 |
+| tile outline | the released outline, port edge and pin order | 137.05 x 97.74 um, abstract equal to release 1.0's | R32, 20f3937 |
+| top outline | the released L, notch, channels and pin sides | 437.51 x 291.60 um box, 127,577 um2, channels 11.99 um | R32, 20f3937 |
+| static IR drop, tile | 1.0% of the 3% per rail | VDD 0.49%, VSS 0.51% | R32, 20f3937 |
+| static IR drop, top | 2.0% of the 3% per rail | VDD 1.70%, VSS 1.78% | R32, 20f3937 |
+| power, workload at TT | reported | tile 37.84 mW, top 182.4 mW with its four tiles | R32, 20f3937 |
+| mutants caught | 26 of 30, and 14 of 20 in control | as release 2.0: tile 27 of 30 and 15 of 20, top 26 of 30 (2 more proved equivalent) and 18 of 20 | R32, 20f3937 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R32, 20f3937 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | R32, 20f3937 |
+| release | both levels pass the release bars | SIGNOFF PASS with the release bars at both levels of the grade, and at both of release 1.1 | R33, 20f3937 |
+
+The cell-list script counts the final netlists by threshold voltage
+(R32), the design's cells first and then with the spares:
+
+| level | LVT | RVT | SLVT | spare cells | off-list |
+| --- | --- | --- | --- | --- | --- |
+| `dmac_tile` | 3,964 (18.4%), 4,006 (18.4%) | 16,572, 16,845 | 951 (4.4%), 951 (4.4%) | 315 | 0 |
+| `dmac_top` | 1,883 (7.7%), 1,995 (7.9%) | 20,134, 20,862 | 2,392 (9.8%), 2,392 (9.5%) | 840 | 0 |
+
+The grade's flow on main now builds release 2.1. Release 2.0 builds from
+its own commit (table under Using the repository).
 
 ## The 1.2 GHz grade (release 2.0)
 
@@ -137,6 +196,16 @@ generator writes for 833 ps with `+cases` (specification, section The
 bench at 833 ps), and `make grade-bench` runs it with three refused bad
 inputs in every CI run.
 
+Release 2.1, the grade with spare cells, is signed off at commit
+20f3937: in R32 (`make signoff` from a clean checkout at that commit)
+both grade levels give SIGNOFF PASS with nothing open (`tb/pending` is
+empty) and every project check passes on the grade's final layouts, the
+spare cells' floorplan checks on the placed and final layouts of both
+levels and their three faults included, and R33 (`make release` in the
+same checkout) passes the release bars at all four configurations.
+Release 2.0 stays signed off at fd8cd4d (R27, R28) and builds from that
+commit.
+
 What changed since release 1.0 (commit be3b243):
 
 - The readout rounds half up where release 1.0 truncates (Interface,
@@ -181,6 +250,20 @@ What the grade adds:
 - `signoff/dmac_tile_1200.toml` and `signoff/dmac_top_1200.toml` sign the
   grade off with its locked limits.
 
+What release 2.1 adds to the grade:
+
+- `flow/scripts/spares.tcl`, in the grade's placement stage at both
+  levels (settings `spare_reach`, `spare_pin_band`, `spare_band_reach`,
+  `spare_channel_width`), places the spare clusters on a grid over the
+  rows and puts each spare register into a chain of `clk`. The tree stage
+  hangs the spare registers on the built tree.
+- The floorplan check holds the spares on the grade's placed and final
+  layouts (`make grade-floorplan-check`, `grade-floorplan-check-top`,
+  `grade-floorplan-check-final`), and `make grade-spares-bad` shows it
+  failing on a removed cluster, a spare input on a design net and a spare
+  register off its chain. The cell list gives every figure with and
+  without the spares.
+
 Open points:
 
 - The bench takes its period (`+period_ns`, from the configuration's
@@ -207,14 +290,34 @@ Open points:
   survivors were traced again at 833 ps for the grade (record of R23 and
   R24).
 - The SRAM timing rests on typical-only views with a derate.
-- The grade top's repair margin for the output stream (13 ps in R27) is a
-  first-order figure: after routing the output stream keeps +76.8 ps in
-  the top's own timing and +55.6 ps in the flat timing, 21.2 ps apart,
+- The grade top's repair margin for the output stream (13 ps in R27,
+  14 ps in R32) is a first-order figure: after routing the output stream
+  keeps +76.8 ps in the top's own timing and +55.6 ps in the flat timing,
+  21.2 ps apart (R32: +78.7 and +57.4 ps, 21.3 ps apart),
   since the flat reference is one register rather than the mean, each
   reference has its own common-path credit, and the tree moves after the
   tree stage (specification, section The top's output stream).
-- The grade top's hold at FF is +8.9 ps where R24's was +9.7 ps, above
-  the route stage's hold margin of 8 ps.
+- The grade top's hold at FF is +4.3 ps in R32 (R27: +8.9 ps), on the
+  input `s_axis_tdata[62]` of the stream clock, whose domain has no spare
+  cells. It is positive, but below the route stage's hold margin of 8 ps,
+  which is judged on global routes (+10.0 ps there in R32).
+- The top's spare cells are 2.9% of its standard cells where the plan
+  expects about 1%. Its rows spread thin over the strips between and
+  around the tiles, and the reach is set by area (specification, section
+  Release 2.1, Spare cells). The tile's are 1.25%.
+- The tile's spare registers hang on ungated leaves, which come before
+  the tile's clock gates, so they arrive 9 to 28 ps before the tile's mean
+  at the tree stage, and the tile's timing view gives `clk` an insertion
+  of 142 to 190 ps at SS where release 2.0's gave 161 to 188 ps.
+- The top's timing view gives `clk` an insertion of 262 to 401 ps at SS,
+  where release 2.0's gave 334 to 376 ps. The clock pins of `clk` span
+  293.0 to 408.9 ps after routing (release 2.0: 279.1 to 402.0 ps), and
+  we did not trace which sink sets the view's shorter least path.
+- The tile's spare register is the RVT `SDFHx1`, the tile's most common
+  scan flop when the clusters are placed: the scan swap gives every flop
+  LVT (`scan_flop_vt`), but by the end of the placement stage 3,560 of the
+  4,109 are RVT, as in R27 (3,539). We did not trace which step of the
+  placement stage changes them.
 - The top's final DEF of release 1.1 is release 1.0's own, and the
   sign-off refuses a frozen start equal to the final layout. So the top's
   configuration of release 1.1 has no frozen table, where the statement of
@@ -225,13 +328,15 @@ Open points:
 
 ## Using the repository
 
-Each release builds from this checkout:
+Releases 1.0, 1.1 and 2.1 build from this checkout, and release 2.0 from
+its own commit:
 
 | release | commit | what it is | command | build folder | sign-off configurations |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | be3b243 | the RTL and flow as frozen, 1.1 GHz | `make dmac_tile-final dmac_top-final` | `build/dmac_tile`, `build/dmac_top` | `signoff/dmac_tile.toml`, `signoff/dmac_top.toml` |
 | 1.1 | 46b550c | rounding readout, an ECO on 1.0's layouts | `make eco` | `build/eco` | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
-| 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
+| 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | in a checkout of fd8cd4d (`git worktree add ../release-2.0 fd8cd4d`, with a `build/` of its own): `make grade-dmac_top-final`, or `make signoff` for the whole run | `build/grade_1200` of that checkout | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` of that checkout |
+| 2.1 | 20f3937 | 2.0 laid out anew with spare cells in the base layers | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
 
 
 The sign-off command `signoff`, installed on the build machine, is the
@@ -248,14 +353,17 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   releases (which must fail on 1.0), the cell-list check and its bad case,
   synthesis and placement of the tile, equivalence of the placed tile with
   the RTL, the early sign-off of both levels and of the grade's placed
-  tile, and the project's floorplan, scan shift and four-state checks with
-  their bad cases.
+  tile, the project's floorplan, scan shift and four-state checks with
+  their bad cases, and the floorplan check of the grade's placed tile with
+  its spare cells and their three faults (`make grade-spares-bad`).
 - `make dmac_tile-final` and `make dmac_top-final` build a level of
   release 1.0 to GDS.
 - `make eco` applies the ECO of release 1.1 to release 1.0's databases,
   into `build/eco`.
 - `make grade-dmac_tile-final`, `make grade-dmac_top-final` and any other
-  `make grade-TARGET` build the 1.2 GHz grade in `build/grade_1200`.
+  `make grade-TARGET` build the 1.2 GHz grade in `build/grade_1200`, with
+  the spare cells of release 2.1; `make grade-spare-pictures` draws each
+  level's placement with its spares.
   `make grade-bench` runs the bench at 833 ps on the grade's cases and
   shows it refusing three bad inputs, and `make grade-drop-in` compares the grade's tile abstract with release
   1.0's. `make pin-template` writes the grade tile's pin file from release
@@ -265,7 +373,8 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   at both levels, and runs the project's own checks on both sets of final
   layouts: the readout's unit bench and the abstract comparison with a
   moved pin (release 1.1), the grade's bench at 833 ps and drop-in check,
-  floorplan (placed tile, both final layouts, top faults on release 1.1),
+  floorplan (placed tile, both final layouts, top faults on release 1.1;
+  for the grade also the placed top and the spare cells' faults),
   scan shift through every chain, four-state reset, flat timing, SRAM view
   timing, the cell count by Vt, equivalence of the grade's final tile with
   the RTL, the hand-off views, and the grade top's clock to output at its
@@ -292,8 +401,8 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 | `tests/` | generated cases and bad inputs of the project's checks |
 | `eco/` | the patch of release 1.1 and the ECO scripts of both levels |
 | `constraints/` | SDC by level and mode, and the 1.2 GHz grade's period and SDC by level |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view scripts, settings by level and grade |
-| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures, abstract comparison, pin template, case-set comparison, timing classes, port timing |
+| `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, final and view scripts, settings by level and grade |
+| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures (the spare cells' too), abstract comparison, pin template, case-set comparison, timing classes, port timing |
 | `signoff/` | sign-off configurations, locked limits, design descriptions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, their records and excerpts of the sign-off reports |
