@@ -29,7 +29,7 @@ Builds
 R29: clusters over the placed logic. The first grid took as samples the
 cells that placement had left, so clusters stood only where there was
 logic: 20 in the tile (260 cells) and 40 at the top (520). The floorplan
-check passed on the tile's final layout, but on the top's three
+check passed on the tile's final layout, but on the top's, three
 buffers that the route stage's repair put on long nets stood 26.95,
 27.84 and 34.34 um from a cluster (``load_slew7478`` at 103.55,
 276.88 um in the empty rows north of ``u_tile0``, and two in the strip
