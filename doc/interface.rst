@@ -118,13 +118,54 @@ Data frames
 ~~~~~~~~~~~
 
 A data frame is a packet whose first beat has ``s_axis_tuser[0] = 0``. It
-has up to 1,024 beats. Beat ``n`` of a frame (counting from 0) carries
-positions ``8*n[4:0]`` to ``8*n[4:0]+7`` of input channel ``n[9:5]``, one
-signed INT8 activation per byte lane, lane ``k`` in bits ``8k+7:8k``.
+has up to 1,024 beats (longer ones: section Overlong data frames). Beat
+``n`` of a frame (counting from 0) carries positions ``8*n[4:0]`` to
+``8*n[4:0]+7`` of input channel ``n[9:5]``, one signed INT8 activation per
+byte lane, lane ``k`` in bits ``8k+7:8k``.
 ``s_axis_tlast`` ends the frame and the next beat starts a new packet at
-``n = 0``. A frame longer than 1,024 beats wraps to ``n = 0`` without a
-packet boundary. The position of lane ``k`` is ``p = 8*n[4:0] + k`` (0 to
+``n = 0``. The position of lane ``k`` is ``p = 8*n[4:0] + k`` (0 to
 255) and its channel is ``c = n[9:5]`` (0 to 31).
+
+Overlong data frames
+~~~~~~~~~~~~~~~~~~~~
+
+A data frame that goes on past beat ``n = 1,023`` is overlong. From
+release 2.2 its beats from ``n = 1,024`` up to and including the beat that
+carries ``s_axis_tlast`` are accepted and dropped, as the payload of an
+unknown opcode is: they give no survivor and change no stored value ``L``,
+no accumulator and no configuration, and they are read as fast as any
+dropped beat. The beat after that ``tlast`` starts a new packet. Beats
+0 to 1,023 of the frame act as those of any frame. A data frame of 1,024
+beats or fewer, and every configuration packet whatever its length,
+behave as in release 2.1.
+
+Releases up to 2.1 instead wrap the index to ``n = 0`` without a packet
+boundary: beat ``1,024 + m`` is taken as beat ``m mod 1,024`` of the same
+frame, so beats from 1,024 on act as channel 0 (from beat 1,056 on as
+channel 1 and up), overwrite those stored values and add their deltas to
+every tile's accumulators.
+
+The edge cases, from release 2.2:
+
+- Exactly 1,024 beats, ``tlast`` on beat 1,023: an ordinary frame. Beat
+  1,023 acts as channel 31, positions 248 to 255, and the next beat starts a
+  new packet.
+- ``tlast`` on beat 1,024: beat 1,023 acts as above and may give
+  survivors; beat 1,024 is dropped whatever its lanes hold, and its
+  ``tlast`` ends the frame.
+- A longer frame: every beat from 1,024 to the one with ``tlast`` is
+  dropped.
+- A header straight after a dropped tail, that is on the beat after its
+  ``tlast``, opens a configuration packet and acts as any header does,
+  barrier included.
+- A core reset inside a dropped tail: the reset acts as in section Resets
+  (clear sequence, parser waiting for a packet start). The rest of the tail,
+  which carries no start-of-packet bit, is dropped, and the next packet
+  after its ``tlast`` acts normally.
+- A stream reset inside a dropped tail ends the frame at the last beat
+  that the parser took, as for any packet cut by a stream reset. No value
+  changes, since the tail changed none. The source abandons the rest of
+  the frame, and its first transfer after the reset starts a new packet.
 
 Delta rule
 ~~~~~~~~~~
