@@ -149,19 +149,73 @@ def spare_cluster(path):
     return None
 
 
+# A spare that the mapping names has been taken into use and counts with
+# the design.
 class Counts:
-    def __init__(self):
+    def __init__(self, mapped=frozenset()):
         self.design = collections.Counter()
         self.spares = collections.Counter()
         self.clusters = set()
+        self.mapped = mapped
+        self.found = set()
+        self.used = 0
+        self.used_clusters = set()
 
     def add(self, master, path):
         cluster = spare_cluster(path)
+        used = False
+        if self.mapped:
+            name = "/".join(plain(part) for part in path)
+            if name in self.mapped:
+                self.found.add(name)
+                used = cluster is not None
         if cluster is None:
             self.design[master] += 1
+        elif used:
+            self.design[master] += 1
+            self.used += 1
+            self.clusters.add(cluster)
+            self.used_clusters.add(cluster)
         else:
             self.spares[master] += 1
             self.clusters.add(cluster)
+
+
+# SPARE MAPPING
+# Each line of the mapping is INSTANCE PIN NET in Tcl list syntax, so that a
+# name with brackets can stand in braces.
+TCL_WORD = re.compile(r'\s*(?:\{([^{}]*)\}|"((?:[^"\\]|\\.)*)"|((?:[^\s{}"\\]|\\.)+))(?=\s|$)')
+
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def tcl_words(line):
+    words = []
+    position = 0
+    while line[position:].strip():
+        match = TCL_WORD.match(line, position)
+        if not match:
+            return None
+        braced, quoted, bare = match.groups()
+        words.append(braced if braced is not None else plain(quoted if quoted is not None else bare))
+        position = match.end()
+    return words
+
+
+def read_spare_map(path):
+    instances = set()
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = tcl_words(line)
+        if words is None or len(words) != 3:
+            raise ValueError("unreadable line %d of %s: %s" % (number, path, line.strip()))
+        instances.add(words[0])
+    if not instances:
+        raise ValueError("no mapping line in %s" % path)
+    return frozenset(instances)
 
 
 # NETLIST READING
@@ -202,8 +256,8 @@ def read_verilog(path):
     return modules
 
 
-def flatten(modules, top):
-    counts = Counts()
+def flatten(modules, top, mapped):
+    counts = Counts(mapped)
 
     def walk(name, path, trail):
         if name in trail:
@@ -218,7 +272,7 @@ def flatten(modules, top):
     return counts
 
 
-def verilog_counts(path, top):
+def verilog_counts(path, top, mapped):
     modules = read_verilog(path)
     if top is None:
         used = {master for instances in modules.values() for master, _ in instances}
@@ -228,11 +282,11 @@ def verilog_counts(path, top):
         top = tops[0]
     if top not in modules:
         raise ValueError("module %s not in %s" % (top, path))
-    return flatten(modules, top)
+    return flatten(modules, top, mapped)
 
 
-def def_counts(path):
-    counts = Counts()
+def def_counts(path, mapped):
+    counts = Counts(mapped)
     listed = 0
     inside = False
     declared = None
@@ -272,11 +326,12 @@ def check(args):
         sys.exit("cell_list: the approved list is empty")
     blocks = set(args.block)
 
+    mapped = read_spare_map(args.spare_map) if args.spare_map else frozenset()
     path = args.netlist
     if re.search(r"\.def(\.gz)?$", path):
-        counts = def_counts(path)
+        counts = def_counts(path, mapped)
     else:
-        counts = verilog_counts(path, args.top)
+        counts = verilog_counts(path, args.top, mapped)
 
     def tally(instances):
         by_vt = collections.Counter()
@@ -299,6 +354,7 @@ def check(args):
     by_vt, by_kind, off_list, kinds = tally(counts.design)
     spare_vt, spare_kind, spare_off_list, spare_kinds = tally(counts.spares)
     spares = spare_kinds["standard cells"]
+    columns = spares or args.spare_map
     all_vt = by_vt + spare_vt
     all_kind = by_kind + spare_kind
     all_off_list = off_list + spare_off_list
@@ -315,19 +371,25 @@ def check(args):
     # The design's own cells come first, so that the figures without spares
     # keep their place on each line.
     print("netlist             %s" % path)
-    if spares:
+    if columns:
         print("%-19s %15s   %15s" % ("", "design", "with spares"))
     for vt in ("LVT", "RVT", "SLVT", "SRAM", "other"):
         line = "%-19s %7d  %5.1f%%" % (vt, by_vt[vt], 100.0 * by_vt[vt] / logic)
-        if spares:
+        if columns:
             line += "   %7d  %5.1f%%" % (all_vt[vt], 100.0 * all_vt[vt] / all_logic)
         print(line)
     for kind, pattern in KINDS:
-        print("%-19s %7d" % (kind, by_kind[kind]) + (" " * 11 + "%7d" % all_kind[kind] if spares else ""))
-    print("standard cells      %7d" % logic + (" " * 11 + "%7d" % all_logic if spares else ""))
-    if spares:
+        print("%-19s %7d" % (kind, by_kind[kind]) + (" " * 11 + "%7d" % all_kind[kind] if columns else ""))
+    print("standard cells      %7d" % logic + (" " * 11 + "%7d" % all_logic if columns else ""))
+    if columns:
         print("spare clusters      %7d" % len(counts.clusters))
-        print("spare cells         %7d" % spares)
+        print("spare cells         %7d" % (spares + counts.used))
+    # A cluster is left while none of its cells is in use.
+    if args.spare_map:
+        print("spare clusters used %7d" % len(counts.used_clusters))
+        print("spare cells used    %7d" % counts.used)
+        print("spare clusters left %7d" % (len(counts.clusters) - len(counts.used_clusters)))
+        print("spare cells left    %7d" % spares)
     print("macros, blocks      %7d" % all_kinds["macros and blocks"])
     print("physical            %7d" % all_kinds["physical"])
     print("off-list            %7d" % sum(all_off_list.values()))
@@ -338,18 +400,22 @@ def check(args):
         print("  %-32s %6d  %s" % (master, count, reason))
 
     failed = False
+    missing = sorted(mapped - counts.found)
+    if missing:
+        print("FAIL: the spare mapping names %d instances that the netlist lacks: %s" % (len(missing), ", ".join(missing[:5])))
+        failed = True
     if all_off_list:
         print("FAIL: %d off-list instances" % sum(all_off_list.values()))
         failed = True
     if slvt_share > args.max_slvt:
         print("FAIL: SLVT is %.1f%% of instances, over %.0f%%" % (slvt_share, args.max_slvt))
         failed = True
-    if spares and all_slvt_share > args.max_slvt:
+    if columns and all_slvt_share > args.max_slvt:
         print("FAIL: SLVT is %.1f%% of instances with the spares, over %.0f%%" % (all_slvt_share, args.max_slvt))
         failed = True
     if not failed:
         print("PASS: no off-list instance, SLVT %.1f%%" % slvt_share
-              + (" (%.1f%% with the spares)" % all_slvt_share if spares else ""))
+              + (" (%.1f%% with the spares)" % all_slvt_share if columns else ""))
     return 1 if failed else 0
 
 
@@ -367,6 +433,7 @@ def main():
     check_parser.add_argument("--block", action="append", default=[])
     check_parser.add_argument("--top")
     check_parser.add_argument("--max-slvt", type=float, default=SLVT_CAP)
+    check_parser.add_argument("--spare-map")
     check_parser.add_argument("netlist")
 
     args = parser.parse_args()

@@ -673,6 +673,9 @@ run_check routing_layers {
 # Each cluster is spare_NN_ROLE, thirteen cells in two abutting rows. Later
 # stages may resize the register or change its Vt, so only its scan kind is
 # checked.
+if {!$spares && [info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+  report_check spare_map 0 "a mapping is given ($::env(SPARE_MAP)), but the level has no spare cells"
+}
 if {$spares} {
   foreach {setting value} [list spare_pin_band 0.0 spare_band_reach $spare_reach spare_channel_width 0.0] {
     if {![info exists $setting]} {
@@ -714,6 +717,79 @@ if {$spares} {
       [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
       [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
       [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+  }
+
+  # SPARES IN USE
+  # Each line of the mapping, INSTANCE PIN NET, puts a pin onto a net. A spare
+  # that a line names is in use and is held to the mapping, every other spare
+  # to its ties and open outputs. Design pins that the mapping moves must be
+  # on their nets too.
+  proc net_name {net} {
+    return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+  }
+  proc mapped_net {inst pin} {
+    global mapped
+    set name [$inst getName]
+    return [expr {[dict exists $mapped $name $pin] ? [dict get $mapped $name $pin] : ""}]
+  }
+  proc require_mapping {} {
+    global spare_map map_read
+    if {!$map_read} {
+      error "the spare mapping $spare_map was not read"
+    }
+  }
+  set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+  set mapped [dict create]
+  set used [dict create]
+  set map_read [expr {$spare_map eq ""}]
+  if {$spare_map ne ""} {
+    run_check spare_map {
+      set stream [open $spare_map]
+      set lines [split [read $stream] \n]
+      close $stream
+      set faults {}
+      set lines_read 0
+      set spare_pins 0
+      set design_pins 0
+      set line_number 0
+      foreach line $lines {
+        incr line_number
+        if {[regexp {^\s*(#|$)} $line]} {
+          continue
+        }
+        if {[catch {llength $line} words] || $words != 3} {
+          lappend faults "line $line_number unread"
+          continue
+        }
+        incr lines_read
+        lassign $line name pin net
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          lappend faults "no instance $name"
+          continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          lappend faults "no pin $name/$pin"
+          continue
+        }
+        if {[dict exists $mapped $name $pin]} {
+          lappend faults "$name/$pin mapped twice"
+        } elseif {[regexp {^spare_(\d{2,})_(\w+)$} $name -> number role]} {
+          dict set mapped $name $pin $net
+          dict set used $number $role 1
+          incr spare_pins
+        } else {
+          incr design_pins
+          if {[net_name [$iterm getNet]] ne $net} {
+            lappend faults "$name/$pin on [net_name [$iterm getNet]], mapped to $net"
+          }
+        }
+      }
+      set map_read 1
+      report_check spare_map [expr {$lines_read > 0 && [llength $faults] == 0}] \
+        "$lines_read lines of $spare_map: $spare_pins pins of [dict size $mapped] used spares in [dict size $used] clusters, $design_pins design pins on their mapped nets; [llength $faults] faults: [lrange $faults 0 4]"
+    }
   }
 
   # A cell holds logic if its master has a signal pin, which taps, fill and
@@ -972,10 +1048,7 @@ if {$spares} {
 
   # TIES
   # Each gate input is on the net that its own cluster's TIEHI or TIELO
-  # alone drives.
-  proc net_name {net} {
-    return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-  }
+  # alone drives, unless the mapping gives it a net.
   proc tie_net {members role pin} {
     if {![dict exists $members $role]} {
       return NULL
@@ -984,8 +1057,11 @@ if {$spares} {
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
   }
   run_check spare_ties {
+    require_mapping
     set faults {}
     set inputs 0
+    set unlisted 0
+    set listed 0
     dict for {number members} $clusters {
       set prefix spare_$number
       set nets [dict create hi [tie_net $members tiehi H] lo [tie_net $members tielo L]]
@@ -1003,42 +1079,73 @@ if {$spares} {
         if {![dict exists $members $role]} {
           continue
         }
-        foreach iterm [[dict get $members $role] getITerms] {
+        set inst [dict get $members $role]
+        foreach iterm [$inst getITerms] {
           if {![$iterm isInputSignal]} {
             continue
           }
-          incr inputs
+          set pin [[$iterm getMTerm] getName]
           set net [$iterm getNet]
+          set target [mapped_net $inst $pin]
+          if {$target ne ""} {
+            incr listed
+            if {[net_name $net] ne $target} {
+              lappend faults "${prefix}_$role/$pin on [net_name $net], mapped to $target"
+            }
+            continue
+          }
+          if {[dict exists $used $number $role]} {
+            incr unlisted
+          } else {
+            incr inputs
+          }
           if {$net eq "NULL" || $net ne [dict get $nets $tie]} {
-            lappend faults "${prefix}_$role/[[$iterm getMTerm] getName] on [net_name $net]"
+            lappend faults "${prefix}_$role/$pin on [net_name $net]"
           }
         }
       }
     }
+    set detail "$inputs gate inputs of [dict size $clusters] clusters, each on its own cluster's tie net"
+    if {$spare_map ne ""} {
+      set detail "$inputs inputs of unused spares and $unlisted unlisted inputs of [dict size $mapped] used spares on their own cluster's tie nets, $listed inputs of used spares on the nets that the mapping gives"
+    }
     report_check spare_ties [expr {$inputs > 0 && [llength $faults] == 0}] \
-      "$inputs gate inputs of [dict size $clusters] clusters, each on its own cluster's tie net; [llength $faults] faults: [lrange $faults 0 4]"
+      "$detail; [llength $faults] faults: [lrange $faults 0 4]"
   }
 
   # OPEN OUTPUTS
-  # A gate output has no load, and a tie net reaches only its own cluster's
-  # gate inputs and the register's D.
+  # A gate output has no load unless the mapping gives it a net, and a tie
+  # net reaches only its own cluster's unmapped gate inputs and the
+  # register's D.
   run_check spare_outputs {
+    require_mapping
     set faults {}
     set outputs 0
+    set listed 0
     dict for {number members} $clusters {
       set prefix spare_$number
       dict for {role tie} $spare_ties {
         if {![dict exists $members $role]} {
           continue
         }
-        foreach iterm [[dict get $members $role] getITerms] {
+        set inst [dict get $members $role]
+        foreach iterm [$inst getITerms] {
           if {![$iterm isOutputSignal]} {
             continue
           }
-          incr outputs
+          set pin [[$iterm getMTerm] getName]
           set net [$iterm getNet]
+          set target [mapped_net $inst $pin]
+          if {$target ne ""} {
+            incr listed
+            if {[net_name $net] ne $target} {
+              lappend faults "${prefix}_$role/$pin drives [net_name $net], mapped to $target"
+            }
+            continue
+          }
+          incr outputs
           if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend faults "${prefix}_$role/[[$iterm getMTerm] getName] drives [$net getName]"
+            lappend faults "${prefix}_$role/$pin drives [$net getName]"
           }
         }
       }
@@ -1058,7 +1165,8 @@ if {$spares} {
           set load_role [string range [$inst getName] [string length ${prefix}_] end]
           set own [expr {[string match ${prefix}_* [$inst getName]] && [dict exists $members $load_role]
             && [dict get $members $load_role] eq $inst}]
-          set expected [expr {$own && (($tie eq "lo" && $load_role eq "reg" && $pin_name eq "D")
+          set expected [expr {$own && [mapped_net $inst $pin_name] eq ""
+            && (($tie eq "lo" && $load_role eq "reg" && $pin_name eq "D")
             || ([dict exists $spare_ties $load_role] && [dict get $spare_ties $load_role] eq $tie && [$iterm isInputSignal]))}]
           if {!$expected} {
             lappend faults "[$net getName] reaches [$inst getName]/$pin_name"
@@ -1069,16 +1177,22 @@ if {$spares} {
         }
       }
     }
+    set detail "$outputs gate and tie outputs of [dict size $clusters] clusters open but for their own cluster's inputs"
+    if {$spare_map ne ""} {
+      set detail "$outputs gate and tie outputs of [dict size $clusters] clusters open but for their own cluster's unmapped inputs, $listed outputs of used spares on the nets that the mapping gives"
+    }
     report_check spare_outputs [expr {$outputs > 0 && [llength $faults] == 0}] \
-      "$outputs gate and tie outputs of [dict size $clusters] clusters open but for their own cluster's inputs; [llength $faults] faults: [lrange $faults 0 4]"
+      "$detail; [llength $faults] faults: [lrange $faults 0 4]"
   }
 
   # DONT TOUCH
   # Gates, ties and tie nets are dont_touch, and the register is not, so
-  # that the tree builder reaches it.
+  # that the tree builder reaches it. A spare in use keeps its mark, since
+  # the base layers under it are frozen.
   run_check spare_dont_touch {
     set faults {}
     set marked 0
+    set marked_used 0
     dict for {number members} $clusters {
       dict for {role inst} $members {
         set touchable [expr {$role eq "reg"}]
@@ -1086,6 +1200,9 @@ if {$spares} {
           lappend faults "[$inst getName] [expr {$touchable ? "is" : "is not"}] dont_touch"
         } elseif {!$touchable} {
           incr marked
+          if {[dict exists $used $number $role]} {
+            incr marked_used
+          }
         }
       }
       foreach {role pin} {tiehi H tielo L} {
@@ -1097,13 +1214,16 @@ if {$spares} {
         }
       }
     }
+    set in_use [expr {$spare_map eq "" ? "" : ", $marked_used of them used spares"}]
     report_check spare_dont_touch [expr {$marked > 0 && [llength $faults] == 0}] \
-      "$marked gates, ties and tie nets dont_touch, the registers not; [llength $faults] faults: [lrange $faults 0 4]"
+      "$marked gates, ties and tie nets dont_touch$in_use, the registers not; [llength $faults] faults: [lrange $faults 0 4]"
   }
 
   # REGISTERS
   # D on the cluster's TIELO, SE from the port scan_en through buffers, the
   # clock from the port clk through its tree, and on a whole scan chain of clk.
+  # A register in use has each pin that the mapping names on its net instead,
+  # and stays on its chain.
   proc scan_enable_root {net} {
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -1133,9 +1253,12 @@ if {$spares} {
     return ""
   }
   run_check spare_registers {
+    require_mapping
     set faults {}
     set chain_faults {}
     set registers 0
+    set used_registers 0
+    set listed 0
     set on_chains [dict create]
     dict for {index flops} $chain_members {
       foreach flop $flops {
@@ -1150,19 +1273,34 @@ if {$spares} {
       incr registers
       set register [dict get $members reg]
       set name [$register getName]
+      if {[dict exists $used $number reg]} {
+        incr used_registers
+      }
+      set listed_pins {}
+      foreach iterm [$register getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set target [mapped_net $register $pin]
+        if {$target ne ""} {
+          lappend listed_pins $pin
+          incr listed
+          if {[net_name [$iterm getNet]] ne $target} {
+            lappend faults "$name/$pin on [net_name [$iterm getNet]], mapped to $target"
+          }
+        }
+      }
       set pins [dict create]
       foreach pin {D SE CLK} {
         set iterm [$register findITerm $pin]
         dict set pins $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
       }
-      if {[dict get $pins D] eq "NULL" || [dict get $pins D] ne [tie_net $members tielo L]} {
+      if {"D" ni $listed_pins && ([dict get $pins D] eq "NULL" || [dict get $pins D] ne [tie_net $members tielo L])} {
         lappend faults "$name/D on [net_name [dict get $pins D]]"
       }
-      if {[dict get $pins SE] eq "NULL" || [scan_enable_root [dict get $pins SE]] ne "scan_en"} {
+      if {"SE" ni $listed_pins && ([dict get $pins SE] eq "NULL" || [scan_enable_root [dict get $pins SE]] ne "scan_en")} {
         lappend faults "$name/SE on [net_name [dict get $pins SE]], not from scan_en"
       }
       set root [expr {[dict get $pins CLK] eq "NULL" ? "" : [clock_root [dict get $pins CLK]]}]
-      if {$root ne "clk"} {
+      if {"CLK" ni $listed_pins && $root ne "clk"} {
         lappend faults "$name clocked from '$root'"
       }
       if {![dict exists $on_chains $register]} {
@@ -1178,8 +1316,9 @@ if {$spares} {
     set chains [lsort -integer -unique [lmap register [dict keys $on_chains] {
       expr {[string match spare_* [$register getName]] ? [dict get $on_chains $register] : [continue]}
     }]]
+    set in_use [expr {$spare_map eq "" ? "" : ", $used_registers of them in use with $listed pins on the nets that the mapping gives"}]
     report_check spare_registers [expr {$registers > 0 && [llength $faults] == 0}] \
-      "$registers registers with D on their TIELO, SE on scan_en, clocked from clk and on the whole chains {$chains} of clk; [llength $faults] faults: [lrange $faults 0 4]"
+      "$registers registers with D on their TIELO, SE on scan_en, clocked from clk and on the whole chains {$chains} of clk$in_use; [llength $faults] faults: [lrange $faults 0 4]"
   }
 }
 
