@@ -534,6 +534,18 @@ grade-%: FORCE
 	+$(GRADE_MAKE) $*
 endif
 
+# The grade's checks on release 2.2's layouts: make grade22-CHECK. The top's
+# layout is release 2.2's and the tile is release 2.1's, each check's
+# results go under build/grade_1200_eco, and the spares' checks read the
+# change's mapping.
+GRADE22_MAKE = $(GRADE_MAKE) LAYOUT=$(ECO22) VIEWS=$(ECO22)/views FLAT_BUILD=$(ECO22)/flat_timing \
+  FOUR_STATE_BUILD=$(ECO22)/four_state PORT_TIMING_BUILD=$(ECO22)/port_timing SPARE_MAP=$(ECO22_MAP)
+
+ifeq ($(GRADE),)
+grade22-%: FORCE
+	+$(GRADE22_MAKE) $*
+endif
+
 # DROP-IN
 # The grade's tile keeps the released tile's pins, each on its released layer
 # and place, from a file that this target writes from release 1.0's abstract.
@@ -600,6 +612,227 @@ grade-bench: $(ECO_SOURCE)/done
 	else echo "PASS the case comparison refuses a changed stimulus word: $$(grep -m 1 workload $$folder/bad_cases.log)"; fi; \
 	exit $$status
 
+# RELEASE 2.2: METAL-ONLY FIX OF AN OVERLONG FRAME
+# Release 2.1's routed top takes a functional change in its metal and vias
+# alone, with its spare cells. Two patches on top of release 1.1's, applied
+# to a copy under build/eco/source_2_2: first the bench, model and cases,
+# then the parser's RTL. Release 2.1's layouts stay as make rebuilds them in
+# the grade's folder; release 2.2 has its own, build/grade_1200_eco, where
+# dmac_tile and cells are links to the grade's, since the tile is release
+# 2.1's. The stages run in the grade's make (make grade-eco22-...).
+ECO22_PATCHES := eco/release_2_2_bench.patch eco/release_2_2_rtl.patch
+ECO22_SOURCE := $(RELEASE_BUILD)/eco/source_2_2
+ECO22_CASES := $(ECO22_SOURCE)/tests/cases_$(GRADE_PERIOD_PS)ps
+ECO22 := $(RELEASE_BUILD)/grade_1200_eco
+ECO22_MAP := eco/release_2_2.map
+ECO22_CHANGE := eco/release_2_2_change.txt
+ECO22_RELEASED := eco/release_2_1.sha256
+dmac_top_ECO22_RTL := $(dmac_top_BASE_RTL:%=$(ECO22_SOURCE)/%)
+
+$(ECO22_SOURCE)/inputs.sha: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO22_PATCHES) $(ECO_COPIED_FILES),$(GRADE_PERIOD_PS))
+
+$(ECO22_SOURCE)/done: $(ECO22_SOURCE)/inputs.sha
+	@echo "release 2.2 sources in $(ECO22_SOURCE)"
+	@cd $(ECO22_SOURCE) && rm -rf $(ECO_COPIED)
+	@cp -r $(ECO_COPIED) $(ECO22_SOURCE)/
+	@for patch in $(ECO_PATCH) $(ECO22_PATCHES); do \
+	  patch -s -p1 --fuzz=0 -d $(ECO22_SOURCE) < $$patch || { echo "FAILED: $$patch does not apply"; exit 1; }; \
+	done
+	@$(call logged,$(ECO22_SOURCE)/cases.log,python3 $(ECO22_SOURCE)/model/generate_cases.py \
+	  --out $(ECO22_SOURCE)/tests/cases)
+	@$(call logged,$(ECO22_SOURCE)/cases_$(GRADE_PERIOD_PS)ps.log,python3 $(ECO22_SOURCE)/model/generate_cases.py \
+	  --core-period-ns $(GRADE_PERIOD_NS) --out $(ECO22_CASES))
+	$(call hash_outputs,$(dmac_top_ECO22_RTL) $(ECO22_SOURCE)/tb/*.sv $(ECO22_SOURCE)/model/*.py \
+	  $(ECO22_SOURCE)/tests/cases/*/* $(ECO22_CASES)/*/*)
+
+.PHONY: eco22-source
+eco22-source: $(ECO22_SOURCE)/done
+
+# THE OVERLONG RUN
+# Release 2.2's bench at the grade's core period: the run overlong must pass
+# on release 2.2's RTL and fail on release 2.1's, which is release 1.1's, and
+# a case set written for 909 ps must be refused at 833 ps.
+ECO22_BENCH := $(RELEASE_BUILD)/eco22_bench
+
+# $(1) folder, $(2) RTL files, $(3) cases folder, $(4) run, $(5) core period in ns
+eco22_bench_run = rm -rf $(1); mkdir -p $(1); \
+  printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(2) $(ECO22_SOURCE)/tb/dmac_tb.sv) +test=$(4) \
+    +period_ns=$(5) +cases=$(abspath $(3)) > $(1)/files.f; \
+  ( cd $(1) && $(call SIM_RUN,files.f,dmac_tb,sim.log) )
+
+.PHONY: eco22-bench
+eco22-bench: $(ECO22_SOURCE)/done $(ECO_SOURCE)/done
+	@folder=$(ECO22_BENCH); status=0; \
+	if $(call eco22_bench_run,$$folder/release_2_2,$(dmac_top_ECO22_RTL),$(ECO22_CASES),overlong,$(GRADE_PERIOD_NS)) \
+	  && grep -q '^BENCH PASS' $$folder/release_2_2/sim.log; then \
+	  echo "PASS overlong on release 2.2's RTL: $$(tail -n 1 $$folder/release_2_2/sim.log)"; \
+	else tail -n 5 $$folder/release_2_2/sim.log; echo "FAIL overlong on release 2.2's RTL"; status=1; fi; \
+	if $(call eco22_bench_run,$$folder/release_2_1,$(dmac_top_ECO_RTL),$(ECO22_CASES),overlong,$(GRADE_PERIOD_NS)); then \
+	  echo "FAIL overlong passed on release 2.1's RTL"; status=1; \
+	elif grep -q '^BENCH FAIL' $$folder/release_2_1/sim.log; then \
+	  echo "PASS overlong fails on release 2.1's RTL: $$(grep -m 1 '^BENCH FAIL' $$folder/release_2_1/sim.log)"; \
+	else tail -n 5 $$folder/release_2_1/sim.log; echo "FAIL overlong on release 2.1's RTL: no BENCH FAIL"; status=1; fi; \
+	if $(call eco22_bench_run,$$folder/period,$(dmac_top_ECO22_RTL),$(ECO22_SOURCE)/tests/cases,workload,$(GRADE_PERIOD_NS)); then \
+	  echo "FAIL the 909 ps cases passed at $(GRADE_PERIOD_PS) ps"; status=1; \
+	elif grep -q '^BENCH FAIL.*period' $$folder/period/sim.log; then \
+	  echo "PASS the 909 ps cases are refused at $(GRADE_PERIOD_PS) ps: $$(grep -m 1 '^BENCH FAIL' $$folder/period/sim.log)"; \
+	else tail -n 5 $$folder/period/sim.log; echo "FAIL the 909 ps cases at $(GRADE_PERIOD_PS) ps: no period refusal"; status=1; fi; \
+	exit $$status
+
+# THE RELEASED START
+# The checksums of release 2.1 as released, from the grade's build folder of
+# that run: make release-2-1-checksums RELEASED=FOLDER.
+ECO22_START_FILES := dmac_top/final/final.def dmac_top/final/final.v dmac_tile/final/final.def dmac_tile/final/final.v \
+  dmac_tile/abstract/dmac_tile.lef $(ABSTRACT_CORNERS:%=dmac_tile/abstract/dmac_tile_%.lib)
+
+.PHONY: release-2-1-checksums
+release-2-1-checksums:
+	@test -n "$(RELEASED)" || { echo "give RELEASED=<the grade's build folder of release 2.1's run>"; exit 1; }
+	@{ echo "# Release 2.1 as released (R32): checksums of the files that release 2.2's ECO"; \
+	  echo "# stage starts from, written by make release-2-1-checksums RELEASED=<R32's grade build folder>."; \
+	  cd $(RELEASED) && sha256sum $(ECO22_START_FILES); } > $(ECO22_RELEASED).new
+	@mv $(ECO22_RELEASED).new $(ECO22_RELEASED)
+
+# $(1) folder that holds a grade build's files
+eco22_released = grep -v '^\#' $(abspath $(ECO22_RELEASED)) | ( cd $(1) && sha256sum --strict --check - )
+
+ifneq ($(GRADE),)
+$(ECO22)/cells $(ECO22)/dmac_tile:
+	@mkdir -p $(ECO22)
+	@ln -sfn ../$(notdir $(BUILD))/$(@F) $@
+
+# The spare clusters' list that the floorplan check reads is release 2.1's
+# placement stage's, since release 2.2 keeps its placement.
+$(ECO22)/dmac_top/place:
+	@mkdir -p $(ECO22)/dmac_top
+	@ln -sfn ../../$(notdir $(BUILD))/dmac_top/place $@
+
+# The start must be release 2.1 as released: a copy of it with one
+# coordinate of the top's DEF changed must be refused.
+.PHONY: eco22-start-bad
+eco22-start-bad: $(BUILD)/dmac_top/final/done $(BUILD)/dmac_tile/abstract/done
+	@folder=$(ECO22_BENCH)/start_bad; rm -rf $$folder; \
+	for file in $(ECO22_START_FILES); do mkdir -p $$folder/$$(dirname $$file); \
+	  ln -s $(abspath $(BUILD))/$$file $$folder/$$file; done; \
+	rm $$folder/dmac_top/final/final.def; \
+	sed '0,/^DIEAREA ( \([0-9]*\) /s//DIEAREA ( 1\1 /' $(BUILD)/dmac_top/final/final.def > $$folder/dmac_top/final/final.def; \
+	cmp -s $$folder/dmac_top/final/final.def $(BUILD)/dmac_top/final/final.def && \
+	  { echo "FAIL the altered start equals the rebuilt one"; exit 1; }; \
+	if ( $(call eco22_released,$$folder) ) > $$folder/check.log 2>&1; then \
+	  echo "FAIL the altered start passed the comparison"; exit 1; \
+	elif grep -q '^dmac_top/final/final.def: FAILED' $$folder/check.log; then \
+	  echo "PASS the altered start is refused: $$(grep -m 1 FAILED $$folder/check.log)"; \
+	else cat $$folder/check.log; echo "FAIL the comparison did not name the top's DEF"; exit 1; fi
+
+
+# SYNTHESIS OF RELEASE 2.2
+# The patched RTL synthesized alone, the reference of the equivalence check
+$(ECO22)/dmac_top/synth/inputs.sha: FORCE $(CELLS)/done $(ECO22_SOURCE)/done $(dmac_top_BLOCK_DONE)
+	$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $(dmac_top_ECO22_RTL) $(call SDC_INPUTS,dmac_top) \
+	  $(CELLS)/outputs.sha $(SLOW_LIBS) $(MACRO_LIBS) $(dmac_top_BLOCK_LIBS),\
+	  $(SYNTH_VERSION) $(call SYNTH_RUN_FILES,dmac_top,$(dmac_top_ECO22_RTL),$(ECO22)/dmac_top/synth))
+
+$(ECO22)/dmac_top/synth/done: $(ECO22)/dmac_top/synth/inputs.sha
+	@rm -rf $(@D)/stages
+	@echo "synthesis of dmac_top, release 2.2"
+	@$(call logged,$(@D)/synth.log,$(PIN) env $(call SYNTH_RUN_FILES,dmac_top,$(dmac_top_ECO22_RTL),$(@D)))
+	@$(call SYNTH_SDC_CHECK,$(@D))
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+	$(call hash_outputs,$(@D)/netlist.v)
+
+# START
+# Release 2.1's final top as make rebuilt it, compared with the released
+# layout by checksum, and its dont_touch marks
+$(ECO22)/dmac_top/start/inputs.sha: FORCE $(BUILD)/dmac_top/final/done $(BUILD)/dmac_tile/abstract/done \
+  $(ECO22)/cells $(ECO22)/dmac_tile
+	$(call hash_inputs,$(ECO22_RELEASED) eco/dont_touch.tcl $(BUILD)/dmac_top/final/outputs.sha \
+	  $(BUILD)/dmac_tile/final/outputs.sha $(BUILD)/dmac_tile/abstract/outputs.sha,$(PNR_VERSION))
+
+$(ECO22)/dmac_top/start/done: $(ECO22)/dmac_top/start/inputs.sha
+	@echo "start of release 2.2: release 2.1 as released"
+	@$(call logged,$(@D)/released.log,$(call eco22_released,$(BUILD)))
+	@echo "release 2.1's rebuilt layout equals the released one: $$(grep -c ': OK$$' $(@D)/released.log) files"
+	@$(call logged,$(@D)/dont_touch.log,ECO_START_DB=$(BUILD)/dmac_top/final/final.odb ECO_OUT=$(@D)/dont_touch.txt \
+	  $(PIN) $(PNR) $(PNR_FLAGS) eco/dont_touch.tcl)
+	$(call hash_outputs,$(@D)/dont_touch.txt)
+
+# The mapping is an input of the stage. This target writes it anew from the
+# change's slots and release 2.1's layout, and eco22-map-check compares.
+# $(1) mapping file
+eco22_map = ECO_START=$(BUILD)/dmac_top/final/final.def ECO_CHANGE=$(ECO22_CHANGE) ECO_MAP=$(1) \
+  ECO_TILE_LEF=$(BUILD)/dmac_tile/abstract/dmac_tile.lef $(PIN) $(PNR) $(PNR_FLAGS) eco/choose_spares.tcl
+
+.PHONY: eco22-map eco22-map-check
+eco22-map: $(ECO22)/dmac_top/start/done
+	@$(call logged,$(ECO22)/dmac_top/start/map.log,$(call eco22_map,$(ECO22_MAP)))
+	@grep '^slot' $(ECO22)/dmac_top/start/map.log
+
+eco22-map-check: $(ECO22)/dmac_top/start/done
+	@$(call logged,$(ECO22)/dmac_top/start/map_check.log,$(call eco22_map,$(ECO22)/dmac_top/start/release_2_2.map))
+	@diff $(ECO22_MAP) $(ECO22)/dmac_top/start/release_2_2.map && \
+	  echo "the committed mapping is the one that release 2.1's layout gives: $$(grep '^slot' \
+	    $(ECO22)/dmac_top/start/map_check.log | tr '\n' ' ')"
+
+# METAL-ONLY ROUTE
+# A session of its own from the final DEF routes the new connections on M1
+# to M5 with every other net held as special wiring, and the route's nets
+# are spliced into the start's DEF.
+$(ECO22)/dmac_top/route/inputs.sha: FORCE $(ECO22)/dmac_top/start/done
+	$(call hash_inputs,eco/metal_route.tcl eco/splice_def.py $(ECO22_MAP) flow/scripts/config.tcl flow/dmac_top/config.tcl \
+	  flow/dmac_top_1200/config.tcl $(ECO22)/dmac_top/start/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
+
+$(ECO22)/dmac_top/route/done: $(ECO22)/dmac_top/route/inputs.sha
+	@echo "metal-only route of dmac_top, release 2.2"
+	@$(call logged,$(@D)/run.log,ECO_START=$(BUILD)/dmac_top/final/final.def ECO_MAP=$(ECO22_MAP) \
+	  ECO_TILE_LEF=$(BUILD)/dmac_tile/abstract/dmac_tile.lef ECO_OUT=$(@D) THREADS=$(THREADS) \
+	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/route.log eco/metal_route.tcl)
+	@grep -h '^nets \|^held\|^metal-only' $(@D)/run.log
+	@$(call logged,$(@D)/splice.log,python3 eco/splice_def.py --start $(BUILD)/dmac_top/final/final.def \
+	  --routed $(@D)/routed.def --nets $(@D)/nets.txt --out $(@D)/patched.def)
+	@cat $(@D)/splice.log
+	$(call hash_outputs,$(@D)/patched.def $(@D)/nets.txt)
+
+# FINAL
+# The patched DEF is the final layout. Checks, netlist, parasitics and the
+# GDS with release 2.1's tile
+$(ECO22)/dmac_top/final/inputs.sha: FORCE $(ECO22)/dmac_top/route/done | $(ECO22)/dmac_top/place
+	$(call hash_inputs,eco/metal_final.tcl scripts/merge_gds.py $(ECO22_MAP) $(call FLOW_INPUTS,dmac_top) \
+	  $(ECO22)/dmac_top/route/outputs.sha $(ECO22)/dmac_top/start/outputs.sha $(BUILD)/dmac_tile/final/outputs.sha \
+	  $(BUILD)/dmac_tile/abstract/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
+
+$(ECO22)/dmac_top/final/done: $(ECO22)/dmac_top/final/inputs.sha
+	@echo "final of dmac_top, release 2.2"
+	@rm -f $(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds
+	@cp $(ECO22)/dmac_top/route/patched.def $(@D)/final.def
+	@$(call logged,$(@D)/run.log,LEVEL=dmac_top BUILD=$(ECO22)/dmac_top ECO_PATCHED=$(@D)/final.def \
+	  ECO_MAP=$(ECO22_MAP) ECO_DONT_TOUCH=$(ECO22)/dmac_top/start/dont_touch.txt THREADS=$(THREADS) \
+	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log eco/metal_final.tcl)
+	@grep -h '^patched layout\|^changed path' $(@D)/run.log
+	@echo "GDS of dmac_top, release 2.2"
+	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_top,$(ECO22)))
+	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
+
+.PHONY: eco22-final eco22-dmac_top
+eco22-final: $(ECO22)/dmac_top/final/done
+eco22-dmac_top: $(ECO22)/dmac_top/final/done $(ECO22)/dmac_top/synth/done
+
+# Faults in copies of release 2.2's final top, each of which must fail the
+# spare cells' check that its case names against the change's mapping. The
+# clusters' list is release 2.1's placement stage's.
+.PHONY: eco22-spares-bad
+eco22-spares-bad: $(ECO22)/dmac_top/final/done
+	LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" sh tests/cases/eco_spares_bad/run.sh \
+	  $(ECO22)/dmac_top/final/final.odb $(BUILD)/dmac_top $(ECO22)/tests/eco_spares_bad $(ECO22_MAP)
+
+# The cell list of the patched top, with the spares that the change uses
+# counted as design cells
+.PHONY: cells-eco22
+cells-eco22: $(CELLS)/done $(ECO22)/dmac_top/final/done
+	@python3 $(CELL_SCRIPT) check --cells $(CELLS) $(MACROS:%=--block %) --block dmac_tile --spare-map $(ECO22_MAP) \
+	  $(ECO22)/dmac_top/final/final.def | tee $(ECO22)/dmac_top/final/cells.txt
+endif
+
 # HAND-OFF VIEWS
 # Every view of a level comes from its final database. The GDS, netlist and
 # parasitics are the final stage's own files. The LEF and the timing views are
@@ -654,6 +887,17 @@ $(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
 
 .PHONY: views
 views: $(LEVELS:%=views-%)
+
+# The grade's views also give release 2.2's top.
+ifneq ($(GRADE),)
+ifeq ($(abspath $(LAYOUT)),$(abspath $(BUILD)))
+views: views-eco22
+
+.PHONY: views-eco22
+views-eco22: $(ECO22)/dmac_top/final/done
+	+$(MAKE) --no-print-directory LAYOUT=$(ECO22) VIEWS=$(ECO22)/views views-dmac_top
+endif
+endif
 
 # PICTURES
 # A small picture of each level's final layout, drawn offscreen by OpenROAD's viewer
@@ -728,6 +972,12 @@ bench-dmac_tile bench-dmac_top: bench-%: $(SRAM_VIEWS)/done
 bench-dmac_tile_eco bench-dmac_top_eco: bench-%: $(SRAM_VIEWS)/done $(ECO_SOURCE)/done
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci_$*
 
+# Release 2.2's configuration reads the copy with both of its patches.
+.PHONY: bench-dmac_top_1200_eco
+bench-dmac_top_1200_eco: $(SRAM_VIEWS)/done $(ECO22_SOURCE)/done
+	$(SIGNOFF) run signoff/dmac_top_1200_eco.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	  --out $(BUILD)/signoff/ci_dmac_top_1200_eco
+
 # The grade's configurations in CI: the lock and the design checks. Its RTL and
 # bench are release 1.1's, whose bench, mutants and coverage run above.
 .PHONY: design-dmac_tile_1200 design-dmac_top_1200
@@ -768,7 +1018,8 @@ floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/ab
 	@mkdir -p $(FLOORPLAN_LOGS); status=0; \
 	for level in $(LEVELS); do \
 	  echo "floorplan check of $$level on $(LAYOUT)/$$level/final"; \
-	  LEVEL=$$level STAGE=final BUILD=$(LAYOUT)/$$level $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	  map=; [ $$level = dmac_top ] && map=$(SPARE_MAP); \
+	  LEVEL=$$level STAGE=final BUILD=$(LAYOUT)/$$level SPARE_MAP=$$map $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
 	    > $(FLOORPLAN_LOGS)/$$level.log 2>&1 || status=1; \
 	  grep '^PASS\|^FAIL\|^NOTE\|passed,' $(FLOORPLAN_LOGS)/$$level.log || tail -n 20 $(FLOORPLAN_LOGS)/$$level.log; \
 	done; \
@@ -782,10 +1033,11 @@ spares-bad: dmac_tile-place
 	  $(BUILD)/dmac_tile/place/place.odb $(BUILD)/dmac_tile $(BUILD)/tests/spares_bad
 
 # Release 1.0 from the RTL to GDS at both levels, the ECO of release 1.1 on
-# it and the 1.2 GHz grade, then the sign-off command on release 1.1 and on
-# the grade at each level, and the project's own checks on both sets of
-# final layouts. The sign-off runs go in the background beside the next flow
-# or the checks, up to three at a time.
+# it, the 1.2 GHz grade (release 2.1) and the metal-only ECO of release 2.2
+# on the grade's top, then the sign-off command on release 1.1 and on the
+# grade at each level and on release 2.2's top, and the project's own checks
+# on each set of final layouts. The sign-off runs go in the background beside
+# the next flow or the checks, up to three at a time.
 # Every make call gets the same thread count, because the stages' results
 # and hashes depend on it.
 SIGNOFF_THREADS := 8
@@ -795,6 +1047,8 @@ PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-ch
 GRADE_CHECKS := bench floorplan-check floorplan-check-top floorplan-check-final spares-bad drop-in scan-shift-dmac_tile \
   scan-shift-dmac_top four-state-netlist flat-timing port-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final \
   equiv-dmac_tile views
+GRADE22_CHECKS := eco22-bench eco22-start-bad eco22-map-check cells-eco22 floorplan-check-final eco22-spares-bad \
+  scan-shift-dmac_top four-state-netlist flat-timing port-timing
 CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final EQUIV_STAGE=final
 
 # $(1) configuration. Runs in the background, its log under build/signoff.
@@ -812,20 +1066,25 @@ signoff:
 	$(GRADE_MAKE) dmac_tile-abstract || status=1; \
 	$(call signoff_background,dmac_tile_1200) tile_grade=$$!; \
 	$(GRADE_MAKE) dmac_top-final || status=1; \
+	$(GRADE_MAKE) eco22-dmac_top || status=1; \
 	wait $$tile_grade || status=1; cat $(BUILD)/signoff/dmac_tile_1200.log; \
 	$(call signoff_background,dmac_top_1200) top_grade=$$!; \
 	for check in $(PROJECT_CHECKS); do $(CHECK_MAKE) LAYOUT=$(ECO) $$check || status=1; done; \
-	for check in $(GRADE_CHECKS); do $(CHECK_MAKE) grade-$$check || status=1; done; \
 	wait $$top_eco || status=1; cat $(BUILD)/signoff/dmac_top_eco.log; \
+	$(call signoff_background,dmac_top_1200_eco) top_eco22=$$!; \
+	for check in $(GRADE_CHECKS); do $(CHECK_MAKE) grade-$$check || status=1; done; \
+	for check in $(GRADE22_CHECKS); do $(CHECK_MAKE) grade22-$$check || status=1; done; \
 	wait $$top_grade || status=1; cat $(BUILD)/signoff/dmac_top_1200.log; \
+	wait $$top_eco22 || status=1; cat $(BUILD)/signoff/dmac_top_1200_eco.log; \
 	exit $$status
 
 # RELEASE
-# The release bars on both levels of release 1.1 and of the grade, after
-# make signoff in the same checkout. Each run writes to a folder of its own,
-# so the tops' runs still read the tiles' sign-off runs under build/signoff.
+# The release bars on both levels of release 1.1 and of the grade, and on
+# release 2.2's top, after make signoff in the same checkout. Each run writes
+# to a folder of its own, so the tops' runs still read the tiles' sign-off
+# runs under build/signoff.
 RELEASE := $(BUILD)/release
-RELEASE_CONFIGS := dmac_tile_eco dmac_top_eco dmac_tile_1200 dmac_top_1200
+RELEASE_CONFIGS := dmac_tile_eco dmac_top_eco dmac_tile_1200 dmac_top_1200 dmac_top_1200_eco
 
 .PHONY: release
 release:
@@ -855,7 +1114,7 @@ CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_ec
   equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
   floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad \
   design-dmac_tile_1200 design-dmac_top_1200 grade-bench grade-dmac_tile-place grade-early-dmac_tile \
-  grade-floorplan-check grade-spares-bad
+  grade-floorplan-check grade-spares-bad bench-dmac_top_1200_eco eco22-bench
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
   early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place \
   floorplan-bad:dmac_tile-place scan-shift-dmac_tile:dmac_tile-place scan-shift-bad:dmac_tile-place \
@@ -981,6 +1240,7 @@ scan-shift-bad: scan-shift-dmac_tile
 # running. No control output may be unknown once the reset has acted.
 FOUR_STATE_MODELS := $(sort $(wildcard rtl/models/*.v))
 FOUR_STATE_STAGE ?= synth
+FOUR_STATE_BUILD ?= $(BUILD)/four_state
 
 # The RTL of the release whose layout is checked
 FOUR_STATE_RTL := $(if $(filter $(ECO),$(LAYOUT)),$(dmac_top_ECO_RTL),$(dmac_top_RTL))
@@ -1007,7 +1267,7 @@ four-state-netlist: $(SIM_CELLS) $(SIM_GATES) $(LEVELS:%=$(call four_state_stage
 	@echo "four-state reset of dmac_top, $(FOUR_STATE_STAGE) netlists in $(LAYOUT)"
 	@$(call four_state,$(SIM_CELLS) $(SIM_GATES) $(FOUR_STATE_MODELS) \
 	  $(call four_state_netlist,dmac_tile) $(call four_state_netlist,dmac_top),\
-	  $(BUILD)/four_state/$(FOUR_STATE_STAGE))
+	  $(FOUR_STATE_BUILD)/$(FOUR_STATE_STAGE))
 
 # A copy of the RTL whose output valid register has no reset must fail.
 FOUR_STATE_BAD := tests/cases/four_state_bad
@@ -1082,14 +1342,15 @@ flat-timing: $(call flat_stage,dmac_tile,$(FLAT_TILE_STAGE))/done $(call flat_st
 # Clock to output at the top's stream ports on the final layout in LAYOUT,
 # one corner a session, for the integration notes.
 PORT_TIMING_CORNERS := slow typical fast
+PORT_TIMING_BUILD ?= $(BUILD)/port_timing
 
 .PHONY: port-timing
 port-timing: $(LAYOUT)/dmac_top/final/done
-	@mkdir -p $(BUILD)/port_timing; status=0; \
+	@mkdir -p $(PORT_TIMING_BUILD); status=0; \
 	for corner in $(PORT_TIMING_CORNERS); do \
 	  LEVEL=dmac_top BUILD=$(LAYOUT)/dmac_top PORT_CORNER=$$corner $(PIN) $(call FLAT_TIMING_RUN,scripts/port_timing.tcl) \
-	    > $(BUILD)/port_timing/$$corner.log 2>&1 || status=1; \
-	  grep '^port timing' $(BUILD)/port_timing/$$corner.log || { tail -n 5 $(BUILD)/port_timing/$$corner.log; status=1; }; \
+	    > $(PORT_TIMING_BUILD)/$$corner.log 2>&1 || status=1; \
+	  grep '^port timing' $(PORT_TIMING_BUILD)/$$corner.log || { tail -n 5 $(PORT_TIMING_BUILD)/$$corner.log; status=1; }; \
 	done; \
 	exit $$status
 
