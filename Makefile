@@ -797,7 +797,7 @@ $(ECO22)/dmac_top/route/done: $(ECO22)/dmac_top/route/inputs.sha
 # The patched DEF is the final layout. Checks, netlist, parasitics and the
 # GDS with release 2.1's tile
 $(ECO22)/dmac_top/final/inputs.sha: FORCE $(ECO22)/dmac_top/route/done | $(ECO22)/dmac_top/place
-	$(call hash_inputs,eco/metal_final.tcl scripts/merge_gds.py $(ECO22_MAP) $(call FLOW_INPUTS,dmac_top) \
+	$(call hash_inputs,eco/metal_final.tcl eco/changed_paths.tcl scripts/merge_gds.py $(ECO22_MAP) $(call FLOW_INPUTS,dmac_top) \
 	  $(ECO22)/dmac_top/route/outputs.sha $(ECO22)/dmac_top/start/outputs.sha $(BUILD)/dmac_tile/final/outputs.sha \
 	  $(BUILD)/dmac_tile/abstract/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
 
@@ -808,7 +808,12 @@ $(ECO22)/dmac_top/final/done: $(ECO22)/dmac_top/final/inputs.sha
 	@$(call logged,$(@D)/run.log,LEVEL=dmac_top BUILD=$(ECO22)/dmac_top ECO_PATCHED=$(@D)/final.def \
 	  ECO_MAP=$(ECO22_MAP) ECO_DONT_TOUCH=$(ECO22)/dmac_top/start/dont_touch.txt THREADS=$(THREADS) \
 	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log eco/metal_final.tcl)
-	@grep -h '^patched layout\|^changed path' $(@D)/run.log
+	@grep -h '^patched layout' $(@D)/run.log
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  $(call logged,$(@D)/changed_paths_$$corner.log,BUILD=$(ECO22)/dmac_top CORNER=$$corner ECO_MAP=$(ECO22_MAP) \
+	    THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) eco/changed_paths.tcl) || exit 1; \
+	  grep -h '^changed path' $(@D)/changed_paths_$$corner.log; \
+	done
 	@echo "GDS of dmac_top, release 2.2"
 	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_top,$(ECO22)))
 	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
@@ -928,6 +933,25 @@ spare-pictures: $(LEVELS:%=$(LAYOUT)/%/place/done)
 	  $(PYTHON_EXE) scripts/spare_picture.py $(LAYOUT)/$$level/place/spare_rectangles.txt \
 	    $(LAYOUT)/$$level/place/place_spares.png --width 900 || exit 1; \
 	done
+
+# Pictures of release 2.2's top: the spare cells in use and the change's new
+# wire over the final layout, and the change's area zoomed. Wire that is in
+# release 2.2 and not in release 2.1 counts as new.
+.PHONY: eco22-pictures
+eco22-pictures: FORCE
+	+$(GRADE_MAKE) eco22-final
+	@echo "pictures of release 2.2's change in dmac_top"
+	@$(call logged,$(ECO22)/dmac_top/final/eco_picture.log,LEVEL=dmac_top BUILD=$(ECO22)/dmac_top \
+	  NETS=$(ECO22)/dmac_top/route/nets.txt MAP=$(ECO22_MAP) RECTANGLES=$(ECO22)/dmac_top/final/eco_rectangles.txt \
+	  $(PIN) openroad -exit -no_init -no_splash scripts/eco_picture.tcl)
+	@$(call logged,$(ECO22)/dmac_top/final/eco_picture_2_1.log,LEVEL=dmac_top BUILD=$(GRADE_BUILD)/dmac_top \
+	  NETS=$(ECO22)/dmac_top/route/nets.txt MAP=$(ECO22_MAP) RECTANGLES=$(ECO22)/dmac_top/final/eco_rectangles_2_1.txt \
+	  $(PIN) openroad -exit -no_init -no_splash scripts/eco_picture.tcl)
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO22)/dmac_top/final/eco_rectangles.txt \
+	  $(ECO22)/dmac_top/final/eco_rectangles_2_1.txt $(ECO22)/dmac_top/final/dmac_top_2_2_eco.png \
+	  $(ECO22)/dmac_top/final/dmac_top_2_2_eco_zoom.png --width 900 \
+	  --title "dmac_top release 2.2, metal-only change on release 2.1's layout" \
+	  --zoom-title "dmac_top release 2.2, area of the change"
 
 # TIMING CLASSES
 # Endpoints of each level's final layout in LAYOUT that fail, or come within

@@ -82,20 +82,5 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {fanou
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {fanout capacitance slew} -digits 1 >> $reports/timing_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
-# The changed path: setup at the slow corner and hold at the fast one into
-# each pin that the mapping moved
-set stream [open $::env(ECO_MAP)]
-set moved {}
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*(#|$)} $line] || [string match spare_* [lindex $line 0]]} continue
-  lappend moved [lindex $line 0]/[lindex $line 1]
-}
-close $stream
-foreach pin $moved {
-  report_checks -path_delay max -corner slow -to [get_pins $pin] -fields {fanout capacitance slew} -digits 1 >> $reports/eco_paths.rpt
-  report_checks -path_delay min -corner fast -to [get_pins $pin] -fields {fanout capacitance slew} -digits 1 >> $reports/eco_paths.rpt
-  puts [format "changed path into %s: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $pin \
-    [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

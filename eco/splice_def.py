@@ -1,4 +1,5 @@
 import argparse
+import collections
 import hashlib
 import re
 import sys
@@ -89,6 +90,17 @@ def covered(path, paths):
     return reach >= end
 
 
+def layer(path):
+    """The layer that a path draws on: a wire's or patch's metal, a via's cut."""
+    kind, name, _, _ = shape(path)
+    if kind != "via":
+        return name
+    match = re.match(r"^VIA(\d)\d$", name)
+    if not match:
+        raise SystemExit(f"via {name} has no cut layer that this script knows")
+    return f"V{match.group(1)}"
+
+
 def entry(head, paths):
     lines = [f"    {head}\n"]
     for number, path in enumerate(paths):
@@ -148,12 +160,16 @@ def main():
     # ones. The route's own entry stands for the nets routed anew.
     body = []
     replaced = 0
+    changes = collections.Counter()
     for name, lines in start_nets:
         if name not in kinds:
             body.extend(lines)
             continue
         replaced += 1
         if kinds[name] != "tapped":
+            _, old_paths = routing(lines)
+            _, new_paths = routing(routed_nets[name])
+            changes.update(layer(path) for path in set(old_paths) ^ set(new_paths))
             body.extend(routed_nets[name])
             continue
         _, old_paths = routing(lines)
@@ -166,9 +182,12 @@ def main():
             raise SystemExit(f"tapped net {name} gained no wire")
         print(f"{name}: {len(old_paths)} paths kept, {len(restored)} of them put back after the router "
               f"dropped them, {len(added)} added")
+        changes.update(layer(path) for path in added)
         body.extend(entry(head, new_paths + restored))
     created = [name for name, kind in kinds.items() if kind == "created"]
     for name in sorted(created):
+        _, new_paths = routing(routed_nets[name])
+        changes.update(layer(path) for path in new_paths)
         body.extend(routed_nets[name])
 
     count = len(start_nets) + len(created)
@@ -176,6 +195,8 @@ def main():
     patched = start[:first] + [header] + body + start[last:]
     with open(args.out, "w") as stream:
         stream.writelines(patched)
+    order = sorted(changes, key=lambda name: (int(name[1:]), name[0] == "V"))
+    print("paths added or removed per layer: " + ", ".join(f"{name} {changes[name]}" for name in order))
     print(f"spliced {replaced} nets and added {len(created)} into {args.out}; {count} nets, "
           f"every other line as in {args.start}")
 
