@@ -148,3 +148,70 @@ are checks of the sign-off command, and the floorplan check runs in CI.
        outcome when it does not. The RTL is unchanged because the port
        carries no start flag that could tell a rest from a new packet.
      - reset_packet_cut
+
+Release 2.2
+-----------
+
+The metal-only fix of an overlong frame was read for the same three
+classes of failure before its ECO stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - The ECO reconnects spares on release 2.1's final database and runs
+       the incremental global and detailed route. Held to M5, the router
+       stops at the old guides; unheld, it moves neighbouring nets and
+       clock trunks on M6 and M7, so the frozen layers change and every
+       moved neighbour counts against the 60 rerouted nets.
+     - serious
+     - a session of its own from the final DEF holds every other net as
+       special wiring, routes only the new connections on M1 to M5 (tapped
+       nets keep their wiring and gain branches), and its nets are spliced
+       into the start's DEF line for line
+     - ``[frozen]`` of dmac_top_1200_eco (layers V5 to M9, base layers),
+       its goal nets_rerouted
+   * - DR-19
+     - RTL and model both drop beat 1,023 of an overlong frame instead of
+       keeping it. No existing run has an overlong frame, a new run agrees
+       with its own model, and equivalence compares with the same patched
+       RTL, so the wrong cut passes everything.
+     - serious
+     - bench, model and cases are a patch of their own, written from the
+       interface text apart from the RTL change; make runs the new bench on
+       release 2.1's RTL and requires the overlong run to fail; the run
+       holds ``tlast`` on beat 1,023 and on 1,024 with survivors on both,
+       a header after a dropped tail, and a core and a stream reset inside
+       a tail
+     - overlong on 2.1 (fails) and 2.2 (passes) in ``make eco22-bench``,
+       rounding_overlong in the sign-off's bench and gate-level bench
+   * - DR-20
+     - An except entry for the used spares under base layers and placement
+       would also pass a spare that the change moved or resized.
+     - minor
+     - the ``[frozen]`` table has no except: a used spare keeps its cell
+       and place
+     - ``[frozen]`` of dmac_top_1200_eco
+   * - DR-21
+     - The frozen start is a rebuild of release 2.1, which could differ
+       from the layout that was released.
+     - minor
+     - the ECO stage compares the rebuilt top and tile with R32's files by
+       checksum and stops on a difference
+     - the ECO stage's start, ``make grade-eco22-start-bad`` (a start with
+       one coordinate changed is refused)
+   * - DR-22
+     - A floorplan check that reads the used spares' pins from the netlist
+       that the ECO wrote compares the database with itself, and a check by
+       name lets any used spare pass.
+     - minor
+     - the mapping is a committed input of the ECO stage; the check holds
+       the used spares to it and the unused ones to their ties
+     - ``make grade-eco22-spares-bad`` (a used spare's input put back on
+       its tie, an unused spare's input on a design net)

@@ -582,12 +582,50 @@ The longest chain takes 2,065 shift cycles, where release 2.0's took
      - 86 to 113 ps
 
 The insertion delays are the timing views' least and greatest clock tree
-paths at a clock transition of 0 ps, as under The 1.2 GHz grade. The
-least path of the top's ``clk`` is 72 ps shorter than release 2.0's
-(334 ps); we did not trace which sink sets it. At SS after routing, the
-clock pins of ``clk`` lie between 293.0 and 408.9 ps at the top, against
-279.1 to 402.0 ps in release 2.0, and the spare registers' between 295.8
-and 381.5 ps.
+paths at a clock transition of 0 ps, as under The 1.2 GHz grade: the
+least early arrival of ``clk`` over the register clock pins, and the
+greatest late arrival, where a tile counts as its ``clk`` pin plus the
+tile view's own path; clock gates do not count. In release 2.1 a spare
+register sets the least path at both levels: ``spare_46_reg`` at the top
+(262.4, 203.1 and 169.9 ps at SS, TT and FF) and ``spare_19_reg`` (SS) or
+``spare_20_reg`` (TT, FF) in the tile, whose branches off an ungated leaf
+come early. The greatest path is a tile's register seen from the top
+(``u_tile2``, 400.9 ps at SS) and, in the tile, ``u_multiply_a.product[90]``.
+The design's own registers, with the spares apart, have these insertion
+delays in the same definition (R34 on release 2.1's final layouts, one corner a
+session, without the port driver and derates, as the views are written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, registers
+     - slow
+     - typical
+     - fast
+   * - ``dmac_top``, design registers
+     - 341.4 to 378.1 ps
+     - 256.6 to 284.0 ps
+     - 208.8 to 231.7 ps
+   * - ``dmac_top``, spare registers
+     - 262.4 to 351.9 ps
+     - 203.1 to 277.2 ps
+     - 169.9 to 235.7 ps
+   * - ``dmac_tile``, design registers
+     - 156.2 to 189.9 ps
+     - 116.0 to 140.8 ps
+     - 93.0 to 112.9 ps
+   * - ``dmac_tile``, spare registers
+     - 142.1 to 163.4 ps
+     - 106.6 to 122.8 ps
+     - 86.3 to 99.8 ps
+
+A spare register holds 0 and reaches no port until a fix takes it into
+use, so the design registers' figures are the ones to balance a chip's
+tree against. With the sign-off's port driver and 5% OCV, the top's
+design registers see ``clk`` between 333.7 ps (early) and 408.9 ps (late)
+at SS, and its spare registers between 258.6 and 381.5 ps. The 293.0 ps
+given here before was the late arrival at the clock pin of the clock
+gate ``u_readout.u_gate_return2.u_icg``, not of a register.
 
 .. list-table::
    :header-rows: 1

@@ -1159,10 +1159,21 @@ TIELO, so it holds 0 in functional mode, and it shifts with its chain in
 test mode.
 
 The register's kind is taken from the netlist when the clusters are
-placed. The grade tile's scan swap gives all 4,109 flops LVT, but by the
-end of the placement stage 3,560 of them are ``SDFHx1`` in RVT (R27's
-placement stage gave 3,539; we did not trace which step changes them), so
-the tile's spare register is the RVT ``SDFHx1`` like the top's.
+placed. The grade tile's scan swap gives all 4,109 flops LVT, but the
+placement stage's first timing-driven global placement sizes every cell
+for setup, and that sizing treats the threshold voltage as one more size
+of a cell. It gives RVT (the same area and about a sixth of the leakage)
+to every flop whose paths keep their slack with it: 3,743 of the 4,109
+become RVT there, nearly all with more than 140 ps of slack as RVT and
+none of the 16 with less than 20 ps. No step of the flow holds a flop's
+threshold voltage, so the repairs after the tree and on the global routes
+move more of them, and the final tile has 175 LVT and 3,934 RVT flops.
+The tile's spare register is therefore the RVT ``SDFHx1`` like the top's,
+whose flops are RVT from synthesis on. The figures come from counts on
+each stage's database of release 2.1 and from replays of the placement
+stage's commands one at a time (R34); the base is frozen, so release 2.2 keeps
+them. (The 3,560 RVT ``SDFHx1`` that earlier text gave for the placed tile
+counted the 21 spare registers with the design's 3,539.)
 
 Grid and reach
 ~~~~~~~~~~~~~~
@@ -1281,8 +1292,202 @@ proves with them in, since with ``scan_en`` at 0 nothing reads a spare.
 Use in release 2.2
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.2 will be a metal-only functional change on release 2.1's
-routed databases. A fix cuts a spare's inputs from the ties and routes
-them and its output in metal, and is signed off with a ``[frozen]``
-table that keeps the base layers, with the spares that it uses listed as
-excepted.
+Release 2.2 (section Release 2.2) is the first metal-only change on
+release 2.1's routed top. A spare that it uses keeps its cell and its
+place, so its ``[frozen]`` table keeps the base layers with no except.
+
+Release 2.2, an overlong frame dropped to tlast
+-----------------------------------------------
+
+Release 2.2 is release 2.1 with one functional fix made in the top's metal
+and vias alone, as a part gets it after its masks are cut: a data frame's
+beats from ``n = 1,024`` up to and including ``tlast`` are dropped, where
+releases up to 2.1 wrap the index to 0 and take them as channel 0 and up
+(Interface, section Overlong data frames). Release 2.1's tile is used
+unchanged, and releases 1.0, 1.1 and 2.1 still build from the same
+checkout with the same final layouts.
+
+The function
+~~~~~~~~~~~~
+
+The parser already drops the payload of an unknown opcode in its idle
+mode, up to ``tlast``. A data beat taken at ``n = 1,023`` now sends the
+packet state to idle, whether or not it is the last, so the later beats
+fall into that mode. No register is added. A term for ``tlast`` at
+``n = 1,023`` would add nothing, since ``tlast`` sends the parser to idle
+anyway, and it would leave a mutant that no test can kill, so there is
+none. In the RTL the change is one condition and one branch of the packet
+state (``frame_full``, eco/release_2_2_rtl.patch).
+
+Two patches in ``eco/`` follow release 1.1's patch in a copy under
+``build/eco/source_2_2`` (``make eco22-source``). The first brings the
+bench, model and case generator, written from the interface text apart
+from the RTL change; the second the RTL. The patched RTL synthesized alone
+(``build/grade_1200_eco/dmac_top/synth``) is the reference of the
+equivalence checks.
+
+The bench
+~~~~~~~~~
+
+The run ``overlong`` holds a 1,024-beat frame with ``tlast`` on beat
+1,023; a 1,025-beat frame with ``tlast`` on beat 1,024 whose beats 1,023
+and 1,024 both have every lane over its threshold; frames of 1,026, 1,057,
+1,100, 1,152 and 2,100 beats, the longest past beat 2,047, with headers
+(readout, clear, weight base) in their tails that must be dropped; a
+readout and a threshold write straight after a dropped tail; a stream
+reset and, apart, a core reset inside a tail; and normal frames and ten
+readouts whose values come from the model. Resend frames after the
+readouts show any stored value that a tail changed.
+
+``make eco22-bench`` requires the run to pass on release 2.2's RTL and to
+fail on release 2.1's (``BENCH FAIL readout 1``: beat 1,024 taken as
+channel 0). The existing run ``short_frames`` holds a 1,030-beat frame, so
+its expected readouts differ from release 1.1's and it fails on release
+2.1's RTL too.
+
+Each case set now records the core period that it was written for, and the
+bench refuses a set made for another period than its ``+period_ns``
+(``BENCH FAIL cases written for a core period of 909 ps, run at 833 ps``,
+also a step of ``make eco22-bench``). This closes the weakness of the two
+plusargs that release 2.0 listed.
+
+The sign-off allows twelve bench runs, and release 2.1's configuration has
+twelve. Release 2.2's configuration therefore runs ``rounding_overlong``
+in place of ``rounding``: the operations of ``rounding`` followed in the
+same case by those of ``overlong``, with no reset between (the overlong
+part opens with a weight base write, which runs the clear). Its first 32
+readouts are those of ``rounding``. The separate cases ``rounding`` and
+``overlong`` remain for make's own targets.
+
+The mapping
+~~~~~~~~~~~
+
+The change is written once as slots (``eco/release_2_2_change.txt``):
+which pin of which kit role goes onto which net. ``eco/choose_spares.tcl``
+takes the centre of the design cells that the change touches (the two
+``mode`` registers and the drivers of the nets that it reads), ranks the
+clusters whose gates are all unused by their distance to it, and gives
+slot 1 the nearest and slot 2 the next. It writes the mapping
+(``eco/release_2_2.map``), which is committed and is the input of the ECO
+stage, not its product; ``make grade-eco22-map-check`` writes it again and
+compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``spare_51_nand2_0``
+     - ``_08399_`` (beat_start inverted), ``_08395_`` (in_data)
+     - ``eco_payload_n``
+   * - ``spare_51_nor2_0``
+     - ``_08406_`` (beat_pop inverted), ``eco_payload_n``
+     - ``eco_payload_pop``
+   * - ``spare_51_nand2_1``
+     - ``eco_payload_pop``, ``net9977`` (index[9])
+     - ``eco_payload_pop_high_n``
+   * - ``spare_51_inv_0``
+     - ``_14583_`` (next state of mode[0])
+     - ``eco_mode_next_0_n``
+   * - ``spare_51_oai22``
+     - ``eco_mode_next_0_n``, TIELO, ``eco_payload_pop_high_n``,
+       ``_09985_`` (NAND of index[8:0])
+     - ``eco_mode_next_0``, to ``u_parser.mode[0]`` D
+   * - ``spare_14_inv_0``
+     - ``_14587_`` (next state of mode[1])
+     - ``eco_mode_next_1_n``
+   * - ``spare_14_oai22``
+     - ``eco_mode_next_1_n``, TIELO, ``eco_payload_pop_high_n``, ``_09985_``
+     - ``eco_mode_next_1``, to ``u_parser.mode[1]`` D
+
+Each mode bit becomes ``next | (payload pop & index == 1,023)``, and idle
+is ``2'b11``, so OR-ing the term into both bits gives idle whatever the
+old next state, and a reset, which also gives idle, is unchanged. The
+index's NAND of bits 8 to 0 is the latest of the signals (it arrives at
+about 950 ps at SS), so it enters the last gate directly; the first try
+(R35) put it four gates ahead and missed setup into ``mode[0]`` by 5.5 ps,
+because that register's clock comes 65 ps before the index's. The
+clusters are 17.7 and 18.6 um from the touched cells' centre.
+
+Nets touched, by the mapping: 5 lose a pin and are routed anew
+(``_14583_``, ``_14587_``, whose only sink was the ``mode`` D pin, and the
+tie nets ``spare_51_hi``, ``spare_51_lo``, ``spare_14_lo``), 7 are made,
+and 5 are tapped (they keep their wiring and gain branches): 17 in all,
+against the target of at most 60. The targets of 0 cells added, removed,
+resized and moved follow from a change made with spares alone.
+
+The metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring nets and the clock trunks on an incremental
+route of a routed database, and cannot lower its top layer there, so the
+stage works as follows (``make grade-eco22-dmac_top``).
+
+- Start. Release 2.1's final top and tile, as make rebuilt them, are
+  compared by checksum with the released layout of R32
+  (``eco/release_2_1.sha256``: the top's DEF and netlist, the tile's DEF,
+  netlist, abstract and timing views), and the stage stops on any
+  difference. ``make grade-eco22-start-bad`` shows the comparison refusing
+  a copy whose top DEF has one coordinate changed. The start's dont_touch
+  marks, which a DEF does not carry, are listed.
+- Route (``eco/metal_route.tcl``). A session of its own reads the final
+  DEF, applies the mapping, and holds every net that the mapping leaves
+  alone as special wiring, each wire, patch and via as it stands. A net
+  that loses a pin loses its wire and must have none above M5; a tapped
+  net keeps its wire. The router then routes the touched nets on M2 to M5
+  (pins on M1), curing antennas with metal alone. The session stops on a
+  routing marker, a wiring fault, an antenna violation, a cell count that
+  changed, or new wire above M5.
+- Splice (``eco/splice_def.py``). The patched DEF is the start's DEF line
+  for line, but for the touched nets' entries, which come from the route,
+  and the new nets at the end of the NETS section. The components and pins
+  must equal the start's. A tapped net keeps every path of its wiring:
+  where the router re-split a segment the split is kept, and a patch that
+  it dropped is put back.
+- Final (``eco/metal_final.tcl``). The patched DEF is the final layout. A
+  session reads it, restores the dont_touch marks, and checks the
+  placement, the supplies, the wiring by metal, the antennas and the
+  routing rules on the whole top, then writes the database, netlist and
+  parasitics; the GDS is merged with release 2.1's tile.
+
+The route takes seconds. No cell is added, removed, moved, resized or
+swapped, fill included, and no wire or via from V5 up changes.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/dmac_top_1200_eco.toml`` includes the locked ``dmac_top_1200``
+limits unchanged and reads release 2.1's tile views and the tile's own
+sign-off run. Its ``[frozen]`` table starts from release 2.1's final top
+and keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order`` and ``outline``, and the layers V5 to M9, with no
+except. Its goals are the ECO targets above. Timing is held at 833 ps with
+OCV and uncertainty at SS, and hold at every corner, in both modes, as
+for release 2.1.
+
+Spares in use
+~~~~~~~~~~~~~
+
+A spare that the change uses becomes a design cell. The cell list, given
+the mapping, counts it with the design in every figure and gives the
+spares used and left: 7 cells of 2 clusters used, 833 spare cells (721 of
+the kit and 112 clock buffers) and 54 whole clusters left at the top, and
+the tile's 21 clusters all left. The floorplan check, given the mapping,
+holds the unused spares to their ties and open outputs and each used one
+to the mapping: each listed pin on its listed net, each unlisted input on
+its own cluster's tie, each unlisted output open, so neither check passes
+on a used spare by its name alone. ``make grade-eco22-spares-bad`` shows
+the check failing on a used spare with a mapped input put back on its tie
+and on an unused spare with an input on a design net.
+
+Checks on release 2.2's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's equivalence of the final netlist with the patched RTL
+synthesized alone, and with the RTL itself, its gate-level bench on the
+final netlist, and the project's scan shift through every chain, the
+four-state bench on the final netlists, the floorplan check, flat timing
+across the hierarchy, port timing and the cell list all run on release
+2.2's final top with release 2.1's tile (``make grade22-CHECK``). The
+grade's view target writes release 2.2's top views beside release 2.1's.
