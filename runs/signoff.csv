@@ -76,6 +76,22 @@ dmac_top_1200,setup_slack_ns,0.047086
 dmac_top_1200,synth_cells,13791
 dmac_top_1200,timed_endpoints,23294
 dmac_top_1200,wire_length_um,285720
+dmac_top_1200_eco,bench_conflict_deltas_per_kcycle,1680
+dmac_top_1200_eco,bench_deltas_per_kcycle,1872
+dmac_top_1200_eco,bench_peak_deltas_per_kcycle,1999
+dmac_top_1200_eco,cell_area_um2,3709.0
+dmac_top_1200_eco,core_area_um2,82986
+dmac_top_1200_eco,die_area_um2,127577
+dmac_top_1200_eco,excepted_endpoints,1704
+dmac_top_1200_eco,exceptions,17
+dmac_top_1200_eco,hold_slack_ns,0.004309
+dmac_top_1200_eco,max_delays_ns,0.833
+dmac_top_1200_eco,period_ns,0.833
+dmac_top_1200_eco,power_mw,182.4
+dmac_top_1200_eco,setup_slack_ns,0.047176
+dmac_top_1200_eco,synth_cells,13794
+dmac_top_1200_eco,timed_endpoints,23294
+dmac_top_1200_eco,wire_length_um,285916
 dmac_top_eco,bench_conflict_deltas_per_kcycle,1833
 dmac_top_eco,bench_deltas_per_kcycle,1872
 dmac_top_eco,bench_peak_deltas_per_kcycle,2000
