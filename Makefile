@@ -1110,13 +1110,20 @@ signoff:
 RELEASE := $(BUILD)/release
 RELEASE_CONFIGS := dmac_tile_eco dmac_top_eco dmac_tile_1200 dmac_top_1200 dmac_top_1200_eco
 
+# $(1) configuration
+release_run = $(SIGNOFF) run signoff/$(1).toml --release -j 3 --out $(RELEASE)/$(1) > $(RELEASE)/$(1).log 2>&1
+
+# At most two tops run at a time: in R38's first try three tops at once ran
+# out of memory. The tiles and the grade's top run in the background, and
+# release 1.1's top and then release 2.2's in the foreground.
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE); status=0; \
-	for config in $(RELEASE_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --release -j 3 --out $(RELEASE)/$$config \
-	    > $(RELEASE)/$$config.log 2>&1 & jobs="$$jobs $$!"; \
+	for config in dmac_tile_eco dmac_tile_1200 dmac_top_1200; do \
+	  $(call release_run,$$config) & jobs="$$jobs $$!"; \
 	done; \
+	$(call release_run,dmac_top_eco) || status=1; \
+	$(call release_run,dmac_top_1200_eco) || status=1; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	tail -n 2 $(RELEASE_CONFIGS:%=$(RELEASE)/%.log); \
 	exit $$status
