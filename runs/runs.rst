@@ -485,10 +485,75 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R20
      - as R32
+   * - R34
+     - 20f3937 (R32's layouts)
+     - both
+     - trace of release 2.1: flops by threshold voltage after each stage
+       and the placement, tree and route stages replayed command by
+       command; every sink's clock arrival at each corner
+     - as R32
+     - 0
+     - as R32
+     - 0
+     - 0
+     - as R20
+     - as R32
+   * - R35
+     - working folder, first mapping
+     - dmac_top
+     - metal-only ECO of release 2.2 to its final layout: the index's
+       term four gates ahead of the mode registers
+     - -5.5 into ``u_parser.mode[0]``
+     - -5.5
+     - +4.0 (the stage's own report)
+     - 0
+     - 0
+     - as R20
+     - 25,249, 7 spares in use
+   * - R36
+     - 10025c9 (working folder)
+     - dmac_top
+     - metal-only ECO of release 2.2 with the committed mapping, and the
+       sign-off of dmac_top_1200_eco: every item passed but the record,
+       which had no row yet
+     - +47.2 (the changed paths +98.2 and +137.9)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - as R20
+     - 25,249, 7 spares in use
+   * - R37
+     - 10025c9
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at all five
+       configurations (release 1.1, the grade at both levels and release
+       2.2's top), every project check passed; the final DEFs of releases
+       1.0, 1.1 and 2.1 equal R32's, release 2.2's R36's
+     - +29.7 tile, +47.1 top (2.1), +47.2 top (2.2)
+     - 0
+     - +8.4 tile, +4.3 top (2.1), +4.3 top (2.2)
+     - 0
+     - 0
+     - as R20
+     - tile 21,802, top 25,249 (2.1 and 2.2)
+   * - R38
+     - 384b4b3 (R37's build)
+     - both
+     - make release in R37's checkout: SIGNOFF PASS with the release bars
+       at all five configurations (a first try with five runs at once ran
+       out of memory)
+     - as R37
+     - 0
+     - as R37
+     - 0
+     - 0
+     - as R20
+     - as R37
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
-and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28, and R29
-to R33 share one. Cell counts
-of the routed stages exclude fill.
+and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28, R29 to
+R33 share one, and so do R34 to R38. Cell counts of the routed stages
+exclude fill.

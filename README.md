@@ -10,14 +10,17 @@ ASAP7 with the product's restricted cell list as a top level (`dmac_top`)
 with four hardened tiles (`dmac_tile`), 66 SRAM macros in all, at
 1.1 GHz, and as a 1.2 GHz grade of the same function (release 2.0),
 which release 2.1 lays out again with spare cells in its base layers.
+Release 2.2 drops an overlong frame's tail, as a metal-only change on
+release 2.1's routed top made with those spares.
 
 ![dmac_top after routing, run R11; release 1.1 keeps this layout](runs/img/dmac_top_final.png)
 
 ## Targets and results
 
 The releases are 1.0 (commit be3b243), 1.1 (commit 46b550c), 2.0, the
-1.2 GHz grade (commit fd8cd4d), and 2.1, the grade with spare cells
-(commit 20f3937), each of the last two in a section of its own below.
+1.2 GHz grade (commit fd8cd4d), 2.1, the grade with spare cells
+(commit 20f3937), and 2.2, a metal-only fix on 2.1's top (commit
+10025c9), each of the last three in a section of its own below.
 The table below is release 1.1, built from commit 46b550c. Every figure in it comes
 from run R14, `make signoff` from a clean checkout at that commit, unless
 the row names another run. R14 rebuilds release 1.0 and applies the ECO of
@@ -60,6 +63,51 @@ The cell-list script counts the final netlists by threshold voltage
 | --- | --- | --- | --- | --- | --- |
 | `dmac_tile` | 4,091 | 16,305 | 1,193 (5.5%) | 14 | 0 |
 | `dmac_top` | 1,891 | 19,759 | 1,781 (7.6%) | 14 | 0 |
+
+## Release 2.2, an overlong frame dropped, metal only
+
+![release 2.2's top: spares in use yellow, new wire green, tapped nets' branches magenta, R36](runs/img/dmac_top_2_2_eco.png)
+
+Release 2.2 drops a data frame's beats from n = 1,024 up to and including
+`tlast`, where releases up to 2.1 wrap the index and take them as channel 0
+and up (Interface, section Overlong data frames). The fix is made in the
+top's metal and vias alone, on release 2.1's routed top, with seven of its
+spare cells; release 2.1's tile is used unchanged (specification, section
+Release 2.2). Its bench, model and cases and its RTL are two patches in
+`eco/` after release 1.1's. It is signed off at commit 10025c9: run R37,
+`make signoff` from a clean checkout at that commit, gives SIGNOFF PASS at
+all five configurations with every project check passing, and R38, `make
+release` in the same checkout brought to 384b4b3 (which changes only how
+`make release` schedules its runs), passes the release bars at all five. Every
+figure below comes from R37 unless the row names another run; the record of
+R34 to R38 compares each with R32.
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| ECO targets | 0 cells added, removed, resized, moved; at most 60 nets rerouted | 0, 0, 0, 0; 17 nets (5 routed anew, 7 made, 5 tapped) | R37, 10025c9 |
+| masks | V5 to M9 and the base layers unchanged | 0 changes on V5 to M9, base layers, placement, clock tree, ports, pins; V1 to V4 and M2 to M5 changed, M1 not | R37, 10025c9 |
+| spares used | from the clusters nearest the touched cells, by query | `spare_51`: nand2_0, nor2_0, nand2_1, inv_0, oai22; `spare_14`: inv_0, oai22 | R37, 10025c9 |
+| spares left | given per level | top 833 cells (721 of the kit, 112 clock buffers), 54 whole clusters; tile 315 cells, 21 clusters | R37, 10025c9 |
+| changed paths | 833 ps at SS, hold at every corner | into `mode[0]` D: setup +98.2 ps SS, hold +78.8 ps FF; into `mode[1]` D: +137.9 ps, +81.1 ps (one corner a session) | R37, 10025c9 |
+| core clock, setup | 833 ps at SS with 5% OCV | SS / TT / FF: +47.2 / +121.9 / +159.9 ps (release 2.1: +47.1 / +121.9 / +159.9) | R37, 10025c9 |
+| hold | every corner | FF / TT / SS: +4.3 / +10.2 / +18.8 ps | R37, 10025c9 |
+| flat timing across the hierarchy | no negative slack | setup +24.6 ps at SS, hold +4.0 ps at FF, as release 2.1 | R37, 10025c9 |
+| static IR drop, top | 2.0% of the 3% per rail | VDD 1.70%, VSS 1.78% | R37, 10025c9 |
+| power, workload at TT | reported | 182.4 mW with its four tiles | R37, 10025c9 |
+| overlong frames | dropped to `tlast` | run overlong passes on 2.2's RTL and fails on 2.1's; the sign-off's twelfth run rounding_overlong passes | R37, 10025c9 |
+| case set and period | a case set for another core period is refused | the 909 ps cases fail at 833 ps | R37, 10025c9 |
+| bench | every run passes | 12 of 12, gate-level 24 of 24 items | R37, 10025c9 |
+| equivalence | the final netlist against the patched RTL | pass, with the RTL synthesized alone and with the RTL | R37, 10025c9 |
+| spare checks | used spares held to the mapping, unused ones to their ties | pass; a used spare's input put back on its tie and an unused spare's input on a design net each fail | R37, 10025c9 |
+| mutants, coverage | 85% and 70%, 90% | 26 of 30 (2 proved equivalent) and 18 of 20; 100% of lines and branches | R37, 10025c9 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at `dmac_top_1200_eco`, and at the other four | R37, 10025c9 |
+| release | the release bars | SIGNOFF PASS with the release bars at all five | R38, 384b4b3 on R37's build |
+
+Open: the mapping is chosen by distance, not timing (R35's first
+structure missed setup by 5.5 ps and was restructured); the overlong run's
+core reset cannot tell 2.1 from 2.2, and the tail's read rate, credits and
+configuration packets over 1,024 beats are not checked; the top's hold at
+FF stays +4.3 ps, below the route stage's 8 ps margin, as in release 2.1.
 
 ## Release 2.1, spare cells in the 1.2 GHz grade
 
@@ -206,6 +254,15 @@ same checkout) passes the release bars at all four configurations.
 Release 2.0 stays signed off at fd8cd4d (R27, R28) and builds from that
 commit.
 
+Release 2.2, the metal-only fix of an overlong frame on release 2.1's top,
+is signed off at commit 10025c9: in R37 (`make signoff` from a clean
+checkout at that commit) all five configurations give SIGNOFF PASS with
+nothing open (`tb/pending` is empty) and every project check passes on
+each set of final layouts, and R38 (`make release` in the same checkout,
+brought to 384b4b3) passes the release bars at all five. Releases 1.0, 1.1 and 2.1 rebuild
+there with final DEFs equal to R32's byte for byte, and release 2.1 stays
+signed off at 20f3937 (R32, R33).
+
 What changed since release 1.0 (commit be3b243):
 
 - The readout rounds half up where release 1.0 truncates (Interface,
@@ -266,12 +323,13 @@ What release 2.1 adds to the grade:
 
 Open points:
 
-- The bench takes its period (`+period_ns`, from the configuration's
-  clock) and its case set (`+cases`) from two plusargs and does not
-  compare them, so a run at 909 ps given the 833 ps set would be held to
-  the lower bar of short_frames (1,595 in place of 1,741). Only the
-  configurations' design descriptions keep each on its own set, and no
-  check refuses that mix (specification, section The bench at 833 ps).
+- Release 1.1's bench, which releases 1.1 to 2.1 run, takes its period
+  (`+period_ns`, from the configuration's clock) and its case set
+  (`+cases`) from two plusargs and does not compare them, so a run at
+  909 ps given the 833 ps set would be held to the lower bar of
+  short_frames (1,595 in place of 1,741). Release 2.2's bench refuses a
+  case set written for another period (`make eco22-bench`); release 1.1's
+  bench stays as locked.
 - The bump array (43.2 um per rail, 8 um pads) is a requirement on the
   chip that a package must confirm (integration notes, section Power).
 - Fourteen surviving mutants remain in each release, none of them visible
@@ -305,19 +363,19 @@ Open points:
   expects about 1%. Its rows spread thin over the strips between and
   around the tiles, and the reach is set by area (specification, section
   Release 2.1, Spare cells). The tile's are 1.25%.
-- The tile's spare registers hang on ungated leaves, which come before
-  the tile's clock gates, so they arrive 9 to 28 ps before the tile's mean
-  at the tree stage, and the tile's timing view gives `clk` an insertion
-  of 142 to 190 ps at SS where release 2.0's gave 161 to 188 ps.
-- The top's timing view gives `clk` an insertion of 262 to 401 ps at SS,
-  where release 2.0's gave 334 to 376 ps. The clock pins of `clk` span
-  293.0 to 408.9 ps after routing (release 2.0: 279.1 to 402.0 ps), and
-  we did not trace which sink sets the view's shorter least path.
-- The tile's spare register is the RVT `SDFHx1`, the tile's most common
-  scan flop when the clusters are placed: the scan swap gives every flop
-  LVT (`scan_flop_vt`), but by the end of the placement stage 3,560 of the
-  4,109 are RVT, as in R27 (3,539). We did not trace which step of the
-  placement stage changes them.
+- The spare registers hang on ungated leaves, which come before the
+  clock gates, so they arrive early and set the least `clk` insertion of
+  both levels' timing views: `spare_46_reg` at the top (262.4 ps at SS,
+  where the design registers start at 341.4 ps) and `spare_19_reg` in the
+  tile (142.1 ps, design registers from 156.2 ps) (R34; integration notes,
+  section Release 2.1, spare cells, which gives the design registers'
+  insertion apart).
+- The grade tile's flops are mostly RVT (3,934 of 4,109 in the final
+  layout) though the scan swap gives them LVT: the placement stage's
+  first timing-driven global placement treats the threshold voltage as a
+  size and gives RVT to every flop that keeps its slack with it, and no
+  step holds a flop's threshold voltage (R34; specification, section
+  Release 2.1, Spare cells). The base is frozen, so release 2.2 keeps it.
 - The top's final DEF of release 1.1 is release 1.0's own, and the
   sign-off refuses a frozen start equal to the final layout. So the top's
   configuration of release 1.1 has no frozen table, where the statement of
@@ -328,8 +386,8 @@ Open points:
 
 ## Using the repository
 
-Releases 1.0, 1.1 and 2.1 build from this checkout, and release 2.0 from
-its own commit:
+Releases 1.0, 1.1, 2.1 and 2.2 build from this checkout, and release 2.0
+from its own commit:
 
 | release | commit | what it is | command | build folder | sign-off configurations |
 | --- | --- | --- | --- | --- | --- |
@@ -337,6 +395,7 @@ its own commit:
 | 1.1 | 46b550c | rounding readout, an ECO on 1.0's layouts | `make eco` | `build/eco` | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
 | 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | in a checkout of fd8cd4d (`git worktree add ../release-2.0 fd8cd4d`, with a `build/` of its own): `make grade-dmac_top-final`, or `make signoff` for the whole run | `build/grade_1200` of that checkout | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` of that checkout |
 | 2.1 | 20f3937 | 2.0 laid out anew with spare cells in the base layers | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
+| 2.2 | 10025c9 | 2.1 with an overlong frame dropped, metal only on 2.1's top, 2.1's tile | `make grade-eco22-dmac_top` (after 2.1's top) | `build/grade_1200_eco` (its `dmac_tile` a link to 2.1's) | `signoff/dmac_top_1200_eco.toml` |
 
 
 The sign-off command `signoff`, installed on the build machine, is the
@@ -346,7 +405,10 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 - `make ci` is the test command, and `bash .ci/run` installs what it needs
   and runs it. It runs the sign-off's lock, design, bench, mutants and
   coverage checks at both levels of releases 1.0 and 1.1, the lock and
-  design checks on the grade's configurations, the grade's twelve bench
+  design checks on the grade's configurations, the lock, design, bench,
+  mutants and coverage checks of release 2.2's top, the overlong run on
+  release 2.1's and 2.2's RTL with the case period check (`make
+  eco22-bench`), the grade's twelve bench
   runs at 833 ps on the grade's case set with its three bad inputs
   (`make grade-bench`), the run rounding on
   release 1.0 (which must fail), the readout's unit bench on both
@@ -369,9 +431,13 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   1.0's. `make pin-template` writes the grade tile's pin file from release
   1.0's abstract.
 - `make signoff` rebuilds release 1.0 from a clean checkout, applies the
-  ECO, builds the grade, runs the sign-off of release 1.1 and of the grade
-  at both levels, and runs the project's own checks on both sets of final
-  layouts: the readout's unit bench and the abstract comparison with a
+  ECO, builds the grade and release 2.2's top, runs the sign-off of
+  release 1.1 and of the grade at both levels and of release 2.2's top,
+  and runs the project's own checks on each set of final layouts (for
+  release 2.2 the overlong run and period check, the start's checksum
+  refusing an altered copy, the mapping written again, the cell list, the
+  floorplan check with the mapping and its two faults, scan shift,
+  four-state, flat and port timing, the views): the readout's unit bench and the abstract comparison with a
   moved pin (release 1.1), the grade's bench at 833 ps and drop-in check,
   floorplan (placed tile, both final layouts, top faults on release 1.1;
   for the grade also the placed top and the spare cells' faults),
@@ -379,8 +445,14 @@ versions and which of them runs each step are listed in `tools/README.rst`.
   timing, the cell count by Vt, equivalence of the grade's final tile with
   the RTL, the hand-off views, and the grade top's clock to output at its
   stream ports (`make grade-port-timing`).
+- `make grade-eco22-dmac_top` builds release 2.2's top from release 2.1's:
+  the patched RTL's synthesis, the checksum of the start against R32, the
+  metal-only route and splice, and the final layout. `make eco22-bench`
+  runs the overlong run on both releases' RTL and the case period check,
+  `make grade22-CHECK` runs a project check on release 2.2's layout, and
+  `make eco22-pictures` draws the change.
 - `make release` runs the release bars on both levels of release 1.1 and
-  of the grade after `make signoff`.
+  of the grade, and on release 2.2's top, after `make signoff`.
 - `make views` builds the hand-off views of release 1.1 (GDS, LEF,
   Liberty at three corners, netlist, SPEF, SDC of each mode) into
   `build/views/`; with `LAYOUT=build` they come from release 1.0, and
