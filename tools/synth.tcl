@@ -42,7 +42,7 @@ foreach module [env_list SYNTH_BLACKBOXES] {
 read_rtl -top $top {*}$blackbox_options {*}[env_list SYNTH_RTL]
 
 # CONSTRAINTS
-# A speed grade's constraints source the level's own from the constraints folder.
+# The constraints may source files from the constraints folder.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 # MAPPING

@@ -45,9 +45,6 @@ SYNTH_SDC_CHECK = if grep -h '\[SDC-002\]' $(1)/synth.log; then echo "FAILED: co
 # LAYOUT
 PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
 
-# The ECO's netlist step, sourced by eco/eco_tile.tcl
-ECO_UPDATE_STEP := tools/eco_update.tcl
-
 # EQUIVALENCE
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_BUDGET_S := 1800

@@ -1,4 +1,0 @@
-# dmac_tile, mode func, of the 1.2 GHz grade: release 1.1's constraints at the
-# grade's core period. Paths count from the repository's root.
-source constraints/grade_1200.sdc
-source constraints/dmac_tile/func.sdc

@@ -1,89 +1,0 @@
-{
-  "top": "dmac_tile",
-  "files": [
-    "rtl/tile/dmac_tile_bank.v",
-    "rtl/tile/dmac_tile_multiply.v",
-    "rtl/tile/dmac_tile_readout.v",
-    "rtl/tile/dmac_tile.v",
-    "rtl/common/dmac_clock_gate.v",
-    "rtl/common/dmac_ram_256x64.v",
-    "rtl/common/dmac_rf_64x64.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "dmac_tb",
-    "files": [
-      "rtl/common/dmac_rf_128x64.v",
-      "rtl/common/dmac_sync.v",
-      "rtl/top/dmac_arbiter.v",
-      "rtl/top/dmac_broadcast.v",
-      "rtl/top/dmac_clear.v",
-      "rtl/top/dmac_compactor.v",
-      "rtl/top/dmac_encoder.v",
-      "rtl/top/dmac_list.v",
-      "rtl/top/dmac_parser.v",
-      "rtl/top/dmac_readout.v",
-      "rtl/top/dmac_reset.v",
-      "rtl/top/dmac_stream_in.v",
-      "rtl/top/dmac_top.v",
-      "tb/dmac_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_tile0",
-    "plusargs": [
-      "+test=workload",
-      "+test=peak",
-      "+test=config",
-      "+test=readout_stall",
-      "+test=short_frames",
-      "+test=reset_core",
-      "+test=reset_stream",
-      "+test=reset_cross",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_ones +verilator+rand+reset+1",
-      "+test=reset_packet_cut"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/dmac_model.py",
-  "macros": [
-    {
-      "name": "fakeregfile_64x64",
-      "model": "rtl/models/fakeregfile_64x64.v"
-    },
-    {
-      "name": "fakeram_256x64",
-      "model": "rtl/models/fakeram_256x64.v"
-    }
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/dmac_tile/config.tcl",
-    "sdc": [
-      "constraints/dmac_tile/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_deltas_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,109 +1,0 @@
-{
-  "top": "dmac_top",
-  "files": [
-    "build/eco/source/rtl/tile/dmac_tile_bank.v",
-    "build/eco/source/rtl/tile/dmac_tile_multiply.v",
-    "build/eco/source/rtl/tile/dmac_tile_readout.v",
-    "build/eco/source/rtl/tile/dmac_tile.v",
-    "build/eco/source/rtl/common/dmac_clock_gate.v",
-    "build/eco/source/rtl/common/dmac_ram_256x64.v",
-    "build/eco/source/rtl/common/dmac_rf_64x64.v",
-    "build/eco/source/rtl/common/dmac_rf_128x64.v",
-    "build/eco/source/rtl/common/dmac_sync.v",
-    "build/eco/source/rtl/top/dmac_arbiter.v",
-    "build/eco/source/rtl/top/dmac_broadcast.v",
-    "build/eco/source/rtl/top/dmac_clear.v",
-    "build/eco/source/rtl/top/dmac_compactor.v",
-    "build/eco/source/rtl/top/dmac_encoder.v",
-    "build/eco/source/rtl/top/dmac_list.v",
-    "build/eco/source/rtl/top/dmac_parser.v",
-    "build/eco/source/rtl/top/dmac_readout.v",
-    "build/eco/source/rtl/top/dmac_reset.v",
-    "build/eco/source/rtl/top/dmac_stream_in.v",
-    "build/eco/source/rtl/top/dmac_top.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
-    },
-    {
-      "port": "isp_clk",
-      "period_ns": 1.818,
-      "target_ns": 1.818
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "isp_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "dmac_tb",
-    "files": [
-      "build/eco/source/tb/dmac_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/source/tests/cases"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=peak",
-      "+test=config",
-      "+test=readout_stall",
-      "+test=short_frames",
-      "+test=reset_core",
-      "+test=reset_stream",
-      "+test=reset_cross",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_ones +verilator+rand+reset+1",
-      "+test=reset_packet_cut",
-      "+test=rounding"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/dmac_model.py",
-  "macros": [
-    {
-      "name": "fakeregfile_64x64",
-      "model": "rtl/models/fakeregfile_64x64.v"
-    },
-    {
-      "name": "fakeregfile_128x64",
-      "model": "rtl/models/fakeregfile_128x64.v"
-    },
-    {
-      "name": "fakeram_256x64",
-      "model": "rtl/models/fakeram_256x64.v"
-    },
-    {
-      "name": "dmac_tile",
-      "model": null
-    }
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/dmac_top/config.tcl",
-    "sdc": [
-      "constraints/dmac_top/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_deltas_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
