@@ -15,9 +15,8 @@ SIGNOFF := signoff
 
 LEVELS := dmac_tile dmac_top
 
-# The level databases that the project's checks and the hand-off views read:
-# release 1.1's by default, those of release 1.0 with LAYOUT=build.
-LAYOUT ?= $(BUILD)/eco
+# The level databases that the project's checks and the hand-off views read
+LAYOUT ?= $(BUILD)
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -39,27 +38,9 @@ MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 KIT_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*.lib*))
 KIT_LEFS := $(sort $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef))
 
-# SPEED GRADE
-# Empty for releases 1.0 and 1.1, which run at 1.1 GHz. GRADE=1200 builds the
-# 1.2 GHz grade (release 2.0): release 1.1's RTL, the patched copy under
-# RELEASE_BUILD/eco/source, laid out anew with the settings in
-# flow/LEVEL_1200 and the constraints in constraints/LEVEL_1200, in a build
-# folder of its own (make grade-... below sets BUILD to it). The scripts read
-# GRADE from the environment.
-GRADE ?=
-export GRADE
-GRADE_TAG := $(if $(GRADE),_$(GRADE))
-# The build folder of releases 1.0 and 1.1, which holds release 1.1's sources
-RELEASE_BUILD ?= $(BUILD)
-ifneq ($(GRADE),)
-ifeq ($(abspath $(BUILD)),$(abspath $(RELEASE_BUILD)))
-$(error GRADE=$(GRADE) would build into the folder of releases 1.0 and 1.1: use make grade-TARGET)
-endif
-endif
-
 # DESIGN
 dmac_tile_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v))
-dmac_tile_SDC := constraints/dmac_tile$(GRADE_TAG)/func.sdc
+dmac_tile_SDC := constraints/dmac_tile/func.sdc
 dmac_tile_BLACKBOXES :=
 dmac_tile_BLOCK_LIBS :=
 
@@ -68,22 +49,11 @@ dmac_tile_BLOCK_LIBS :=
 TILE_VIEW ?= abstract
 TILE_SLOW_LIB := $(BUILD)/dmac_tile/abstract/dmac_tile_slow.lib
 dmac_top_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v)) $(sort $(wildcard rtl/top/*.v))
-dmac_top_SDC := constraints/dmac_top$(GRADE_TAG)/func.sdc
+dmac_top_SDC := constraints/dmac_top/func.sdc
 dmac_top_BLACKBOXES := dmac_tile
 dmac_top_BLOCK_LIBS := $(if $(filter abstract,$(TILE_VIEW)),$(TILE_SLOW_LIB))
 dmac_top_BLOCK_DONE := $(if $(filter abstract,$(TILE_VIEW)),$(BUILD)/dmac_tile/abstract/done)
 dmac_top_BLOCK_VIEWS := $(if $(filter abstract,$(TILE_VIEW)),$(BUILD)/dmac_tile/abstract/outputs.sha)
-
-# Release 1.0's RTL files, which release 1.1 patches in a copy
-dmac_tile_BASE_RTL := $(dmac_tile_RTL)
-dmac_top_BASE_RTL := $(dmac_top_RTL)
-
-# A grade synthesizes release 1.1's RTL.
-ifneq ($(GRADE),)
-dmac_tile_RTL := $(dmac_tile_RTL:%=$(RELEASE_BUILD)/eco/source/%)
-dmac_top_RTL := $(dmac_top_RTL:%=$(RELEASE_BUILD)/eco/source/%)
-GRADE_SOURCE_DONE := $(RELEASE_BUILD)/eco/source/done
-endif
 
 # STAMPS
 # A stage reruns when the hash of its inputs changes, not their dates: the
@@ -118,7 +88,7 @@ all: dmac_tile-final dmac_top-final
 # The sign-off counts each SRAM at the specification's power alone, so it reads
 # copies of the kit's views without their placeholder power tables. The flow
 # keeps the kit's views, whose timing is the same.
-SRAM_VIEWS := $(RELEASE_BUILD)/sram_views
+SRAM_VIEWS := $(BUILD)/sram_views
 SRAM_VIEW_SCRIPT := scripts/sram_power_views.py
 
 $(SRAM_VIEWS)/inputs.sha: FORCE
@@ -210,12 +180,11 @@ cells-bad: $(CELLS)/done
 
 # SYNTHESIS
 # Every constraint file that a level's modes read. $(1) level
-SDC_INPUTS = $(sort $(wildcard constraints/$(1)/*.sdc \
-  $(if $(GRADE),constraints/$(1)$(GRADE_TAG)/*.sdc constraints/grade$(GRADE_TAG).sdc)))
+SDC_INPUTS = $(sort $(wildcard constraints/$(1)/*.sdc))
 
 # $(1) level
 define synth_level
-$(BUILD)/$(1)/synth/inputs.sha: FORCE $(CELLS)/done $($(1)_BLOCK_DONE) $(GRADE_SOURCE_DONE)
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(CELLS)/done $($(1)_BLOCK_DONE)
 	$$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $($(1)_RTL) $(call SDC_INPUTS,$(1)) $(CELLS)/outputs.sha \
 	  $(SLOW_LIBS) $(MACRO_LIBS) $($(1)_BLOCK_LIBS),$$(SYNTH_VERSION) $$(call SYNTH_RUN,$(1)))
 
@@ -237,7 +206,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 # LAYOUT
-FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/* $(if $(GRADE),flow/$(1)$(GRADE_TAG)/*))) $(call SDC_INPUTS,$(1))
+FLOW_INPUTS = $(sort $(wildcard flow/scripts/*.tcl flow/$(1)/*)) $(call SDC_INPUTS,$(1))
 
 # GDS
 # The final DEF is streamed with the kit's cell layouts and the platform's
@@ -312,204 +281,64 @@ $(BUILD)/dmac_tile/abstract/done: $(BUILD)/dmac_tile/abstract/inputs.sha
 .PHONY: dmac_tile-abstract
 dmac_tile-abstract: $(BUILD)/dmac_tile/abstract/done
 
-# ECO: RELEASE 1.1
-# Release 1.0 builds as above and is the ECO's start. The patch in eco/
-# brings the RTL, model and bench of release 1.1 into a copy under
-# build/eco/source, where the copy's generator writes every case anew: in
-# tests/cases for 909 ps, and in a folder of its own for the 1.2 GHz grade's
-# core period, which the grade's runs name with +cases. The ECO takes the
-# changed cones of the new synthesis into the tile's routed database. The
-# top keeps its layout and takes the new tile's layout and views.
-ECO := $(RELEASE_BUILD)/eco
-ECO_SOURCE := $(ECO)/source
-GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period //p' constraints/grade_1200.sdc)
-GRADE_PERIOD_NS := $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
-GRADE_CASES := $(ECO_SOURCE)/tests/cases_$(GRADE_PERIOD_PS)ps
-ECO_PATCH := eco/release_1_1.patch
-ECO_COPIED := rtl tb model tests
-ECO_COPIED_FILES := $(sort $(wildcard rtl/*/*.v tb/*.sv model/*.py tests/cases/*/*))
-ECO_START := $(BUILD)/dmac_tile/route/route.odb
-dmac_tile_ECO_RTL := $(dmac_tile_BASE_RTL:%=$(ECO_SOURCE)/%)
-dmac_top_ECO_RTL := $(dmac_top_BASE_RTL:%=$(ECO_SOURCE)/%)
+# CASES
+# The bench's cases, written by its generator for the core period. The
+# workload's stimulus must equal release 1.1's (R14) byte for byte:
+# tests/released/workload_stimulus.sha256 holds that file's checksum.
+CASES := $(BUILD)/cases
+CORE_PERIOD_NS := 0.909
+WORKLOAD_STIMULUS := tests/released/workload_stimulus.sha256
 
-$(ECO_SOURCE)/inputs.sha: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO_COPIED_FILES) scripts/compare_cases.py,$(GRADE_PERIOD_PS))
+$(CASES)/inputs.sha: FORCE
+	$(call hash_inputs,model/generate_cases.py model/dmac_model.py,$(CORE_PERIOD_NS))
 
-$(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs.sha
-	@echo "release 1.1 sources in $(ECO_SOURCE)"
-	@cd $(ECO_SOURCE) && rm -rf $(ECO_COPIED)
-	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	@patch -s -p1 --fuzz=0 -d $(ECO_SOURCE) < $(ECO_PATCH)
-	@$(call logged,$(ECO_SOURCE)/cases.log,python3 $(ECO_SOURCE)/model/generate_cases.py)
-	@$(call logged,$(ECO_SOURCE)/cases_$(GRADE_PERIOD_PS)ps.log,python3 $(ECO_SOURCE)/model/generate_cases.py \
-	  --core-period-ns $(GRADE_PERIOD_NS) --out $(GRADE_CASES))
-	@python3 scripts/compare_cases.py $(ECO_SOURCE)/tests/cases $(GRADE_CASES) > $(ECO_SOURCE)/cases_compare.log \
-	  || { cat $(ECO_SOURCE)/cases_compare.log; exit 1; }
-	$(call hash_outputs,$(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/tests/cases/*/* \
-	  $(GRADE_CASES)/*/*)
+$(CASES)/done: $(CASES)/inputs.sha
+	@find $(CASES) -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	@$(call logged,$(CASES)/generate.log,python3 model/generate_cases.py --core-period-ns $(CORE_PERIOD_NS) --out $(CASES))
+	$(call hash_outputs,$(CASES)/*/*)
 
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/done
+.PHONY: cases
+cases: $(CASES)/done
 
-# The ECO's tree reads the kit's cell list and SRAM views where release 1.0 does.
-$(ECO)/cells $(ECO)/sram_views:
-	@mkdir -p $(ECO)
-	@ln -sfn ../$(@F) $@
+.PHONY: cases-check
+cases-check: $(CASES)/done
+	@( cd $(CASES) && sha256sum --strict --check $(abspath $(WORKLOAD_STIMULUS)) ) && \
+	  echo "the workload's stimulus equals release 1.1's (R14)"
 
-# SYNTHESIS OF RELEASE 1.1
-$(ECO)/dmac_tile/synth/inputs.sha: FORCE $(CELLS)/done $(ECO_SOURCE)/done
-	$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $(dmac_tile_ECO_RTL) $(dmac_tile_SDC) $(CELLS)/outputs.sha \
-	  $(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(call SYNTH_RUN_FILES,dmac_tile,$(dmac_tile_ECO_RTL),$(ECO)/dmac_tile/synth))
+# A copy of the cases with one stimulus bit flipped must be refused.
+.PHONY: cases-check-bad
+cases-check-bad: $(CASES)/done
+	@folder=$(BUILD)/tests/cases_check_bad; rm -rf $$folder; mkdir -p $$folder/workload; \
+	word=$$(sed -n 2p $(CASES)/workload/stimulus.hex); word=$${word%?}$$(printf '%x' $$((0x$${word: -1} ^ 1))); \
+	sed "2s/.*/$$word/" $(CASES)/workload/stimulus.hex > $$folder/workload/stimulus.hex; \
+	if ( cd $$folder && sha256sum --strict --check $(abspath $(WORKLOAD_STIMULUS)) ) > $$folder/check.log 2>&1; then \
+	  echo "FAIL the check took a changed stimulus word"; exit 1; \
+	else echo "PASS the check refuses a changed stimulus word: $$(grep -m 1 workload $$folder/check.log)"; fi
 
-$(ECO)/dmac_tile/synth/done: $(ECO)/dmac_tile/synth/inputs.sha
-	@rm -rf $(@D)/stages
-	@echo "synthesis of dmac_tile, release 1.1"
-	@$(call logged,$(@D)/synth.log,$(PIN) env $(call SYNTH_RUN_FILES,dmac_tile,$(dmac_tile_ECO_RTL),$(@D)))
-	@$(call SYNTH_SDC_CHECK,$(@D))
-	@grep -h '\[FLOW-040\]' $(@D)/synth.log
-	$(call hash_outputs,$(@D)/netlist.v)
-
-# TARGET NETLIST
-# The new synthesis with the start database's scan flops and chains
-$(ECO)/dmac_tile/target/inputs.sha: FORCE $(ECO)/dmac_tile/synth/done $(BUILD)/dmac_tile/route/done $(ECO)/cells
-	$(call hash_inputs,eco/scan_map.tcl eco/target_netlist.tcl flow/dmac_tile/config.tcl flow/scripts/read_views.tcl \
-	  $(ECO)/dmac_tile/synth/outputs.sha $(BUILD)/dmac_tile/route/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION))
-
-$(ECO)/dmac_tile/target/done: $(ECO)/dmac_tile/target/inputs.sha
-	@echo "target netlist of the ECO"
-	@$(call logged,$(@D)/scan_map.log,BUILD=$(ECO)/dmac_tile ECO_START=$(ECO_START) ECO_OUT=$(@D) \
-	  $(PIN) $(PNR) $(PNR_FLAGS) eco/scan_map.tcl)
-	@$(call logged,$(@D)/target.log,BUILD=$(ECO)/dmac_tile ECO_NETLIST=$(ECO)/dmac_tile/synth/netlist.v ECO_OUT=$(@D) \
-	  $(PIN) $(PNR) $(PNR_FLAGS) eco/target_netlist.tcl)
-	@tail -n 1 $(@D)/target.log
-	$(call hash_outputs,$(@D)/target.v)
-
-# ECO ON THE ROUTED TILE
-$(ECO)/dmac_tile/route/inputs.sha: FORCE $(ECO)/dmac_tile/target/done
-	$(call hash_inputs,eco/eco_tile.tcl $(ECO_UPDATE_STEP) $(call FLOW_INPUTS,dmac_tile) $(ECO)/dmac_tile/target/outputs.sha \
-	  $(BUILD)/dmac_tile/route/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
-
-$(ECO)/dmac_tile/route/done: $(ECO)/dmac_tile/route/inputs.sha
-	@echo "ECO of dmac_tile"
-	@$(call logged,$(@D)/run.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile ECO_START=$(ECO_START) \
-	  ECO_UPDATE_STEP=$(ECO_UPDATE_STEP) ECO_TARGET=$(ECO)/dmac_tile/target/target.v THREADS=$(THREADS) \
-	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/route.log eco/eco_tile.tcl)
-	@grep -h '^changes:' $(@D)/run.log
-	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v)
-
-# Fill, parasitics and GDS as in release 1.0
-$(ECO)/dmac_tile/final/inputs.sha: FORCE $(ECO)/dmac_tile/route/done
-	$(call hash_inputs,$(call FLOW_INPUTS,dmac_tile) scripts/merge_gds.py $(ECO)/dmac_tile/route/outputs.sha \
-	  $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
-
-$(ECO)/dmac_tile/final/done: $(ECO)/dmac_tile/final/inputs.sha
-	@echo "final of dmac_tile, release 1.1"
-	@$(call logged,$(@D)/run.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile THREADS=$(THREADS) \
-	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log flow/scripts/final.tcl)
-	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_tile,$(ECO)))
-	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
-
-$(ECO)/dmac_tile/abstract/inputs.sha: FORCE $(ECO)/dmac_tile/final/done
-	$(call hash_inputs,$(call FLOW_INPUTS,dmac_tile) $(ECO)/dmac_tile/final/outputs.sha,\
-	  $(PNR_VERSION) $(PNR) $(PNR_FLAGS) $(ABSTRACT_CORNERS))
-
-$(ECO)/dmac_tile/abstract/done: $(ECO)/dmac_tile/abstract/inputs.sha
-	@for corner in $(ABSTRACT_CORNERS); do \
-	  echo "abstract of dmac_tile, release 1.1, $$corner corner"; \
-	  $(call logged,$(@D)/run_$$corner.log,LEVEL=dmac_tile BUILD=$(ECO)/dmac_tile ABSTRACT_SOURCE=final \
-	    THREADS=$(THREADS) CORNER=$$corner $(PIN) $(PNR) $(PNR_FLAGS) flow/scripts/abstract.tcl) || exit 1; \
-	done
-	$(call hash_outputs,$(@D)/*.lef $(@D)/*.lib $(@D)/*.clock)
-
-# The top's layout is release 1.0's. Its wires end on the tile's pins, so the
-# stage first compares the ECO tile's abstract with release 1.0's in size,
-# pins and obstructions, and stops on any difference. The layout script then
-# reads release 1.0's final DEF onto the new abstract and writes the top's
-# database, DEF and netlist. The parasitics are copies of release 1.0's,
-# because no wire of the top changes. The GDS is streamed again with the new
-# tile's layout.
-ECO_TOP_PARASITICS := slow.spef typical.spef fast.spef
-
-$(ECO)/dmac_top/final/inputs.sha: FORCE $(BUILD)/dmac_top/final/done $(BUILD)/dmac_tile/abstract/done \
-  $(ECO)/dmac_tile/abstract/done $(ECO)/cells
-	$(call hash_inputs,eco/eco_top.tcl scripts/compare_abstract.py scripts/merge_gds.py flow/scripts/config.tcl \
-	  flow/scripts/read_views.tcl flow/scripts/check_supply.tcl flow/dmac_top/config.tcl \
-	  $(BUILD)/dmac_top/final/outputs.sha $(BUILD)/dmac_tile/abstract/outputs.sha $(ECO)/dmac_tile/final/outputs.sha \
-	  $(ECO)/dmac_tile/abstract/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
-
-$(ECO)/dmac_top/final/done: $(ECO)/dmac_top/final/inputs.sha
-	@echo "final of dmac_top, release 1.1: the 1.0 layout on the new tile's abstract"
-	@rm -f $(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds
-	@$(call logged,$(@D)/abstract.log,python3 scripts/compare_abstract.py $(BUILD)/dmac_tile/abstract/dmac_tile.lef \
-	  $(ECO)/dmac_tile/abstract/dmac_tile.lef)
-	@tail -n 1 $(@D)/abstract.log
-	@$(call logged,$(@D)/run.log,LEVEL=dmac_top BUILD=$(ECO)/dmac_top ECO_START=$(BUILD)/dmac_top/final/final.def \
-	  THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log eco/eco_top.tcl)
-	@cp $(ECO_TOP_PARASITICS:%=$(BUILD)/dmac_top/final/%) $(@D)/
-	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_top,$(ECO)))
-	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
-
-.PHONY: eco eco-dmac_tile eco-dmac_top
-eco-dmac_tile: $(ECO)/dmac_tile/abstract/done
-eco-dmac_top: $(ECO)/dmac_top/final/done
-eco: eco-dmac_tile eco-dmac_top
-
-# The bench and cases of release 1.1 on the RTL of release 1.0: the run
-# rounding must fail on a readout beat.
-.PHONY: eco-rounding-bad
-eco-rounding-bad: $(ECO_SOURCE)/done
-	@folder=$(BUILD)/tests/eco_rounding_bad; rm -rf $$folder; mkdir -p $$folder; \
-	printf '%s\n' $(FOUR_STATE_MODELS) $(dmac_top_RTL) $(ECO_SOURCE)/tb/dmac_tb.sv +test=rounding > $$folder/files.f; \
-	if ( $(call SIM_RUN,$$folder/files.f,dmac_tb,$$folder/sim.log) ); then \
-	  echo "FAIL rounding: the release 1.0 RTL passed the rounding run"; exit 1; \
-	elif grep -q '^BENCH FAIL readout' $$folder/sim.log; then \
-	  echo "PASS rounding: $$(grep -m 1 '^BENCH FAIL readout' $$folder/sim.log)"; \
-	else \
-	  echo "FAIL rounding: no readout mismatch in $$folder/sim.log"; exit 1; \
-	fi
-
-# The comparison of the top's ECO stage must refuse a copy of the ECO tile's
-# abstract with one pin moved 0.96 um along the edge. The target reads
-# both abstracts as they stand and builds no layout. CI builds neither, so it
-# is not a CI step.
-ABSTRACT_BAD_PIN := bc_a_col[0]
-
-.PHONY: eco-abstract-bad
-eco-abstract-bad: $(BUILD)/dmac_tile/abstract/dmac_tile.lef $(ECO)/dmac_tile/abstract/dmac_tile.lef
-	@folder=$(BUILD)/tests/eco_abstract_bad; rm -rf $$folder; mkdir -p $$folder; \
-	awk -v pin='$(ABSTRACT_BAD_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
-	  inside && $$1 == "RECT" { $$2 -= 0.96; $$4 -= 0.96; moved = 1 } { print } END { exit !moved }' \
-	  $(ECO)/dmac_tile/abstract/dmac_tile.lef > $$folder/dmac_tile.lef || \
-	  { echo "FAIL abstract: no pin $(ABSTRACT_BAD_PIN) to move"; exit 1; }; \
-	if python3 scripts/compare_abstract.py $(BUILD)/dmac_tile/abstract/dmac_tile.lef $$folder/dmac_tile.lef \
-	  > $$folder/compare.log 2>&1; then \
-	  echo "FAIL abstract: the copy with $(ABSTRACT_BAD_PIN) moved passed the comparison"; exit 1; \
-	elif grep -qF 'differs: pin $(ABSTRACT_BAD_PIN):' $$folder/compare.log; then \
-	  cat $$folder/compare.log; echo "PASS abstract: the comparison refused $(ABSTRACT_BAD_PIN) moved"; \
-	else \
-	  cat $$folder/compare.log; echo "FAIL abstract: the comparison did not name $(ABSTRACT_BAD_PIN)"; exit 1; \
-	fi
-
-# The readout of release 1.1 alone, with lane values that the stream cannot
-# reach: accumulators beyond 2^19, up to 2^23 - 1 and down to -2^23.
+# The readout alone, with lane values that the stream cannot reach:
+# accumulators beyond 2^19, up to 2^23 - 1 and down to -2^23.
 # $(1) readout RTL
-READOUT_UNIT_FILES = $(FOUR_STATE_MODELS) $(ECO_SOURCE)/rtl/common/dmac_clock_gate.v $(1) $(ECO_SOURCE)/tb/readout_unit_tb.sv
+READOUT_UNIT_FILES = $(FOUR_STATE_MODELS) rtl/common/dmac_clock_gate.v $(1) tb/readout_unit_tb.sv
 
-.PHONY: eco-readout-unit
-eco-readout-unit: $(ECO_SOURCE)/done
-	@folder=$(BUILD)/tests/eco_readout_unit; rm -rf $$folder; mkdir -p $$folder; \
-	printf '%s\n' $(call READOUT_UNIT_FILES,$(ECO_SOURCE)/rtl/tile/dmac_tile_readout.v) > $$folder/files.f; \
+.PHONY: readout-unit
+readout-unit:
+	@folder=$(BUILD)/tests/readout_unit; rm -rf $$folder; mkdir -p $$folder; \
+	printf '%s\n' $(call READOUT_UNIT_FILES,rtl/tile/dmac_tile_readout.v) > $$folder/files.f; \
 	if ( $(call SIM_RUN,$$folder/files.f,readout_unit_tb,$$folder/sim.log) ) && grep -q '^READOUT UNIT PASS' $$folder/sim.log; then \
 	  echo "PASS readout unit: $$(grep -m 1 'rows compared' $$folder/sim.log)"; \
 	else \
 	  tail -n 5 $$folder/sim.log; echo "FAIL readout unit: see $$folder/sim.log"; exit 1; \
 	fi
 
-# The same bench on the readout of release 1.0 must find a truncated lane.
-.PHONY: eco-readout-unit-bad
-eco-readout-unit-bad: $(ECO_SOURCE)/done
-	@folder=$(BUILD)/tests/eco_readout_unit_bad; rm -rf $$folder; mkdir -p $$folder; \
-	printf '%s\n' $(call READOUT_UNIT_FILES,rtl/tile/dmac_tile_readout.v) > $$folder/files.f; \
+# The same bench on release 1.0's readout, which truncates, must find a lane.
+RELEASE_1_0 := be3b243
+
+.PHONY: readout-unit-bad
+readout-unit-bad:
+	@folder=$(BUILD)/tests/readout_unit_bad; rm -rf $$folder; mkdir -p $$folder; \
+	git show $(RELEASE_1_0):rtl/tile/dmac_tile_readout.v > $$folder/dmac_tile_readout.v || \
+	  { echo "FAIL readout unit: no release 1.0 readout at $(RELEASE_1_0)"; exit 1; }; \
+	printf '%s\n' $(call READOUT_UNIT_FILES,$$folder/dmac_tile_readout.v) > $$folder/files.f; \
 	if ( $(call SIM_RUN,$$folder/files.f,readout_unit_tb,$$folder/sim.log) ); then \
 	  echo "FAIL readout unit: the release 1.0 readout passed"; exit 1; \
 	elif grep -q '^READOUT UNIT FAIL lane' $$folder/sim.log; then \
@@ -517,326 +346,6 @@ eco-readout-unit-bad: $(ECO_SOURCE)/done
 	else \
 	  echo "FAIL readout unit: no lane mismatch in $$folder/sim.log"; exit 1; \
 	fi
-
-# RELEASE 2.0: THE 1.2 GHZ GRADE
-# The grade's targets are the ordinary ones with grade- in front, such as
-# make grade-dmac_tile-place or grade-flat-timing: they run in a make of
-# their own with GRADE=1200, in the grade's build folder, which is also the
-# layout folder that its checks and views read.
-# The grade always builds with make signoff's thread count, since the
-# stages' results and hashes depend on it.
-GRADE_BUILD := $(BUILD)/grade_1200
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_BUILD) RELEASE_BUILD=$(BUILD) LAYOUT=$(GRADE_BUILD) \
-  THREADS=$(SIGNOFF_THREADS)
-
-ifeq ($(GRADE),)
-grade-%: FORCE
-	+$(GRADE_MAKE) $*
-endif
-
-# The grade's checks on release 2.2's layouts: make grade22-CHECK. The top's
-# layout is release 2.2's and the tile is release 2.1's, each check's
-# results go under build/grade_1200_eco, and the spares' checks read the
-# change's mapping.
-GRADE22_MAKE = $(GRADE_MAKE) LAYOUT=$(ECO22) VIEWS=$(ECO22)/views FLAT_BUILD=$(ECO22)/flat_timing \
-  FOUR_STATE_BUILD=$(ECO22)/four_state PORT_TIMING_BUILD=$(ECO22)/port_timing SPARE_MAP=$(ECO22_MAP)
-
-ifeq ($(GRADE),)
-grade22-%: FORCE
-	+$(GRADE22_MAKE) $*
-endif
-
-# DROP-IN
-# The grade's tile keeps the released tile's pins, each on its released layer
-# and place, from a file that this target writes from release 1.0's abstract.
-.PHONY: pin-template
-pin-template: $(BUILD)/dmac_tile/abstract/done
-	python3 scripts/pin_template.py $(BUILD)/dmac_tile/abstract/dmac_tile.lef --macro dmac_tile \
-	  --out flow/dmac_tile_1200/pins.tcl
-
-# The grade's tile abstract must equal release 1.0's in size, pins and
-# obstructions, so that either tile fits either top. The comparison is the
-# one of release 1.1's top stage, which make eco-abstract-bad shows failing.
-ifneq ($(GRADE),)
-.PHONY: drop-in
-drop-in: $(BUILD)/dmac_tile/abstract/done $(RELEASE_BUILD)/dmac_tile/abstract/done
-	python3 scripts/compare_abstract.py $(RELEASE_BUILD)/dmac_tile/abstract/dmac_tile.lef \
-	  $(BUILD)/dmac_tile/abstract/dmac_tile.lef
-endif
-
-# THE GRADE'S BENCH
-# Release 1.1's bench at the grade's core period, on the cases that its
-# generator writes for that period (make eco-source). Every run must pass.
-# Two bad inputs must fail on the figure of short_frames: release 1.1's
-# cases, whose least figure is set for 909 ps, and the grade's case with its
-# least figure set one update above the figure that the grade's run measures.
-# The cases' own comparison must refuse a stimulus word changed by one bit.
-GRADE_BENCH_RUNS := workload peak config readout_stall short_frames reset_core reset_stream reset_cross \
-  reset_random reset_ones reset_packet_cut rounding
-GRADE_BENCH := $(RELEASE_BUILD)/grade_bench
-
-# $(1) folder, $(2) cases folder, $(3) run
-grade_bench_run = rm -rf $(1); mkdir -p $(1); \
-  printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(dmac_top_ECO_RTL) $(ECO_SOURCE)/tb/dmac_tb.sv) +test=$(3) \
-    +period_ns=$(GRADE_PERIOD_NS) +cases=$(abspath $(2)) > $(1)/files.f; \
-  ( cd $(1) && $(call SIM_RUN,files.f,dmac_tb,sim.log) )
-
-# $(1) folder, $(2) cases folder: short_frames must fail on its figure
-grade_bench_refused = if $(call grade_bench_run,$(1),$(2),short_frames); then \
-    echo "FAIL short_frames on $(2) passed at $(GRADE_PERIOD_PS) ps"; status=1; \
-  elif grep -q '^BENCH FAIL .* updates per 1000 cycles' $(1)/sim.log; then \
-    echo "PASS short_frames on $(2) fails: $$(grep -m 1 '^BENCH FAIL' $(1)/sim.log)"; \
-  else tail -n 5 $(1)/sim.log; echo "FAIL short_frames on $(2): no figure miss"; status=1; fi
-
-.PHONY: grade-bench
-grade-bench: $(ECO_SOURCE)/done
-	@folder=$(GRADE_BENCH); status=0; \
-	for run in $(GRADE_BENCH_RUNS); do \
-	  if $(call grade_bench_run,$$folder/$$run,$(GRADE_CASES),$$run) && grep -q '^BENCH PASS' $$folder/$$run/sim.log; then \
-	    echo "PASS $$run at $(GRADE_PERIOD_PS) ps: $$(grep -m 1 '^FIGURE' $$folder/$$run/sim.log || tail -n 1 $$folder/$$run/sim.log)"; \
-	  else tail -n 5 $$folder/$$run/sim.log; echo "FAIL $$run: see $$folder/$$run/sim.log"; status=1; fi; \
-	done; \
-	$(call grade_bench_refused,$$folder/release,$(ECO_SOURCE)/tests/cases); \
-	figure=$$(sed -n 's/^FIGURE conflict_deltas_per_kcycle //p' $$folder/short_frames/sim.log); \
-	if [ -z "$$figure" ]; then echo "FAIL no figure of short_frames at $(GRADE_PERIOD_PS) ps"; status=1; else \
-	  above=$$folder/above_cases; rm -rf $$above; mkdir -p $$above; cp -r $(GRADE_CASES)/short_frames $$above/; \
-	  sed -i "5s/.*/$$(printf '%08x' $$((figure + 1)))/" $$above/short_frames/counts.hex; \
-	  echo "short_frames with its least figure at $$((figure + 1)), one above the $$figure measured"; \
-	  $(call grade_bench_refused,$$folder/above,$$above); \
-	fi; \
-	bad=$$folder/bad_cases; rm -rf $$bad; cp -r $(GRADE_CASES) $$bad; \
-	word=$$(sed -n 2p $$bad/workload/stimulus.hex); word=$${word%?}$$(printf '%x' $$((0x$${word: -1} ^ 1))); \
-	sed -i "2s/.*/$$word/" $$bad/workload/stimulus.hex; \
-	if python3 scripts/compare_cases.py $(ECO_SOURCE)/tests/cases $$bad > $$folder/bad_cases.log 2>&1; then \
-	  echo "FAIL the case comparison took a changed stimulus word"; status=1; \
-	else echo "PASS the case comparison refuses a changed stimulus word: $$(grep -m 1 workload $$folder/bad_cases.log)"; fi; \
-	exit $$status
-
-# RELEASE 2.2: METAL-ONLY FIX OF AN OVERLONG FRAME
-# Release 2.1's routed top takes a functional change in its metal and vias
-# alone, with its spare cells. Two patches on top of release 1.1's, applied
-# to a copy under build/eco/source_2_2: first the bench, model and cases,
-# then the parser's RTL. Release 2.1's layouts stay as make rebuilds them in
-# the grade's folder; release 2.2 has its own, build/grade_1200_eco, where
-# dmac_tile and cells are links to the grade's, since the tile is release
-# 2.1's. The stages run in the grade's make (make grade-eco22-...).
-ECO22_PATCHES := eco/release_2_2_bench.patch eco/release_2_2_rtl.patch
-ECO22_SOURCE := $(RELEASE_BUILD)/eco/source_2_2
-ECO22_CASES := $(ECO22_SOURCE)/tests/cases_$(GRADE_PERIOD_PS)ps
-ECO22 := $(RELEASE_BUILD)/grade_1200_eco
-ECO22_MAP := eco/release_2_2.map
-ECO22_CHANGE := eco/release_2_2_change.txt
-ECO22_RELEASED := eco/release_2_1.sha256
-dmac_top_ECO22_RTL := $(dmac_top_BASE_RTL:%=$(ECO22_SOURCE)/%)
-
-$(ECO22_SOURCE)/inputs.sha: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO22_PATCHES) $(ECO_COPIED_FILES),$(GRADE_PERIOD_PS))
-
-$(ECO22_SOURCE)/done: $(ECO22_SOURCE)/inputs.sha
-	@echo "release 2.2 sources in $(ECO22_SOURCE)"
-	@cd $(ECO22_SOURCE) && rm -rf $(ECO_COPIED)
-	@cp -r $(ECO_COPIED) $(ECO22_SOURCE)/
-	@for patch in $(ECO_PATCH) $(ECO22_PATCHES); do \
-	  patch -s -p1 --fuzz=0 -d $(ECO22_SOURCE) < $$patch || { echo "FAILED: $$patch does not apply"; exit 1; }; \
-	done
-	@$(call logged,$(ECO22_SOURCE)/cases.log,python3 $(ECO22_SOURCE)/model/generate_cases.py \
-	  --out $(ECO22_SOURCE)/tests/cases)
-	@$(call logged,$(ECO22_SOURCE)/cases_$(GRADE_PERIOD_PS)ps.log,python3 $(ECO22_SOURCE)/model/generate_cases.py \
-	  --core-period-ns $(GRADE_PERIOD_NS) --out $(ECO22_CASES))
-	$(call hash_outputs,$(dmac_top_ECO22_RTL) $(ECO22_SOURCE)/tb/*.sv $(ECO22_SOURCE)/model/*.py \
-	  $(ECO22_SOURCE)/tests/cases/*/* $(ECO22_CASES)/*/*)
-
-.PHONY: eco22-source
-eco22-source: $(ECO22_SOURCE)/done
-
-# THE OVERLONG RUN
-# Release 2.2's bench at the grade's core period: the run overlong must pass
-# on release 2.2's RTL and fail on release 2.1's, which is release 1.1's, and
-# a case set written for 909 ps must be refused at 833 ps.
-ECO22_BENCH := $(RELEASE_BUILD)/eco22_bench
-
-# $(1) folder, $(2) RTL files, $(3) cases folder, $(4) run, $(5) core period in ns
-eco22_bench_run = rm -rf $(1); mkdir -p $(1); \
-  printf '%s\n' $(abspath $(FOUR_STATE_MODELS) $(2) $(ECO22_SOURCE)/tb/dmac_tb.sv) +test=$(4) \
-    +period_ns=$(5) +cases=$(abspath $(3)) > $(1)/files.f; \
-  ( cd $(1) && $(call SIM_RUN,files.f,dmac_tb,sim.log) )
-
-.PHONY: eco22-bench
-eco22-bench: $(ECO22_SOURCE)/done $(ECO_SOURCE)/done
-	@folder=$(ECO22_BENCH); status=0; \
-	if $(call eco22_bench_run,$$folder/release_2_2,$(dmac_top_ECO22_RTL),$(ECO22_CASES),overlong,$(GRADE_PERIOD_NS)) \
-	  && grep -q '^BENCH PASS' $$folder/release_2_2/sim.log; then \
-	  echo "PASS overlong on release 2.2's RTL: $$(tail -n 1 $$folder/release_2_2/sim.log)"; \
-	else tail -n 5 $$folder/release_2_2/sim.log; echo "FAIL overlong on release 2.2's RTL"; status=1; fi; \
-	if $(call eco22_bench_run,$$folder/release_2_1,$(dmac_top_ECO_RTL),$(ECO22_CASES),overlong,$(GRADE_PERIOD_NS)); then \
-	  echo "FAIL overlong passed on release 2.1's RTL"; status=1; \
-	elif grep -q '^BENCH FAIL' $$folder/release_2_1/sim.log; then \
-	  echo "PASS overlong fails on release 2.1's RTL: $$(grep -m 1 '^BENCH FAIL' $$folder/release_2_1/sim.log)"; \
-	else tail -n 5 $$folder/release_2_1/sim.log; echo "FAIL overlong on release 2.1's RTL: no BENCH FAIL"; status=1; fi; \
-	if $(call eco22_bench_run,$$folder/period,$(dmac_top_ECO22_RTL),$(ECO22_SOURCE)/tests/cases,workload,$(GRADE_PERIOD_NS)); then \
-	  echo "FAIL the 909 ps cases passed at $(GRADE_PERIOD_PS) ps"; status=1; \
-	elif grep -q '^BENCH FAIL.*period' $$folder/period/sim.log; then \
-	  echo "PASS the 909 ps cases are refused at $(GRADE_PERIOD_PS) ps: $$(grep -m 1 '^BENCH FAIL' $$folder/period/sim.log)"; \
-	else tail -n 5 $$folder/period/sim.log; echo "FAIL the 909 ps cases at $(GRADE_PERIOD_PS) ps: no period refusal"; status=1; fi; \
-	exit $$status
-
-# THE RELEASED START
-# The checksums of release 2.1 as released, from the grade's build folder of
-# that run: make release-2-1-checksums RELEASED=FOLDER.
-ECO22_START_FILES := dmac_top/final/final.def dmac_top/final/final.v dmac_tile/final/final.def dmac_tile/final/final.v \
-  dmac_tile/abstract/dmac_tile.lef $(ABSTRACT_CORNERS:%=dmac_tile/abstract/dmac_tile_%.lib)
-
-.PHONY: release-2-1-checksums
-release-2-1-checksums:
-	@test -n "$(RELEASED)" || { echo "give RELEASED=<the grade's build folder of release 2.1's run>"; exit 1; }
-	@{ echo "# Release 2.1 as released (R32): checksums of the files that release 2.2's ECO"; \
-	  echo "# stage starts from, written by make release-2-1-checksums RELEASED=<R32's grade build folder>."; \
-	  cd $(RELEASED) && sha256sum $(ECO22_START_FILES); } > $(ECO22_RELEASED).new
-	@mv $(ECO22_RELEASED).new $(ECO22_RELEASED)
-
-# $(1) folder that holds a grade build's files
-eco22_released = grep -v '^\#' $(abspath $(ECO22_RELEASED)) | ( cd $(1) && sha256sum --strict --check - )
-
-ifneq ($(GRADE),)
-$(ECO22)/cells $(ECO22)/dmac_tile:
-	@mkdir -p $(ECO22)
-	@ln -sfn ../$(notdir $(BUILD))/$(@F) $@
-
-# The spare clusters' list that the floorplan check reads is release 2.1's
-# placement stage's, since release 2.2 keeps its placement.
-$(ECO22)/dmac_top/place:
-	@mkdir -p $(ECO22)/dmac_top
-	@ln -sfn ../../$(notdir $(BUILD))/dmac_top/place $@
-
-# The start must be release 2.1 as released: a copy of it with one
-# coordinate of the top's DEF changed must be refused.
-.PHONY: eco22-start-bad
-eco22-start-bad: $(BUILD)/dmac_top/final/done $(BUILD)/dmac_tile/abstract/done
-	@folder=$(ECO22_BENCH)/start_bad; rm -rf $$folder; \
-	for file in $(ECO22_START_FILES); do mkdir -p $$folder/$$(dirname $$file); \
-	  ln -s $(abspath $(BUILD))/$$file $$folder/$$file; done; \
-	rm $$folder/dmac_top/final/final.def; \
-	sed '0,/^DIEAREA ( \([0-9]*\) /s//DIEAREA ( 1\1 /' $(BUILD)/dmac_top/final/final.def > $$folder/dmac_top/final/final.def; \
-	cmp -s $$folder/dmac_top/final/final.def $(BUILD)/dmac_top/final/final.def && \
-	  { echo "FAIL the altered start equals the rebuilt one"; exit 1; }; \
-	if ( $(call eco22_released,$$folder) ) > $$folder/check.log 2>&1; then \
-	  echo "FAIL the altered start passed the comparison"; exit 1; \
-	elif grep -q '^dmac_top/final/final.def: FAILED' $$folder/check.log; then \
-	  echo "PASS the altered start is refused: $$(grep -m 1 FAILED $$folder/check.log)"; \
-	else cat $$folder/check.log; echo "FAIL the comparison did not name the top's DEF"; exit 1; fi
-
-
-# SYNTHESIS OF RELEASE 2.2
-# The patched RTL synthesized alone, the reference of the equivalence check
-$(ECO22)/dmac_top/synth/inputs.sha: FORCE $(CELLS)/done $(ECO22_SOURCE)/done $(dmac_top_BLOCK_DONE)
-	$(call hash_inputs,$(SYNTH_SCRIPT) tools/tools.mk $(dmac_top_ECO22_RTL) $(call SDC_INPUTS,dmac_top) \
-	  $(CELLS)/outputs.sha $(SLOW_LIBS) $(MACRO_LIBS) $(dmac_top_BLOCK_LIBS),\
-	  $(SYNTH_VERSION) $(call SYNTH_RUN_FILES,dmac_top,$(dmac_top_ECO22_RTL),$(ECO22)/dmac_top/synth))
-
-$(ECO22)/dmac_top/synth/done: $(ECO22)/dmac_top/synth/inputs.sha
-	@rm -rf $(@D)/stages
-	@echo "synthesis of dmac_top, release 2.2"
-	@$(call logged,$(@D)/synth.log,$(PIN) env $(call SYNTH_RUN_FILES,dmac_top,$(dmac_top_ECO22_RTL),$(@D)))
-	@$(call SYNTH_SDC_CHECK,$(@D))
-	@grep -h '\[FLOW-040\]' $(@D)/synth.log
-	$(call hash_outputs,$(@D)/netlist.v)
-
-# START
-# Release 2.1's final top as make rebuilt it, compared with the released
-# layout by checksum, and its dont_touch marks
-$(ECO22)/dmac_top/start/inputs.sha: FORCE $(BUILD)/dmac_top/final/done $(BUILD)/dmac_tile/abstract/done \
-  $(ECO22)/cells $(ECO22)/dmac_tile
-	$(call hash_inputs,$(ECO22_RELEASED) eco/dont_touch.tcl $(BUILD)/dmac_top/final/outputs.sha \
-	  $(BUILD)/dmac_tile/final/outputs.sha $(BUILD)/dmac_tile/abstract/outputs.sha,$(PNR_VERSION))
-
-$(ECO22)/dmac_top/start/done: $(ECO22)/dmac_top/start/inputs.sha
-	@echo "start of release 2.2: release 2.1 as released"
-	@$(call logged,$(@D)/released.log,$(call eco22_released,$(BUILD)))
-	@echo "release 2.1's rebuilt layout equals the released one: $$(grep -c ': OK$$' $(@D)/released.log) files"
-	@$(call logged,$(@D)/dont_touch.log,ECO_START_DB=$(BUILD)/dmac_top/final/final.odb ECO_OUT=$(@D)/dont_touch.txt \
-	  $(PIN) $(PNR) $(PNR_FLAGS) eco/dont_touch.tcl)
-	$(call hash_outputs,$(@D)/dont_touch.txt)
-
-# The mapping is an input of the stage. This target writes it anew from the
-# change's slots and release 2.1's layout, and eco22-map-check compares.
-# $(1) mapping file
-eco22_map = ECO_START=$(BUILD)/dmac_top/final/final.def ECO_CHANGE=$(ECO22_CHANGE) ECO_MAP=$(1) \
-  ECO_TILE_LEF=$(BUILD)/dmac_tile/abstract/dmac_tile.lef $(PIN) $(PNR) $(PNR_FLAGS) eco/choose_spares.tcl
-
-.PHONY: eco22-map eco22-map-check
-eco22-map: $(ECO22)/dmac_top/start/done
-	@$(call logged,$(ECO22)/dmac_top/start/map.log,$(call eco22_map,$(ECO22_MAP)))
-	@grep '^slot' $(ECO22)/dmac_top/start/map.log
-
-eco22-map-check: $(ECO22)/dmac_top/start/done
-	@$(call logged,$(ECO22)/dmac_top/start/map_check.log,$(call eco22_map,$(ECO22)/dmac_top/start/release_2_2.map))
-	@diff $(ECO22_MAP) $(ECO22)/dmac_top/start/release_2_2.map && \
-	  echo "the committed mapping is the one that release 2.1's layout gives: $$(grep '^slot' \
-	    $(ECO22)/dmac_top/start/map_check.log | tr '\n' ' ')"
-
-# METAL-ONLY ROUTE
-# A session of its own from the final DEF routes the new connections on M1
-# to M5 with every other net held as special wiring, and the route's nets
-# are spliced into the start's DEF.
-$(ECO22)/dmac_top/route/inputs.sha: FORCE $(ECO22)/dmac_top/start/done
-	$(call hash_inputs,eco/metal_route.tcl eco/splice_def.py $(ECO22_MAP) flow/scripts/config.tcl flow/dmac_top/config.tcl \
-	  flow/dmac_top_1200/config.tcl $(ECO22)/dmac_top/start/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
-
-$(ECO22)/dmac_top/route/done: $(ECO22)/dmac_top/route/inputs.sha
-	@echo "metal-only route of dmac_top, release 2.2"
-	@$(call logged,$(@D)/run.log,ECO_START=$(BUILD)/dmac_top/final/final.def ECO_MAP=$(ECO22_MAP) \
-	  ECO_TILE_LEF=$(BUILD)/dmac_tile/abstract/dmac_tile.lef ECO_OUT=$(@D) THREADS=$(THREADS) \
-	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/route.log eco/metal_route.tcl)
-	@grep -h '^nets \|^held\|^metal-only' $(@D)/run.log
-	@$(call logged,$(@D)/splice.log,python3 eco/splice_def.py --start $(BUILD)/dmac_top/final/final.def \
-	  --routed $(@D)/routed.def --nets $(@D)/nets.txt --out $(@D)/patched.def)
-	@cat $(@D)/splice.log
-	$(call hash_outputs,$(@D)/patched.def $(@D)/nets.txt)
-
-# FINAL
-# The patched DEF is the final layout. Checks, netlist, parasitics and the
-# GDS with release 2.1's tile
-$(ECO22)/dmac_top/final/inputs.sha: FORCE $(ECO22)/dmac_top/route/done | $(ECO22)/dmac_top/place
-	$(call hash_inputs,eco/metal_final.tcl eco/changed_paths.tcl scripts/merge_gds.py $(ECO22_MAP) $(call FLOW_INPUTS,dmac_top) \
-	  $(ECO22)/dmac_top/route/outputs.sha $(ECO22)/dmac_top/start/outputs.sha $(BUILD)/dmac_tile/final/outputs.sha \
-	  $(BUILD)/dmac_tile/abstract/outputs.sha $(CELLS)/outputs.sha,$(PNR_VERSION) $(PNR) $(PNR_FLAGS))
-
-$(ECO22)/dmac_top/final/done: $(ECO22)/dmac_top/final/inputs.sha
-	@echo "final of dmac_top, release 2.2"
-	@rm -f $(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds
-	@cp $(ECO22)/dmac_top/route/patched.def $(@D)/final.def
-	@$(call logged,$(@D)/run.log,LEVEL=dmac_top BUILD=$(ECO22)/dmac_top ECO_PATCHED=$(@D)/final.def \
-	  ECO_MAP=$(ECO22_MAP) ECO_DONT_TOUCH=$(ECO22)/dmac_top/start/dont_touch.txt THREADS=$(THREADS) \
-	  $(PIN) $(PNR) $(PNR_FLAGS) -log $(@D)/final.log eco/metal_final.tcl)
-	@grep -h '^patched layout' $(@D)/run.log
-	@for corner in $(ABSTRACT_CORNERS); do \
-	  $(call logged,$(@D)/changed_paths_$$corner.log,BUILD=$(ECO22)/dmac_top CORNER=$$corner ECO_MAP=$(ECO22_MAP) \
-	    THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) eco/changed_paths.tcl) || exit 1; \
-	  grep -h '^changed path' $(@D)/changed_paths_$$corner.log; \
-	done
-	@echo "GDS of dmac_top, release 2.2"
-	@$(call logged,$(@D)/gds.log,$(call merge_gds,dmac_top,$(ECO22)))
-	$(call hash_outputs,$(@D)/*.odb $(@D)/*.def $(@D)/*.v $(@D)/*.spef $(@D)/*.gds)
-
-.PHONY: eco22-final eco22-dmac_top
-eco22-final: $(ECO22)/dmac_top/final/done
-eco22-dmac_top: $(ECO22)/dmac_top/final/done $(ECO22)/dmac_top/synth/done
-
-# Faults in copies of release 2.2's final top, each of which must fail the
-# spare cells' check that its case names against the change's mapping. The
-# clusters' list is release 2.1's placement stage's.
-.PHONY: eco22-spares-bad
-eco22-spares-bad: $(ECO22)/dmac_top/final/done
-	LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" sh tests/cases/eco_spares_bad/run.sh \
-	  $(ECO22)/dmac_top/final/final.odb $(BUILD)/dmac_top $(ECO22)/tests/eco_spares_bad $(ECO22_MAP)
-
-# The cell list of the patched top, with the spares that the change uses
-# counted as design cells
-.PHONY: cells-eco22
-cells-eco22: $(CELLS)/done $(ECO22)/dmac_top/final/done
-	@python3 $(CELL_SCRIPT) check --cells $(CELLS) $(MACROS:%=--block %) --block dmac_tile --spare-map $(ECO22_MAP) \
-	  $(ECO22)/dmac_top/final/final.def | tee $(ECO22)/dmac_top/final/cells.txt
-endif
 
 # HAND-OFF VIEWS
 # Every view of a level comes from its final database. The GDS, netlist and
@@ -893,20 +402,8 @@ $(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
 .PHONY: views
 views: $(LEVELS:%=views-%)
 
-# The grade's views also give release 2.2's top.
-ifneq ($(GRADE),)
-ifeq ($(abspath $(LAYOUT)),$(abspath $(BUILD)))
-views: views-eco22
-
-.PHONY: views-eco22
-views-eco22: $(ECO22)/dmac_top/final/done
-	+$(MAKE) --no-print-directory LAYOUT=$(ECO22) VIEWS=$(ECO22)/views views-dmac_top
-endif
-endif
-
 # PICTURES
 # A small picture of each level's final layout, drawn offscreen by OpenROAD's viewer
-# For release 1.1, a third picture shows the cells that the ECO added to the tile.
 .PHONY: pictures
 pictures: $(LEVELS:%=$(LAYOUT)/%/final/done)
 	@for level in $(LEVELS); do \
@@ -914,15 +411,9 @@ pictures: $(LEVELS:%=$(LAYOUT)/%/final/done)
 	  $(call logged,$(LAYOUT)/$$level/final/picture.log,LEVEL=$$level BUILD=$(LAYOUT)/$$level STAGE=final \
 	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
 	done
-	@if [ -f $(LAYOUT)/dmac_tile/route/changes.rpt ]; then \
-	  echo "picture of the cells that the ECO added to dmac_tile"; \
-	  $(call logged,$(LAYOUT)/dmac_tile/final/picture_eco_cells.log,LEVEL=dmac_tile BUILD=$(LAYOUT)/dmac_tile STAGE=final \
-	    ONLY_CELLS=$(LAYOUT)/dmac_tile/route/changes.rpt QT_QPA_PLATFORM=offscreen $(PIN) \
-	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl) || exit 1; \
-	fi
 
 # A picture of each level's placement with its spare cells drawn in red and
-# larger than they are, for a build with spares (make grade-spare-pictures).
+# larger than they are
 .PHONY: spare-pictures
 spare-pictures: $(LEVELS:%=$(LAYOUT)/%/place/done)
 	@for level in $(LEVELS); do \
@@ -934,39 +425,18 @@ spare-pictures: $(LEVELS:%=$(LAYOUT)/%/place/done)
 	    $(LAYOUT)/$$level/place/place_spares.png --width 900 || exit 1; \
 	done
 
-# Pictures of release 2.2's top: the spare cells in use and the change's new
-# wire over the final layout, and the change's area zoomed. Wire that is in
-# release 2.2 and not in release 2.1 counts as new.
-.PHONY: eco22-pictures
-eco22-pictures: FORCE
-	+$(GRADE_MAKE) eco22-final
-	@echo "pictures of release 2.2's change in dmac_top"
-	@$(call logged,$(ECO22)/dmac_top/final/eco_picture.log,LEVEL=dmac_top BUILD=$(ECO22)/dmac_top \
-	  NETS=$(ECO22)/dmac_top/route/nets.txt MAP=$(ECO22_MAP) RECTANGLES=$(ECO22)/dmac_top/final/eco_rectangles.txt \
-	  $(PIN) openroad -exit -no_init -no_splash scripts/eco_picture.tcl)
-	@$(call logged,$(ECO22)/dmac_top/final/eco_picture_2_1.log,LEVEL=dmac_top BUILD=$(GRADE_BUILD)/dmac_top \
-	  NETS=$(ECO22)/dmac_top/route/nets.txt MAP=$(ECO22_MAP) RECTANGLES=$(ECO22)/dmac_top/final/eco_rectangles_2_1.txt \
-	  $(PIN) openroad -exit -no_init -no_splash scripts/eco_picture.tcl)
-	$(PYTHON_EXE) scripts/eco_picture.py $(ECO22)/dmac_top/final/eco_rectangles.txt \
-	  $(ECO22)/dmac_top/final/eco_rectangles_2_1.txt $(ECO22)/dmac_top/final/dmac_top_2_2_eco.png \
-	  $(ECO22)/dmac_top/final/dmac_top_2_2_eco_zoom.png --width 900 \
-	  --title "dmac_top release 2.2, metal-only change on release 2.1's layout" \
-	  --zoom-title "dmac_top release 2.2, area of the change"
-
 # TIMING CLASSES
 # Endpoints of each level's final layout in LAYOUT that fail, or come within
 # CLASSES_SLACK_MAX ps of failing, grouped by register, setup at SS and hold
-# at FF in functional mode. With CLASSES_GRADE=1200 and LAYOUT=build/eco it
-# times release 1.1's layouts against the grade. It builds nothing, sorts
-# misses and judges nothing.
+# at FF in functional mode. It builds nothing, sorts misses and judges
+# nothing.
 CLASSES_SLACK_MAX ?= 0
-CLASSES_GRADE ?= $(GRADE)
 
 .PHONY: timing-classes
 timing-classes:
 	@for level in $(LEVELS); do \
 	  test -f $(LAYOUT)/$$level/final/done || { echo "no final layout of $$level in $(LAYOUT)"; exit 1; }; \
-	  $(call logged,$(LAYOUT)/$$level/final/classes.log,GRADE=$(CLASSES_GRADE) LEVEL=$$level BUILD=$(LAYOUT)/$$level \
+	  $(call logged,$(LAYOUT)/$$level/final/classes.log,LEVEL=$$level BUILD=$(LAYOUT)/$$level \
 	    THREADS=$(THREADS) \
 	    CLASSES_OUT=$(LAYOUT)/$$level/final/classes.txt CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX) \
 	    $(PIN) $(PNR) $(PNR_FLAGS) scripts/timing_classes.tcl) || exit 1; \
@@ -986,27 +456,11 @@ equiv-dmac_tile: $(BUILD)/dmac_tile/$(EQUIV_STAGE)/done
 
 # SIGN-OFF
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
+SIGNOFF_CONFIGS := dmac_tile_lp dmac_top_lp
 
-.PHONY: bench-dmac_tile bench-dmac_top
-bench-dmac_tile bench-dmac_top: bench-%: $(SRAM_VIEWS)/done
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS)
-
-# The configurations of release 1.1 read the patched copy of the RTL and bench.
-.PHONY: bench-dmac_tile_eco bench-dmac_top_eco
-bench-dmac_tile_eco bench-dmac_top_eco: bench-%: $(SRAM_VIEWS)/done $(ECO_SOURCE)/done
+.PHONY: bench-dmac_tile_lp bench-dmac_top_lp
+bench-dmac_tile_lp bench-dmac_top_lp: bench-%: $(SRAM_VIEWS)/done $(CASES)/done
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci_$*
-
-# Release 2.2's configuration reads the copy with both of its patches.
-.PHONY: bench-dmac_top_1200_eco
-bench-dmac_top_1200_eco: $(SRAM_VIEWS)/done $(ECO22_SOURCE)/done
-	$(SIGNOFF) run signoff/dmac_top_1200_eco.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) \
-	  --out $(BUILD)/signoff/ci_dmac_top_1200_eco
-
-# The grade's configurations in CI: the lock and the design checks. Its RTL and
-# bench are release 1.1's, whose bench, mutants and coverage run above.
-.PHONY: design-dmac_tile_1200 design-dmac_top_1200
-design-dmac_tile_1200 design-dmac_top_1200: design-%: $(SRAM_VIEWS)/done $(ECO_SOURCE)/done
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_$*
 
 # Before routing: the tile from its placed DEF, the top from its synthesized netlist
 EARLY_dmac_tile := $(BUILD)/dmac_tile/place/place.def
@@ -1015,18 +469,13 @@ EARLY_dmac_top := $(BUILD)/dmac_top/synth/netlist.v
 .PHONY: early-dmac_tile early-dmac_top
 early-dmac_tile: dmac_tile-place
 early-dmac_top: dmac_top-synth
-early-dmac_tile early-dmac_top: early-%: $(SRAM_VIEWS)/done
-	$(SIGNOFF) run signoff/$*$(GRADE_TAG).toml --early $(EARLY_$*)
+early-dmac_tile early-dmac_top: early-%: $(SRAM_VIEWS)/done $(CASES)/done
+	$(SIGNOFF) run signoff/$*_lp.toml --early $(EARLY_$*) --out $(BUILD)/signoff/early_$*
 
+# FLOORPLAN CHECKS
 .PHONY: floorplan-check
 floorplan-check: dmac_tile-place
-	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -n 1); \
-	test -n "$$script" || { echo "scripts/check_floorplan is not written yet"; exit 1; }; \
-	case $$script in \
-	  *.tcl) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) $$script ;; \
-	  *.py) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile python3 $$script ;; \
-	  *) LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile bash $$script ;; \
-	esac
+	LEVEL=dmac_tile BUILD=$(BUILD)/dmac_tile THREADS=$(THREADS) $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
 # The top's placed layout, which reads the tile's abstract
 .PHONY: floorplan-check-top
@@ -1042,90 +491,10 @@ floorplan-check-final: $(LEVELS:%=$(LAYOUT)/%/final/done) $(LAYOUT)/dmac_tile/ab
 	@mkdir -p $(FLOORPLAN_LOGS); status=0; \
 	for level in $(LEVELS); do \
 	  echo "floorplan check of $$level on $(LAYOUT)/$$level/final"; \
-	  map=; [ $$level = dmac_top ] && map=$(SPARE_MAP); \
-	  LEVEL=$$level STAGE=final BUILD=$(LAYOUT)/$$level SPARE_MAP=$$map $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	  LEVEL=$$level STAGE=final BUILD=$(LAYOUT)/$$level $(PIN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
 	    > $(FLOORPLAN_LOGS)/$$level.log 2>&1 || status=1; \
 	  grep '^PASS\|^FAIL\|^NOTE\|passed,' $(FLOORPLAN_LOGS)/$$level.log || tail -n 20 $(FLOORPLAN_LOGS)/$$level.log; \
 	done; \
-	exit $$status
-
-# Faults in copies of the grade tile's placed database, each of which must
-# fail the spare cells' check that its case names
-.PHONY: spares-bad
-spares-bad: dmac_tile-place
-	LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" sh tests/cases/spares_bad/run.sh \
-	  $(BUILD)/dmac_tile/place/place.odb $(BUILD)/dmac_tile $(BUILD)/tests/spares_bad
-
-# Release 1.0 from the RTL to GDS at both levels, the ECO of release 1.1 on
-# it, the 1.2 GHz grade (release 2.1) and the metal-only ECO of release 2.2
-# on the grade's top, then the sign-off command on release 1.1 and on the
-# grade at each level and on release 2.2's top, and the project's own checks
-# on each set of final layouts. The sign-off runs go in the background beside
-# the next flow or the checks, up to three at a time.
-# Every make call gets the same thread count, because the stages' results
-# and hashes depend on it.
-SIGNOFF_THREADS := 8
-SIGNOFF_JOBS := 5
-PROJECT_CHECKS := eco-readout-unit eco-abstract-bad floorplan-check floorplan-check-final floorplan-bad-top scan-shift-dmac_tile \
-  scan-shift-dmac_top four-state four-state-netlist flat-timing sram-view-timing views
-GRADE_CHECKS := bench floorplan-check floorplan-check-top floorplan-check-final spares-bad drop-in scan-shift-dmac_tile \
-  scan-shift-dmac_top four-state-netlist flat-timing port-timing sram-view-timing cells-dmac_tile-final cells-dmac_top-final \
-  equiv-dmac_tile views
-GRADE22_CHECKS := eco22-bench eco22-start-bad eco22-map-check cells-eco22 floorplan-check-final eco22-spares-bad \
-  scan-shift-dmac_top four-state-netlist flat-timing port-timing
-CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final EQUIV_STAGE=final
-
-# $(1) configuration. Runs in the background, its log under build/signoff.
-signoff_background = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1 &
-
-.PHONY: signoff
-signoff:
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) sram-views cells-dmac_tile-final
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract eco-dmac_tile
-	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(call signoff_background,dmac_tile_eco) tile_eco=$$!; \
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final eco-dmac_top || status=1; \
-	wait $$tile_eco || status=1; cat $(BUILD)/signoff/dmac_tile_eco.log; \
-	$(call signoff_background,dmac_top_eco) top_eco=$$!; \
-	$(GRADE_MAKE) dmac_tile-abstract || status=1; \
-	$(call signoff_background,dmac_tile_1200) tile_grade=$$!; \
-	$(GRADE_MAKE) dmac_top-final || status=1; \
-	$(GRADE_MAKE) eco22-dmac_top || status=1; \
-	wait $$tile_grade || status=1; cat $(BUILD)/signoff/dmac_tile_1200.log; \
-	$(call signoff_background,dmac_top_1200) top_grade=$$!; \
-	for check in $(PROJECT_CHECKS); do $(CHECK_MAKE) LAYOUT=$(ECO) $$check || status=1; done; \
-	wait $$top_eco || status=1; cat $(BUILD)/signoff/dmac_top_eco.log; \
-	$(call signoff_background,dmac_top_1200_eco) top_eco22=$$!; \
-	for check in $(GRADE_CHECKS); do $(CHECK_MAKE) grade-$$check || status=1; done; \
-	for check in $(GRADE22_CHECKS); do $(CHECK_MAKE) grade22-$$check || status=1; done; \
-	wait $$top_grade || status=1; cat $(BUILD)/signoff/dmac_top_1200.log; \
-	wait $$top_eco22 || status=1; cat $(BUILD)/signoff/dmac_top_1200_eco.log; \
-	exit $$status
-
-# RELEASE
-# The release bars on both levels of release 1.1 and of the grade, and on
-# release 2.2's top, after make signoff in the same checkout. Each run writes
-# to a folder of its own, so the tops' runs still read the tiles' sign-off
-# runs under build/signoff.
-RELEASE := $(BUILD)/release
-RELEASE_CONFIGS := dmac_tile_eco dmac_top_eco dmac_tile_1200 dmac_top_1200 dmac_top_1200_eco
-
-# $(1) configuration
-release_run = $(SIGNOFF) run signoff/$(1).toml --release -j 3 --out $(RELEASE)/$(1) > $(RELEASE)/$(1).log 2>&1
-
-# At most two tops run at a time: in R38's first try three tops at once ran
-# out of memory. The tiles and the grade's top run in the background, and
-# release 1.1's top and then release 2.2's in the foreground.
-.PHONY: release
-release:
-	@mkdir -p $(RELEASE); status=0; \
-	for config in dmac_tile_eco dmac_tile_1200 dmac_top_1200; do \
-	  $(call release_run,$$config) & jobs="$$jobs $$!"; \
-	done; \
-	$(call release_run,dmac_top_eco) || status=1; \
-	$(call release_run,dmac_top_1200_eco) || status=1; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	tail -n 2 $(RELEASE_CONFIGS:%=$(RELEASE)/%.log); \
 	exit $$status
 
 .PHONY: floorplan-bad
@@ -1138,19 +507,129 @@ floorplan-bad-top: $(LAYOUT)/dmac_top/final/done $(LAYOUT)/dmac_tile/abstract/do
 	LAYOUT=$(LAYOUT) LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" \
 	  sh tests/cases/floorplan_bad/run.sh dmac_top
 
+# Faults in copies of the tile's placed database, each of which must fail
+# the spare cells' check that its case names
+.PHONY: spares-bad
+spares-bad: dmac_tile-place
+	LAYOUT_TOOL="$(PIN) $(PNR) $(PNR_FLAGS)" sh tests/cases/spares_bad/run.sh \
+	  $(BUILD)/dmac_tile/place/place.odb $(BUILD)/dmac_tile $(BUILD)/tests/spares_bad
+
+# DROP-IN
+# The tile's abstract must equal the released tile's in size, pins and
+# obstructions, so that it fits the released top. The released abstract is
+# release 1.1's, as R39 rebuilt it from that release's commit.
+RELEASED_TILE_LEF := tests/released/dmac_tile.lef
+
+.PHONY: drop-in
+drop-in: $(BUILD)/dmac_tile/abstract/done
+	python3 scripts/compare_abstract.py $(RELEASED_TILE_LEF) $(BUILD)/dmac_tile/abstract/dmac_tile.lef
+
+# The comparison must refuse a copy of the tile's abstract with one pin
+# moved 0.96 um along the edge.
+ABSTRACT_BAD_PIN := bc_a_col[0]
+
+.PHONY: drop-in-bad
+drop-in-bad:
+	@folder=$(BUILD)/tests/drop_in_bad; rm -rf $$folder; mkdir -p $$folder; \
+	awk -v pin='$(ABSTRACT_BAD_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" { $$2 -= 0.96; $$4 -= 0.96; moved = 1 } { print } END { exit !moved }' \
+	  $(RELEASED_TILE_LEF) > $$folder/dmac_tile.lef || \
+	  { echo "FAIL abstract: no pin $(ABSTRACT_BAD_PIN) to move"; exit 1; }; \
+	if python3 scripts/compare_abstract.py $(RELEASED_TILE_LEF) $$folder/dmac_tile.lef > $$folder/compare.log 2>&1; then \
+	  echo "FAIL abstract: the copy with $(ABSTRACT_BAD_PIN) moved passed the comparison"; exit 1; \
+	elif grep -qF 'differs: pin $(ABSTRACT_BAD_PIN):' $$folder/compare.log; then \
+	  cat $$folder/compare.log; echo "PASS abstract: the comparison refused $(ABSTRACT_BAD_PIN) moved"; \
+	else \
+	  cat $$folder/compare.log; echo "FAIL abstract: the comparison did not name $(ABSTRACT_BAD_PIN)"; exit 1; \
+	fi
+
+# The tile's pins, each on its released layer and place, from the released abstract
+.PHONY: pin-template
+pin-template:
+	python3 scripts/pin_template.py $(RELEASED_TILE_LEF) --macro dmac_tile --out flow/dmac_tile/pins.tcl
+
+# THE TOP'S OWN LOGIC
+# The top's power less that of its tiles and SRAMs, against release 1.1's
+# (R14: 163.648 mW less 155.777 mW of tiles and SRAMs). It must be at most
+# OWN_LOGIC_SHARE of that.
+OWN_LOGIC_R14_MW := 7.871
+OWN_LOGIC_SHARE := 0.85
+own_logic = python3 scripts/own_logic_power.py --top $(1) --tile $(2) --tiles 4 \
+  --reference-mw $(OWN_LOGIC_R14_MW) --share $(OWN_LOGIC_SHARE)
+
+.PHONY: own-logic-power
+own-logic-power:
+	@$(call own_logic,$(BUILD)/signoff/dmac_top_lp/report.json,$(BUILD)/signoff/dmac_tile_lp/report.json) \
+	  | tee $(BUILD)/signoff/own_logic_power.txt
+
+# A top report whose power is 1.2 mW over the bar must fail.
+.PHONY: own-logic-power-bad
+own-logic-power-bad:
+	@status=0; output=$$($(call own_logic,tests/cases/own_logic_bad/dmac_top.json,tests/cases/own_logic_bad/dmac_tile.json)) \
+	  || status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL own logic' <<< "$$output"; then \
+	  echo "FAIL the check passed a top above its bar"; exit 1; fi; \
+	echo "PASS the check refuses a top above its bar"
+
+# RELEASE 3.0
+# Both levels from the RTL to GDS, then the sign-off command at each level
+# and the project's own checks on the final layouts. The tile's sign-off run
+# goes in the background beside the top's flow, and the top's beside the
+# checks. Every make call gets the same thread count, because the stages'
+# results and hashes depend on it.
+SIGNOFF_THREADS := 8
+SIGNOFF_JOBS := 5
+PROJECT_CHECKS := cases-check cases-check-bad readout-unit readout-unit-bad floorplan-check \
+  floorplan-check-top floorplan-check-final floorplan-bad-top spares-bad drop-in drop-in-bad scan-shift-dmac_tile \
+  scan-shift-dmac_top four-state four-state-netlist flat-timing port-timing sram-view-timing \
+  cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
+CHECK_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) FOUR_STATE_STAGE=final SCAN_STAGE=final EQUIV_STAGE=final
+
+# $(1) configuration. Runs in the background, its log under build/signoff.
+signoff_background = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1 &
+
+.PHONY: signoff
+signoff:
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) sram-views cases cells-dmac_tile-final
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) dmac_tile-abstract
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(call signoff_background,dmac_tile_lp) tile=$$!; \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) TILE_VIEW=abstract cells-dmac_top-final || status=1; \
+	wait $$tile || status=1; cat $(BUILD)/signoff/dmac_tile_lp.log; \
+	$(call signoff_background,dmac_top_lp) top=$$!; \
+	for check in $(PROJECT_CHECKS) own-logic-power-bad; do $(CHECK_MAKE) $$check || status=1; done; \
+	wait $$top || status=1; cat $(BUILD)/signoff/dmac_top_lp.log; \
+	$(CHECK_MAKE) own-logic-power || status=1; \
+	exit $$status
+
+# RELEASE
+# The release bars at both levels after make signoff in the same checkout.
+# Each run writes to a folder of its own, so the top's run still reads the
+# tile's sign-off run under build/signoff.
+RELEASE := $(BUILD)/release
+
+# $(1) configuration
+release_run = $(SIGNOFF) run signoff/$(1).toml --release -j 3 --out $(RELEASE)/$(1) > $(RELEASE)/$(1).log 2>&1
+
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE); status=0; \
+	$(call release_run,dmac_tile_lp) & tile=$$!; \
+	$(call release_run,dmac_top_lp) || status=1; \
+	wait $$tile || status=1; \
+	tail -n 2 $(SIGNOFF_CONFIGS:%=$(RELEASE)/%.log); \
+	exit $$status
+
 # CI
 # Steps run in order. A step whose prerequisite step failed is counted as failed without running.
-CI_STEPS := bench-dmac_top bench-dmac_tile bench-dmac_top_eco bench-dmac_tile_eco eco-rounding-bad \
-  eco-readout-unit eco-readout-unit-bad cells-bad dmac_tile-place cells-dmac_tile-place \
-  equiv-dmac_tile early-dmac_tile dmac_top-synth cells-dmac_top-synth early-dmac_top floorplan-check \
-  floorplan-bad scan-shift-dmac_tile scan-shift-bad four-state four-state-bad \
-  design-dmac_tile_1200 design-dmac_top_1200 grade-bench grade-dmac_tile-place grade-early-dmac_tile \
-  grade-floorplan-check grade-spares-bad bench-dmac_top_1200_eco eco22-bench
+CI_STEPS := bench-dmac_top_lp bench-dmac_tile_lp cases-check cases-check-bad readout-unit readout-unit-bad \
+  own-logic-power-bad drop-in-bad cells-bad dmac_tile-place cells-dmac_tile-place equiv-dmac_tile \
+  early-dmac_tile floorplan-check floorplan-bad spares-bad scan-shift-dmac_tile scan-shift-bad four-state \
+  four-state-bad dmac_top-synth cells-dmac_top-synth early-dmac_top
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
-  early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place \
-  floorplan-bad:dmac_tile-place scan-shift-dmac_tile:dmac_tile-place scan-shift-bad:dmac_tile-place \
-  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth grade-early-dmac_tile:grade-dmac_tile-place \
-  grade-floorplan-check:grade-dmac_tile-place grade-spares-bad:grade-dmac_tile-place
+  early-dmac_tile:dmac_tile-place floorplan-check:dmac_tile-place floorplan-bad:dmac_tile-place \
+  spares-bad:dmac_tile-place scan-shift-dmac_tile:dmac_tile-place scan-shift-bad:dmac_tile-place \
+  cells-dmac_top-synth:dmac_top-synth early-dmac_top:dmac_top-synth
 
 .PHONY: ci
 ci:
@@ -1274,8 +753,6 @@ FOUR_STATE_STAGE ?= synth
 FOUR_STATE_BUILD ?= $(BUILD)/four_state
 
 # The RTL of the release whose layout is checked
-FOUR_STATE_RTL := $(if $(filter $(ECO),$(LAYOUT)),$(dmac_top_ECO_RTL),$(dmac_top_RTL))
-FOUR_STATE_RTL_DONE := $(if $(filter $(ECO),$(LAYOUT)),$(ECO_SOURCE)/done)
 
 # $(1) level. Final netlists come from the checked layout.
 four_state_stage = $(if $(filter final,$(FOUR_STATE_STAGE)),$(LAYOUT)/$(1)/final,$(BUILD)/$(1)/$(FOUR_STATE_STAGE))
@@ -1288,9 +765,9 @@ four_state = rm -rf $(2) && mkdir -p $(2) && \
   grep '^FOUR STATE' $(2)/sim.log && grep -q '^FOUR STATE PASS' $(2)/sim.log
 
 .PHONY: four-state
-four-state: $(FOUR_STATE_RTL_DONE)
+four-state:
 	@echo "four-state reset of dmac_top, RTL"
-	@$(call four_state,$(FOUR_STATE_MODELS) $(FOUR_STATE_RTL),$(BUILD)/four_state/rtl)
+	@$(call four_state,$(FOUR_STATE_MODELS) $(dmac_top_RTL),$(BUILD)/four_state/rtl)
 
 # The same bench on the netlists of both levels
 .PHONY: four-state-netlist

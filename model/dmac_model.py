@@ -39,6 +39,8 @@ def word_of(values):
 def requantize(acc, shift):
     if acc & (1 << (ACC_BITS - 1)):
         return 0
+    if shift:
+        acc += 1 << (shift - 1)  # round half up
     return min(acc >> shift, 127)
 
 
@@ -149,8 +151,10 @@ class DmacModel:
     # DATA PATH
 
     def _data(self, data):
-        index = self.index % FRAME_BEATS
+        index = self.index
         self.index += 1
+        if index >= FRAME_BEATS:
+            return  # tail of an overlong frame
         channel = index >> 5
         first = 8 * (index & 0x1F)
         threshold = self.thresholds[channel]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -7,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dmac_model import (CHANNELS, COLUMNS, FRAME_BEATS, OP_BASE, OP_CLEAR, OP_READOUT, OP_THRESHOLD, OP_WEIGHT,
-                        READOUT_BEATS, TILES, DmacModel, issue_rate, word_of)
+                        POSITIONS, READOUT_BEATS, TILES, DmacModel, issue_rate, word_of)
 
 # BENCH OPERATIONS
 # Each stimulus word holds the operation in bits 103:96, its argument in 95:64 and the beat in 63:0.
@@ -260,17 +261,30 @@ class Script:
         return self.rng.choice(choices) if choices else last
 
     def data_beat(self, index, lanes, user=0, last=0, gap=0):
+        # A tail beat survives or not against the values that release 2.1 would compare it with.
         index %= FRAME_BEATS
         channel = index >> 5
         values = [self.value(channel, 8 * (index & 0x1F) + lane, lane in lanes) for lane in range(8)]
         self.beat(word_of(values), user, last, gap)
 
-    def frame(self, beats, lanes=None, gap=None, mid_user=False):
-        """A data frame of the given length. lanes(index) gives the surviving lanes of each beat."""
+    def stored_beat(self, index, user=0, last=0, gap=0):
+        """A data beat that sends the stored values again, so that no lane survives."""
+        channel = index >> 5
+        first = 8 * (index & 0x1F)
+        self.beat(word_of(self.model.store[channel][first:first + 8]), user, last, gap)
+
+    def frame(self, beats, lanes=None, gap=None, mid_user=False, repeat=0):
+        """A data frame of the given length. lanes(index) gives the surviving lanes of each beat.
+
+        The first repeat beats send the stored values again.
+        """
         lanes = lanes or (lambda index: self.rng.sample(range(8), self.rng.randint(4, 8)))
         for index in range(beats):
             user = int(mid_user and index > 0 and self.rng.random() < 0.1)
-            self.data_beat(index, set(lanes(index)), user, int(index == beats - 1), gap(index) if gap else 0)
+            if index < repeat:
+                self.stored_beat(index, user, int(index == beats - 1), gap(index) if gap else 0)
+            else:
+                self.data_beat(index, set(lanes(index)), user, int(index == beats - 1), gap(index) if gap else 0)
 
     def random_frame(self, beats, gap=None):
         for index in range(beats):
@@ -304,6 +318,9 @@ class Script:
         with open(folder / "counts.hex", "w") as out:
             out.write(note)
             out.writelines(f"{value:08x}\n" for value in counts)
+        with open(folder / "core_period.hex", "w") as out:
+            out.write(note)
+            out.write(f"{round(CORE_PERIOD_NS * 1000):08x}\n")
         return self.cycles
 
 
@@ -403,6 +420,107 @@ def readout_stall(script):
     script.end()
 
 
+# An accumulator is the weights times the last values sent, summed over the 32
+# channels, so no stream takes it beyond 2^19 (every term -128 times -128).
+# The fine weights reach every value from -516,487 to 520,447 in all lanes
+# alike, and their least, -519,049, with every activation at 127. The coarse
+# weights reach only multiples of 128, but 2^19 among them.
+ROUNDING_FINE = [-128] * 30 + [-127, -120]
+ROUNDING_COARSE = [-128] * 32
+ROUNDING_LARGEST = 520447
+ROUNDING_SMALLEST = -519049
+
+
+def rounding(script, end=True):
+    rng = script.rng
+    coarse_targets = [1 << 19] * 64 + [(1 << 19) - 128] * 16
+    coarse_targets += [(1 << 18) - 128, 1 << 18, (1 << 18) + 128, 0, -128, -128 * 127 * CHANNELS]
+    phases = (
+        (0, ROUNDING_FINE, rounding_targets(rng), range(0, 20)),
+        (CHANNELS, ROUNDING_COARSE, coarse_targets, range(20, 32)),
+    )
+    for tile in range(TILES):
+        columns = [[weight] * 8 for weights in (ROUNDING_FINE, ROUNDING_COARSE) for weight in weights]
+        script.weight_write(tile, 0, columns)
+    script.threshold_write([0] * CHANNELS)
+
+    for base, weights, targets, shifts in phases:
+        script.base_write(base)
+        positions = rng.sample(range(POSITIONS), len(targets))
+        activations = [[rng.randrange(-128, 128) for _ in range(POSITIONS)] for _ in range(CHANNELS)]
+        sums = special_sums(weights)
+        for position, target in zip(positions, targets):
+            for channel, value in enumerate(rounding_activations(rng, weights, sums, target)):
+                activations[channel][position] = value
+        for index in range(FRAME_BEATS):
+            first = 8 * (index & 0x1F)
+            values = activations[index >> 5][first:first + 8]
+            script.beat(word_of(values), 0, int(index == FRAME_BEATS - 1))
+        for position, target in zip(positions, targets):
+            for tile in range(TILES):
+                for lane in range(8):
+                    if script.model.accumulator(tile, lane, position) != target:
+                        raise RuntimeError(f"rounding: position {position} of tile {tile} lane {lane} misses {target}")
+        for shift in shifts:
+            script.readout(shift)
+    if end:
+        script.end()
+
+
+def rounding_targets(rng):
+    """Accumulators just below, at and just above the rounding points and the saturation edge of each shift."""
+    targets = {0, 1, 2, 126, 127, 128, -1, -2, -128, -129, -(1 << 18), ROUNDING_SMALLEST, ROUNDING_LARGEST}
+    for shift in range(1, 20):
+        step = 1 << shift
+        half = step >> 1
+        largest = (ROUNDING_LARGEST - half - 1) // step
+        if largest >= 127:
+            steps = {0, rng.randint(2, 124), 126, 127}
+        else:
+            steps = {k for k in (0, 1, rng.randint(0, largest), largest) if k <= largest}
+        for k in steps:
+            targets.update({k * step + half - 1, k * step + half, k * step + half + 1})
+    assert len(targets) <= POSITIONS
+    return sorted(targets)
+
+
+def special_sums(weights):
+    """What the channels whose weight is not -128 can add, by residue modulo 128."""
+    channels = [channel for channel, weight in enumerate(weights) if weight != -128]
+    sums = {}
+    for values in itertools.product(range(-128, 128), repeat=len(channels)):
+        total = sum(weights[channel] * value for channel, value in zip(channels, values))
+        sums.setdefault(total % 128, []).append((total, dict(zip(channels, values))))
+    return sums
+
+
+def rounding_activations(rng, weights, sums, target):
+    """The 32 activations of a position, by channel, whose sum weighted by weights is target."""
+    others = weights.count(-128)
+    choices = []
+    for total, special in sums.get(target % 128, []):
+        rest = (total - target) // 128
+        if -128 * others <= rest <= 127 * others:
+            choices.append((rest, special))
+    if not choices:
+        raise RuntimeError(f"rounding: no activations give {target}")
+    rest, special = rng.choice(choices)
+    values = iter(spread(rng, rest, others))
+    return [special[channel] if channel in special else next(values) for channel in range(CHANNELS)]
+
+
+def spread(rng, total, count):
+    """A list of count activations that add up to total."""
+    values = [total // count + int(index < total % count) for index in range(count)]
+    for _ in range(4 * count):
+        up, down = rng.randrange(count), rng.randrange(count)
+        move = rng.randint(0, min(127 - values[up], values[down] + 128))
+        values[up] += move
+        values[down] -= move
+    rng.shuffle(values)
+    return values
+
+
 def short_frames(script):
     rng = script.rng
     thresholds = [rng.randrange(0, 3) for _ in range(CHANNELS)]
@@ -420,6 +538,7 @@ def short_frames(script):
     for number in range(48):
         script.frame(rng.choice([1, 1, 2, 33]), lambda index: rng.choice(subsets[:4]),
                      gap=lambda index: rng.choice([0, 0, 0, 1, 3]))
+    # Beats 1,024 to 1,029 of this frame are a dropped tail.
     script.frame(FRAME_BEATS + 6, lambda index: rng.choice(subsets))
     script.frame(1, lambda index: [0])
     script.readout(script.fitting_shift())
@@ -737,6 +856,106 @@ def reset_packet_cut(script):
     script.end()
 
 
+def overlong(script):
+    rng = script.rng
+    every = range(8)
+    some = lambda index: rng.sample(range(8), rng.randint(2, 6))
+    ends = lambda index: every if index >= FRAME_BEATS - 8 else some(index)
+    script.setup(base=7)
+
+    # 1,024 beats, tlast on beat 1,023, and a frame straight after
+    script.frame(FRAME_BEATS, ends)
+    script.frame(40, some)
+    script.readout(script.fitting_shift())
+
+    # 1,025 beats, tlast on beat 1,024, and a readout straight after
+    script.frame(FRAME_BEATS + 1, ends)
+    script.readout(script.fitting_shift())
+
+    # Each frame that repeats the stored values shows a tail that changed
+    # them. It follows the readout, because release 2.1's wrapped beats and
+    # the repeat give deltas that cancel.
+    script.frame(40, some, repeat=1)
+
+    # tail beats with tuser and a header's opcode, the first after a pause
+    readout_header = OP_READOUT | (2 << 8) | script.junk(~0x1FFF)
+    overlong_frame(script, FRAME_BEATS + 2, ends, {FRAME_BEATS: readout_header}, pause=40)
+    script.readout(script.fitting_shift())
+    script.frame(40, some, repeat=2)
+
+    # tlast on beat 1,056, which release 2.1 takes as channel 1
+    overlong_frame(script, FRAME_BEATS + 33, ends, {FRAME_BEATS + 16: OP_CLEAR | script.junk(~0xFF)})
+    script.readout(script.fitting_shift())
+    script.frame(64, some, repeat=33)
+
+    # threshold write straight after a tail
+    script.frame(FRAME_BEATS + 76, ends)
+    script.threshold_write([rng.randrange(40, 90) for _ in range(CHANNELS)])
+    script.frame(FRAME_BEATS // 2, some)
+    script.readout(script.fitting_shift())
+
+    # past beat 2,047
+    base_header = OP_BASE | (90 << 8) | script.junk(~0xFFFF)
+    overlong_frame(script, 2 * FRAME_BEATS + 52, ends, {2 * FRAME_BEATS: base_header})
+    script.readout(script.fitting_shift())
+    script.frame(FRAME_BEATS, repeat=FRAME_BEATS)
+
+    # Stream reset inside a tail. It falls once the input FIFO holds tail
+    # beats alone, and the source abandons the rest of the frame.
+    beats = FRAME_BEATS + 96
+    for index in range(FRAME_BEATS + 33):
+        script.data_beat(index, ends(index))
+    script.reset(STREAM, delay=CUT_DELAY, phase_ps=rng.randrange(50, 850), exact=True)
+    for index in range(FRAME_BEATS + 33, beats):
+        script.op(BEAT, int(index == beats - 1) << 1, rng.getrandbits(64))
+    script.model.stream_reset()
+    script.wait_reset()
+    script.readout(script.fitting_shift())
+    script.frame(64, some, repeat=33)
+    script.readout(script.fitting_shift())
+
+    # Core reset inside a tail. The clear wipes every beat of the frame that
+    # was taken, and the parser drops the rest of it, so the state is exact.
+    beats = FRAME_BEATS + 128
+    for index in range(beats):
+        script.data_beat(index, ends(index), last=int(index == beats - 1))
+        if index == FRAME_BEATS + 32:
+            script.reset(CORE, delay=4, phase_ps=rng.randrange(50, 850), exact=True)
+    script.wait_reset()
+    script.model.core_reset()
+    init_again(script)
+    script.frame(FRAME_BEATS // 4)
+    script.readout(script.fitting_shift())
+
+    # normal frames
+    script.frame(FRAME_BEATS)
+    script.frame(300)
+    script.readout(script.fitting_shift())
+    script.end()
+
+
+def rounding_overlong(script):
+    """The runs rounding and overlong as one case, each part from its own seed, for a bench of twelve runs.
+
+    The overlong part needs no reset first, because its setup writes weights, thresholds and base, and the base
+    write runs the clear.
+    """
+    rounding(script, end=False)
+    script.rng = random.Random(RUNS["overlong"][1])
+    overlong(script)
+
+
+def overlong_frame(script, beats, lanes, headers, pause=0):
+    """A data frame of more than 1,024 beats. The beats that headers names carry tuser and that header word."""
+    for index in range(beats):
+        last = int(index == beats - 1)
+        gap = pause if index == FRAME_BEATS else 0
+        if index in headers:
+            script.beat(headers[index], 1, last, gap)
+        else:
+            script.data_beat(index, lanes(index), 0, last, gap)
+
+
 RUNS = {
     "workload": (workload, 1),
     "peak": (peak, 2),
@@ -749,13 +968,23 @@ RUNS = {
     "reset_random": (reset_start, 9),
     "reset_ones": (reset_start, 10),
     "reset_packet_cut": (reset_packet_cut, 11),
+    "rounding": (rounding, 12),
+    "overlong": (overlong, 13),
+    "rounding_overlong": (rounding_overlong, 12),
 }
 
 
 def main():
+    global CASES, CORE_PERIOD_NS
     parser = argparse.ArgumentParser(description="Write the bench's stimulus and expected readouts to tests/cases.")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
-    for name in parser.parse_args().runs:
+    parser.add_argument("--core-period-ns", type=float, default=CORE_PERIOD_NS,
+                        help="core clock period of the runs, which sets each time-out and the least figure of short_frames")
+    parser.add_argument("--out", type=Path, default=CASES, help="cases folder, one for each core period")
+    args = parser.parse_args()
+    CORE_PERIOD_NS = args.core_period_ns
+    CASES = args.out.resolve()
+    for name in args.runs:
         build, seed = RUNS[name]
         script = Script(name, seed)
         build(script)

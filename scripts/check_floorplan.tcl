@@ -184,8 +184,7 @@ if {$stage eq "place"} {
     set detail [format "%d netlist instances, %.1f um2 over a core of %.1f um2: %.3f at the start, %.3f placed" \
       $counted $area $core_area $start [expr {$placed / $core_area}]]
     if {$level eq "dmac_tile" && [info exists fixed_core_sites]} {
-      # A speed grade keeps the released core, so its starting utilization
-      # is only reported.
+      # A tile that keeps the released core only reports its starting utilization
       lassign $fixed_core_sites sites rows
       set width [expr {$sites * 0.054}]
       set height [expr {$rows * 0.27}]

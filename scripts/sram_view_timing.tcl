@@ -26,11 +26,7 @@ read_verilog $build/final/final.v
 link_design $level
 read_spef $build/final/$corner.spef
 set ::clock_tree_built 1
-set constraints_dir constraints/$level
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-  set constraints_dir constraints/${level}_$::env(GRADE)
-}
-read_sdc $constraints_dir/func.sdc
+read_sdc constraints/$level/func.sdc
 
 # PATHS THROUGH THE SRAMS
 set macros [get_cells -filter "ref_name =~ fake*" *]

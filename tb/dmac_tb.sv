@@ -18,7 +18,7 @@ module dmac_tb;
   localparam int OP_TEST_MODE = 8'h0B;
 
   localparam int STIMULUS_WORDS = 16384;
-  localparam int EXPECTED_WORDS = 24 * 1024;
+  localparam int EXPECTED_WORDS = 48 * 1024;
   localparam int READOUT_BEATS = 1024;
   localparam int ISP_OFFSET_PS = 137;  // odd phase against the core clock
   localparam int CLEAR_CYCLES = 128;
@@ -75,6 +75,7 @@ module dmac_tb;
   logic [103:0] stimulus [0:STIMULUS_WORDS-1];
   logic [63:0]  expected [0:EXPECTED_WORDS-1];
   logic [31:0]  counts [0:7];
+  logic [31:0]  case_period [0:0];  // core period of the case set, in ps
 
   string  test_name = "";
   int     seed = 1;
@@ -123,6 +124,7 @@ module dmac_tb;
   // SET-UP
   initial begin
     string folder;
+    string cases;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     void'($value$plusargs("seed=%d", seed));
@@ -130,10 +132,15 @@ module dmac_tb;
     core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     core_high_ps = core_period_ps / 2;
     void'($urandom(seed));
-    folder = {"tests/cases/", test_name, "/"};
+    // A core clock other than 909 ps reads the cases written for its period.
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "build/eco/source/tests/cases";
+    folder = {cases, "/", test_name, "/"};
     for (int i = 0; i < 8; i++)
       counts[i] = 32'd0;
     $readmemh({folder, "counts.hex"}, counts);
+    case_period[0] = 32'd0;
+    $readmemh({folder, "core_period.hex"}, case_period);
     stimulus_count = counts[0];
     expected_count = counts[1];
     window_updates = counts[2];
@@ -147,6 +154,11 @@ module dmac_tb;
     if (test_name == "" || stimulus_count == 0 || stimulus_count > STIMULUS_WORDS
         || expected_count * READOUT_BEATS > EXPECTED_WORDS) begin
       fail($sformatf("no usable case for +test=%s", test_name));
+    end else if (case_period[0] == 32'd0) begin
+      fail($sformatf("the cases in %s record no core period", folder));
+    end else if (case_period[0] != 32'(core_period_ps)) begin
+      // A case set's time-outs and least figures hold at its own core period only.
+      fail($sformatf("cases written for a core period of %0d ps, run at %0d ps", case_period[0], core_period_ps));
     end else begin
       $readmemh({folder, "stimulus.hex"}, stimulus, 0, stimulus_count - 1);
       if (expected_count > 0)

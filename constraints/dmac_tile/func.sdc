@@ -1,9 +1,6 @@
 # CLOCKS
-# The core period in ps: 909 (1.1 GHz) for releases 1.0 and 1.1. A speed
-# grade's constraints set core_period and then read this file.
-if {![info exists core_period]} {
-  set core_period 909
-}
+# Core period in ps (1.1 GHz)
+set core_period 909
 create_clock -name clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]

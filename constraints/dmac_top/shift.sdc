@@ -1,10 +1,6 @@
 # CLOCKS
-# The functional core period in ps bounds the crossings: 909 (1.1 GHz) for
-# releases 1.0 and 1.1. A speed grade's constraints set core_period and then
-# read this file.
-if {![info exists core_period]} {
-  set core_period 909
-}
+# The functional core period in ps bounds the crossings
+set core_period 909
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name isp_clk -period 10000 [get_ports isp_clk]
 

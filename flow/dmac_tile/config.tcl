@@ -5,6 +5,9 @@ set macro_masters {fakeregfile_64x64 fakeram_256x64}
 set core_utilization 0.52
 set core_aspect 0.89
 set core_margin 1.08
+# The released core, 2,498 sites by 354 rows inside the 1.08 um margin
+# (137.05 x 97.74 um), so that the tile drops into the released top
+set fixed_core_sites {2498 354}
 set macro_halo 1.0
 set sram_spacing 0.1
 set row_min_width 14.0
@@ -18,6 +21,9 @@ set port_clearance 8.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_spacing 0.192
+# The released tile's pins, each on its released layer and place
+# (make pin-template writes the file from the released abstract)
+set pin_template flow/dmac_tile/pins.tcl
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -40,16 +46,34 @@ set grid_connects {
   {M2 M5} {}
   {M5 M6} {}
 }
+# The core's straps stop at the weight SRAMs' halo, so the VDD rail of the row
+# beneath them reaches the straps only at its ends, 37.8 um apart. At 833 ps
+# the clock tree's root landed in its middle and read the tile's worst drop
+# (0.83% of VDD in R21). Stretches longer than this get a placement blockage.
+set rail_feed_span 25.0
 
 # SCAN
 set scan_chains {0 clk 1 clk}
 set sync_first_stage {(^|[./])meta\M}
+# Every scan flop in LVT: the launching flop's clock to output and the
+# capturing flop's setup are on every register path.
+set scan_flop_vt L
 
 # PLACEMENT
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
 set place_pad 1
+
+# SPARE CELLS
+# Clusters of spare cells for a metal-only fix (flow/scripts/spares.tcl):
+# every row site within 25 um of a cluster, none in the band along the pin
+# edge that the floor plan keeps for the port logic. The weight SRAMs stand
+# right under that band, so a site in the band over their middle lies
+# 25.9 um from the nearest place outside it: the band's sites get 26.5 um.
+set spare_reach 25.0
+set spare_pin_band $port_clearance
+set spare_band_reach 26.5
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

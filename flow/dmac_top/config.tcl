@@ -79,9 +79,26 @@ set clock_max_slew 60
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_trials 6
 
+# PORT BUFFERS
+# In R23 setup repair at placement took out the buffer of m_axis_tready.
+set keep_input_buffers 1
+
+# SPARE CELLS
+# Clusters of spare cells for a metal-only fix (flow/scripts/spares.tcl):
+# every row site within 25 um of a cluster, the channels between the tiles
+# excepted and kept free of clusters.
+set spare_reach 25.0
+set spare_channel_width $tile_channel
+
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+# The repair stages read flow/dmac_top/repair.sdc after the constraints
+# (the sign-off reads the constraints alone): the output stream's budget
+# less the margin that the tree stage measures between the flat and the
+# top's own clock reference (output_margin_clock).
+set repair_sdc_file flow/dmac_top/repair.sdc
+set output_margin_clock clk
 
 # ROUTING
 # The top uses a tenth of its tracks, but the channel between u_tile0 and

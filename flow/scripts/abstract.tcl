@@ -28,8 +28,8 @@ source flow/scripts/read_views.tcl
 if {$abstract_source in {cts route final}} {
   set ::clock_tree_built 1
 }
-# A grade's constraints read the level's own files, which are written into
-# the copy in their place, so that no driver comes back with them.
+# Files that the constraints source are written into the copy in their
+# place, so that no driver comes back with them.
 proc sdc_lines_without_drivers {file} {
   set stream [open $file]
   set lines [split [read $stream] \n]

@@ -50,6 +50,7 @@ module dmac_tile_readout #(
   reg [24*LANES-1:0] row;
   reg [LANES-1:0]    negative_next;
   reg [23*LANES-1:0] shifted_next;
+  reg [22:0]         below_cut;
 
   always @* begin
     case (stage2_bank)
@@ -60,11 +61,21 @@ module dmac_tile_readout #(
     endcase
   end
 
-  // A negative lane gives 0, so only the 23 low bits are shifted.
+  // A negative lane gives 0, so only the 23 low bits are shifted. From a
+  // shift of 1 the shifted value fits in 22 bits, and bit 22 carries the
+  // rounding bit, the highest bit below the cut. A shift of 0 rounds
+  // nothing, so bit 22 of the lane moves into bit 21, which saturates alike.
   always @* begin
     for (j = 0; j < LANES; j = j + 1) begin
       negative_next[j] = row[24*j+23];
       shifted_next[23*j +: 23] = row[24*j +: 23] >> stage2_shift;
+      if (stage2_shift == 5'd0) begin
+        shifted_next[23*j+21] = row[24*j+21] | row[24*j+22];
+        shifted_next[23*j+22] = 1'b0;
+      end else begin
+        below_cut = row[24*j +: 23] >> (stage2_shift - 5'd1);
+        shifted_next[23*j+22] = below_cut[0];
+      end
     end
   end
 
@@ -98,17 +109,19 @@ module dmac_tile_readout #(
 
   reg [63:0] data_next;
   reg [22:0] value;
+  reg [7:0]  rounded;
 
   always @* begin
     data_next = 64'd0;
     for (j = 0; j < LANES; j = j + 1) begin
       value = stage3_shifted[23*j +: 23];
+      rounded = {1'b0, value[6:0]} + {7'd0, value[22]};
       if (stage3_negative[j])
         data_next[8*j +: 8] = 8'd0;
-      else if (|value[22:7])
+      else if (|value[21:7] || rounded[7])
         data_next[8*j +: 8] = 8'd127;
       else
-        data_next[8*j +: 8] = {1'b0, value[6:0]};
+        data_next[8*j +: 8] = rounded;
     end
   end
 

@@ -6,11 +6,6 @@ tool=${LAYOUT_TOOL:?the command line of the router}
 case_dir=tests/cases/spares_bad
 mkdir -p $out
 
-if [ -z "$GRADE" ]; then
-  echo "FAIL: GRADE is not set, and only the grade has spare cells"
-  exit 1
-fi
-
 # Each check that a fault must fail has to pass on the good database first.
 LEVEL=dmac_tile STAGE=place BUILD=$build ODB=$good \
   $tool scripts/check_floorplan.tcl < /dev/null > $out/good.log 2>&1

@@ -11,7 +11,10 @@ with four hardened tiles (`dmac_tile`), 66 SRAM macros in all, at
 1.1 GHz, and as a 1.2 GHz grade of the same function (release 2.0),
 which release 2.1 lays out again with spare cells in its base layers.
 Release 2.2 drops an overlong frame's tail, as a metal-only change on
-release 2.1's routed top made with those spares.
+release 2.1's routed top made with those spares. Release 3.0, which main
+carries, is release 2.2's function laid out anew at both levels at
+1.1 GHz with the logic's power on the workload cut by 15% against
+release 1.1.
 
 ![dmac_top after routing, run R11; release 1.1 keeps this layout](runs/img/dmac_top_final.png)
 
@@ -63,6 +66,29 @@ The cell-list script counts the final netlists by threshold voltage
 | --- | --- | --- | --- | --- | --- |
 | `dmac_tile` | 4,091 | 16,305 | 1,193 (5.5%) | 14 | 0 |
 | `dmac_top` | 1,891 | 19,759 | 1,781 (7.6%) | 14 | 0 |
+
+## Release 3.0, the 1.1 GHz part with its power recovered
+
+Release 3.0 is release 2.2's function (the rounding readout of 1.1 and
+the overlong frame dropped of 2.2) laid out anew at both levels at
+909 ps, with spare cells in the base layers as in release 2.1, and with
+the logic's power on the workload at most 85% of release 1.1's (R14):
+the tile at most 32.6 mW and the top at most 156.1 mW with four such
+tiles, the SRAMs counting at their stated power. The top's own logic is
+held to the same 85% by `make own-logic-power`. The sign-off
+configurations are `signoff/dmac_tile_lp.toml` and
+`signoff/dmac_top_lp.toml`.
+
+Release 3.0 is not signed off yet. Its state:
+
+- main's `rtl/`, `tb/` and `model/` carry release 2.2's function and bench
+  as plain files, equal to the sign-off's reference copy (`signoff lock`).
+  The bench's cases are written at build time by the bench's own
+  generator, and the workload's stimulus is compared with R14's byte for
+  byte (`make cases-check`).
+- The measurement of release 1.1's power by group and unit, the changes
+  and their gains, the cycle comparison with release 2.2 and the sign-off
+  runs are listed in `runs/runs.rst` as they are made.
 
 ## Release 2.2, an overlong frame dropped, metal only
 
@@ -225,6 +251,12 @@ shortened its wire from about 165 um to 20 um but cost flat setup
 
 ## Status
 
+After commit 1407af0, main carries release 3.0 (section Release 3.0
+below) and every earlier release builds from its own release commit
+(section Using the repository). The paragraphs and sections on
+releases 1.0 to 2.2 describe them as they were signed off at those
+commits, where "this checkout" is that release's own.
+
 Release 1.1 is built from commit 46b550c. Both levels give SIGNOFF PASS
 on their release 1.1 configurations in one `make signoff` from a clean
 checkout (R14), with the project's own checks passing on the final
@@ -386,17 +418,23 @@ Open points:
 
 ## Using the repository
 
-Releases 1.0, 1.1, 2.1 and 2.2 build from this checkout, and release 2.0
-from its own commit:
+main carries release 3.0's RTL, bench and model as plain files and builds
+release 3.0 alone. Every earlier release builds from its own release
+commit, in a checkout of that commit with a `build/` of its own (for
+example `git worktree add ../release-1.1 46b550c`):
 
-| release | commit | what it is | command | build folder | sign-off configurations |
-| --- | --- | --- | --- | --- | --- |
-| 1.0 | be3b243 | the RTL and flow as frozen, 1.1 GHz | `make dmac_tile-final dmac_top-final` | `build/dmac_tile`, `build/dmac_top` | `signoff/dmac_tile.toml`, `signoff/dmac_top.toml` |
-| 1.1 | 46b550c | rounding readout, an ECO on 1.0's layouts | `make eco` | `build/eco` | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
-| 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | in a checkout of fd8cd4d (`git worktree add ../release-2.0 fd8cd4d`, with a `build/` of its own): `make grade-dmac_top-final`, or `make signoff` for the whole run | `build/grade_1200` of that checkout | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` of that checkout |
-| 2.1 | 20f3937 | 2.0 laid out anew with spare cells in the base layers | `make grade-dmac_top-final` | `build/grade_1200` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
-| 2.2 | 10025c9 | 2.1 with an overlong frame dropped, metal only on 2.1's top, 2.1's tile | `make grade-eco22-dmac_top` (after 2.1's top) | `build/grade_1200_eco` (its `dmac_tile` a link to 2.1's) | `signoff/dmac_top_1200_eco.toml` |
+| release | commit | what it is | command in that checkout | sign-off configurations there |
+| --- | --- | --- | --- | --- |
+| 1.0 | be3b243 | the RTL and flow as frozen, 1.1 GHz | `make signoff` (both levels to GDS and their sign-off) | `signoff/dmac_tile.toml`, `signoff/dmac_top.toml` |
+| 1.1 | 46b550c | rounding readout, an ECO on 1.0's layouts | `make signoff` (1.0, then the ECO in `build/eco`) | `signoff/dmac_tile_eco.toml`, `signoff/dmac_top_eco.toml` |
+| 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | `make signoff`, or `make grade-dmac_top-final` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
+| 2.1 | 20f3937 | 2.0 laid out anew with spare cells in the base layers | `make signoff`, or `make grade-dmac_top-final` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
+| 2.2 | 10025c9 | 2.1 with an overlong frame dropped, metal only on 2.1's top, 2.1's tile | `make signoff`, or `make grade-eco22-dmac_top` after 2.1's top | `signoff/dmac_top_1200_eco.toml` |
+| 3.0 | main | 2.2's function with its power recovered, both levels laid out anew at 1.1 GHz | `make signoff` | `signoff/dmac_tile_lp.toml`, `signoff/dmac_top_lp.toml` |
 
+The locked patches of releases 1.1 and 2.2 stay in `eco/`, and the
+cycle comparison takes release 2.2's RTL from its release commit by git,
+so a checkout needs the history.
 
 The sign-off command `signoff`, installed on the build machine, is the
 project's sign-off and is needed to run the checks. The design tools, their
@@ -404,63 +442,36 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 
 - `make ci` is the test command, and `bash .ci/run` installs what it needs
   and runs it. It runs the sign-off's lock, design, bench, mutants and
-  coverage checks at both levels of releases 1.0 and 1.1, the lock and
-  design checks on the grade's configurations, the lock, design, bench,
-  mutants and coverage checks of release 2.2's top, the overlong run on
-  release 2.1's and 2.2's RTL with the case period check (`make
-  eco22-bench`), the grade's twelve bench
-  runs at 833 ps on the grade's case set with its three bad inputs
-  (`make grade-bench`), the run rounding on
-  release 1.0 (which must fail), the readout's unit bench on both
-  releases (which must fail on 1.0), the cell-list check and its bad case,
-  synthesis and placement of the tile, equivalence of the placed tile with
-  the RTL, the early sign-off of both levels and of the grade's placed
-  tile, the project's floorplan, scan shift and four-state checks with
-  their bad cases, and the floorplan check of the grade's placed tile with
-  its spare cells and their three faults (`make grade-spares-bad`).
-- `make dmac_tile-final` and `make dmac_top-final` build a level of
-  release 1.0 to GDS.
-- `make eco` applies the ECO of release 1.1 to release 1.0's databases,
-  into `build/eco`.
-- `make grade-dmac_tile-final`, `make grade-dmac_top-final` and any other
-  `make grade-TARGET` build the 1.2 GHz grade in `build/grade_1200`, with
-  the spare cells of release 2.1; `make grade-spare-pictures` draws each
-  level's placement with its spares.
-  `make grade-bench` runs the bench at 833 ps on the grade's cases and
-  shows it refusing three bad inputs, and `make grade-drop-in` compares the grade's tile abstract with release
-  1.0's. `make pin-template` writes the grade tile's pin file from release
-  1.0's abstract.
-- `make signoff` rebuilds release 1.0 from a clean checkout, applies the
-  ECO, builds the grade and release 2.2's top, runs the sign-off of
-  release 1.1 and of the grade at both levels and of release 2.2's top,
-  and runs the project's own checks on each set of final layouts (for
-  release 2.2 the overlong run and period check, the start's checksum
-  refusing an altered copy, the mapping written again, the cell list, the
-  floorplan check with the mapping and its two faults, scan shift,
-  four-state, flat and port timing, the views): the readout's unit bench and the abstract comparison with a
-  moved pin (release 1.1), the grade's bench at 833 ps and drop-in check,
-  floorplan (placed tile, both final layouts, top faults on release 1.1;
-  for the grade also the placed top and the spare cells' faults),
-  scan shift through every chain, four-state reset, flat timing, SRAM view
-  timing, the cell count by Vt, equivalence of the grade's final tile with
-  the RTL, the hand-off views, and the grade top's clock to output at its
-  stream ports (`make grade-port-timing`).
-- `make grade-eco22-dmac_top` builds release 2.2's top from release 2.1's:
-  the patched RTL's synthesis, the checksum of the start against R32, the
-  metal-only route and splice, and the final layout. `make eco22-bench`
-  runs the overlong run on both releases' RTL and the case period check,
-  `make grade22-CHECK` runs a project check on release 2.2's layout, and
-  `make eco22-pictures` draws the change.
-- `make release` runs the release bars on both levels of release 1.1 and
-  of the grade, and on release 2.2's top, after `make signoff`.
-- `make views` builds the hand-off views of release 1.1 (GDS, LEF,
-  Liberty at three corners, netlist, SPEF, SDC of each mode) into
-  `build/views/`; with `LAYOUT=build` they come from release 1.0, and
-  `make grade-views` builds the grade's into `build/grade_1200/views/`.
-  The project's checks take `LAYOUT` the same way.
+  coverage checks at both levels, the case generator with the workload's
+  stimulus compared with release 1.1's and a changed word refused, the
+  readout's unit bench (which must fail on release 1.0's readout), the
+  top's own logic power check on a bad report, the abstract comparison on a
+  moved pin, the cell-list check and its bad case, synthesis and placement
+  of the tile, equivalence of the placed tile with the RTL, the early
+  sign-off of both levels, the floorplan check with its faults and the
+  spare cells' faults, scan shift and four-state checks with their bad
+  cases, and synthesis of the top.
+- `make cases` writes the bench's cases into `build/cases` with the bench's
+  own generator, and `make cases-check` compares the workload's stimulus
+  with release 1.1's (R14).
+- `make dmac_tile-final` and `make dmac_top-final` build a level to GDS,
+  with `make LEVEL-STAGE` for each stage (synth, floorplan, place, cts,
+  route, final) and `make dmac_tile-abstract` for the tile's views.
+- `make signoff` builds both levels from a clean checkout, runs the
+  sign-off at both, and runs the project's own checks on the final
+  layouts: the cases, the readout's unit bench, the floorplan check on the
+  placed and final layouts with its faults, the spare cells' faults, the
+  tile's abstract against the released one, scan shift through every
+  chain, four-state reset, flat timing, the stream ports' timing, SRAM
+  view timing, the cell count by Vt, equivalence of the final tile with
+  the RTL, the hand-off views, and the top's own logic power.
+- `make release` runs the release bars at both levels after `make signoff`.
+- `make views` builds the hand-off views (GDS, LEF, Liberty at three
+  corners, netlist, SPEF, SDC of each mode) into `build/views/`.
+- `make pictures` and `make spare-pictures` draw each level's final layout
+  and its placement with the spare cells.
 - `make timing-classes` groups the failing endpoints of the final layouts
-  in `LAYOUT` by register, for the grade's constraints with
-  `CLASSES_GRADE=1200`.
+  by register.
 - `build/` holds every result and is never committed.
 
 ## Layout of the repository
@@ -470,11 +481,11 @@ versions and which of them runs each step are listed in `tools/README.rst`.
 | `rtl/` | RTL: `common/` wrappers, `tile/`, `top/`; `models/` behavioural macro models for simulation |
 | `tb/` | testbenches |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases and bad inputs of the project's checks |
-| `eco/` | the patch of release 1.1 and the ECO scripts of both levels |
-| `constraints/` | SDC by level and mode, and the 1.2 GHz grade's period and SDC by level |
-| `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, final and view scripts, settings by level and grade |
-| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures (the spare cells' too), abstract comparison, pin template, case-set comparison, timing classes, port timing |
+| `tests/` | bad inputs of the project's checks, and the released tile abstract and workload checksum that checks compare with |
+| `eco/` | the locked patches of releases 1.1 and 2.2 |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, final and view scripts, settings by level |
+| `scripts/` | cell list, SRAM power views, floorplan check, scan chain tracer, flat timing, feed points, GDS merge, pictures (the spare cells' too), abstract comparison, pin template, timing classes, port timing, the top's own logic power |
 | `signoff/` | sign-off configurations, locked limits, design descriptions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, their records and excerpts of the sign-off reports |
