@@ -472,6 +472,21 @@ early-dmac_top: dmac_top-synth
 early-dmac_tile early-dmac_top: early-%: $(SRAM_VIEWS)/done $(CASES)/done
 	$(SIGNOFF) run signoff/$*_lp.toml --early $(EARLY_$*) --out $(BUILD)/signoff/early_$*
 
+# CYCLE COMPARISON
+# Every bench case on release 2.2's RTL, taken from its release commit, and
+# on this RTL, with every port of the top and of each tile compared at every
+# clock edge
+CYCLE_JOBS := 4
+
+.PHONY: cycle-compare
+cycle-compare: $(CASES)/done
+	@python3 scripts/cycle_compare.py --cases $(CASES) --work $(BUILD)/cycle_compare --jobs $(CYCLE_JOBS)
+
+# The comparison must fail on release 2.2's RTL with one register a cycle late.
+.PHONY: cycle-compare-bad
+cycle-compare-bad: $(CASES)/done
+	@python3 scripts/cycle_compare.py --bad --cases $(CASES) --work $(BUILD)/cycle_compare_bad --jobs $(CYCLE_JOBS)
+
 # FLOORPLAN CHECKS
 .PHONY: floorplan-check
 floorplan-check: dmac_tile-place
@@ -579,7 +594,7 @@ own-logic-power-bad:
 # results and hashes depend on it.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 5
-PROJECT_CHECKS := cases-check cases-check-bad readout-unit readout-unit-bad floorplan-check \
+PROJECT_CHECKS := cases-check cases-check-bad readout-unit readout-unit-bad cycle-compare cycle-compare-bad floorplan-check \
   floorplan-check-top floorplan-check-final floorplan-bad-top spares-bad drop-in drop-in-bad scan-shift-dmac_tile \
   scan-shift-dmac_top four-state four-state-netlist flat-timing port-timing sram-view-timing \
   cells-dmac_tile-final cells-dmac_top-final equiv-dmac_tile views
@@ -623,7 +638,7 @@ release:
 # CI
 # Steps run in order. A step whose prerequisite step failed is counted as failed without running.
 CI_STEPS := bench-dmac_top_lp bench-dmac_tile_lp cases-check cases-check-bad readout-unit readout-unit-bad \
-  own-logic-power-bad drop-in-bad cells-bad dmac_tile-place cells-dmac_tile-place equiv-dmac_tile \
+  cycle-compare cycle-compare-bad own-logic-power-bad drop-in-bad cells-bad dmac_tile-place cells-dmac_tile-place equiv-dmac_tile \
   early-dmac_tile floorplan-check floorplan-bad spares-bad scan-shift-dmac_tile scan-shift-bad four-state \
   four-state-bad dmac_top-synth cells-dmac_top-synth early-dmac_top
 CI_NEEDS := cells-dmac_tile-place:dmac_tile-place equiv-dmac_tile:dmac_tile-place \
