@@ -64,6 +64,12 @@ proc finish {} {
 # A level with spare cells is read from the stage's .odb, since the DEF keeps
 # no dont_touch, which the spare cells' checks need.
 set spares [info exists spare_reach]
+# The faults of the other checks are written as DEF, so their runs leave
+# the spare cells' checks out and say so.
+if {$spares && [info exists ::env(SPARES_LEFT_OUT)] && $::env(SPARES_LEFT_OUT)} {
+  set spares 0
+  puts "NOTE spare cells: not checked on $def, a DEF keeps no dont_touch"
+}
 set layout [expr {$spares ? $odb : $def}]
 if {[catch {
   if {$spares} {

@@ -554,7 +554,7 @@ def cones(netlist, forward):
                         continue
                     points.add((other.name, pin))
                 elif other.kind == "logic" and other.unit is None:
-                    # None is a cell on a loop, whose points are counted once through its other paths.
+                    # A cell still open here closes a loop, and adds nothing.
                     if memo.get(other.name):
                         points |= memo[other.name]
             memo[instance.name] = points
@@ -646,7 +646,7 @@ def holding(netlist, activity, tree, share, rates):
     return registers
 
 
-def summarize_holding(registers, key):
+def summarize_holding(registers, key, main_clock):
     groups = collections.OrderedDict()
     for register in registers:
         groups.setdefault(register[key], []).append(register)
@@ -655,6 +655,7 @@ def summarize_holding(registers, key):
         bits = len(members)
         gates = sorted({member["gate"] for member in members if member["gate"]})
         ungated = sum(1 for member in members if not member["gate"])
+        roots = sorted({member["clock"] for member in members} - {main_clock})
         if not gates:
             clock = "ungated"
         elif ungated:
@@ -663,6 +664,8 @@ def summarize_holding(registers, key):
             clock = f"gated by {gates[0]}"
         else:
             clock = f"gated by {len(gates)} gates"
+        if roots:
+            clock += f", on {' and '.join(roots)}"
         enables = [member["enable"] for member in members if member["enable"] is not None]
         clocked = sum(member["clocked"] for member in members)
         rows.append({
@@ -720,7 +723,7 @@ def mw(watts):
     return watts * 1e3
 
 
-def group_rows(netlist, figures, power_table, stated_only):
+def group_rows(netlist, figures, power_table, table_only):
     sums = collections.defaultdict(float)
     parts = collections.defaultdict(float)
     for instance in netlist.instances.values():
@@ -730,7 +733,7 @@ def group_rows(netlist, figures, power_table, stated_only):
         parts["leakage"] += leakage
         parts["internal"] += internal
         parts["switching"] += switching
-    for name in stated_only:
+    for name in table_only:
         cell, internal, switching, leakage, total = power_table[name]
         sums["combinational"] += total
         parts["leakage"] += leakage
@@ -750,10 +753,10 @@ def group_rows(netlist, figures, power_table, stated_only):
         ("internal", figures["internal_power_mw"], mw(parts["internal"])),
         ("switching", figures["switching_power_mw"], mw(parts["switching"])),
     ]
-    return [[name, signoff, mine, signoff - mine] for name, signoff, mine in table], logic
+    return [[name, signoff, mine, signoff - mine] for name, signoff, mine in table]
 
 
-def unit_rows(netlist, share, idle, stated_only, power_table):
+def unit_rows(netlist, share, idle, table_only, power_table):
     rows = collections.OrderedDict()
 
     def row(unit):
@@ -784,9 +787,9 @@ def unit_rows(netlist, share, idle, stated_only, power_table):
         spare["cells"] += 1
         key = "gates" if instance.kind == "gate" else "buffers"
         spare[key] += instance.power[4]
-    if stated_only:
+    if table_only:
         entry = row("(power table only)")
-        for name in stated_only:
+        for name in table_only:
             entry["cells"] += 1
             entry["combinational"] += power_table[name][4]
     total_logic = sum(entry["registers"] + entry["gates"] + entry["buffers"] + entry["combinational"] for entry in rows.values())
@@ -829,8 +832,8 @@ def main():
         if power_table[name][0] != instance.cell:
             raise InputError(f"instance {name} is {instance.cell} in the netlist and {power_table[name][0]} in the power table")
         instance.power = power_table[name]
-    stated_only = [name for name in power_table if name not in netlist.instances]
-    powered = [name for name in stated_only if power_table[name][4] > 0]
+    table_only = [name for name in power_table if name not in netlist.instances]
+    powered = [name for name in table_only if power_table[name][4] > 0]
     if powered:
         raise InputError(f"{len(powered)} instances of the power table with power are not in the netlist, such as {powered[0]}")
 
@@ -857,7 +860,7 @@ def main():
     level = netlist.module
 
     # GROUPS
-    rows, logic = group_rows(netlist, figures, power_table, stated_only)
+    rows = group_rows(netlist, figures, power_table, table_only)
     macro_cells = [instance for instance in netlist.instances.values() if instance.kind == "macro"]
     write_table(args.out, "groups", [("group", "s"), ("sign-off mW", ".3f"), ("recomputed mW", ".3f"), ("difference mW", ".3f")], rows, [
         f"Level {level}, workload of {figures['workload_ns']:.0f} ns. The sign-off's figures come from report.json and the",
@@ -867,16 +870,16 @@ def main():
     ])
 
     # UNITS
-    table, buffer_count = unit_rows(netlist, share, idle, stated_only, power_table)
+    table, buffer_count = unit_rows(netlist, share, idle, table_only, power_table)
     columns = [("unit", "s"), ("cells", "d"), ("register bits", "d"), ("registers mW", ".3f"), ("clock gates mW", ".3f"),
                ("clock buffers mW", ".3f"), ("combinational mW", ".3f"), ("logic mW", ".3f"), ("logic %", ".1f"),
                ("macros in table mW", ".3f")]
     unassigned = sum(1 for instance in netlist.instances.values() if instance.kind == "logic" and instance.unit == UNASSIGNED)
     notes = [
-        f"Clock buffers ({buffer_count} cells) are split over the units of the register and macro clock pins below",
-        "each one, in equal parts per pin, and counted in the total's cells only.",
-        f"Combinational cells: {by_rule['output cone']} by their output cone, {by_rule['input cone']} by their input cone,",
-        f"{unassigned} unassigned.",
+        f"The power of each of the {buffer_count} clock buffers is split equally over the register and macro clock pins below it,",
+        "and goes to their units. The buffers count in the total's cells only.",
+        f"Combinational cells were assigned by their output cone ({by_rule['output cone']}), by their input cone ({by_rule['input cone']}),",
+        f"or not at all ({unassigned}).",
         "Macros in table is the macros' own row of the power table, without the power that the sign-off adds.",
     ]
     if tree.multiple_inputs:
@@ -891,22 +894,24 @@ def main():
     clock_note = ", ".join(f"{root} {rates[root] / 1e6:.1f} MHz" + (" (given)" if root == args.clock_port else " (from its port's activity)") for root in sorted(rates))
     excess = sum(1 for register in registers if register["excess"])
     holding_notes = [
-        f"Clocks: {clock_note}. Clocked is the share of cycles with a clock edge at the register, enable the",
-        "share at the output of its nearest clock gate, change the share of cycles in which the output toggles.",
-        "Hold is the share of clocked cycles in which the output keeps its value.",
-        "Clock pin is the flop's internal power in the power table. Network is the clock buffers and gates above",
-        "each flop, each cell's power split equally over the clock pins below it. Holding is (clock pin + network) x hold.",
+        f"Clocks: {clock_note}.",
+        "Clocked is the share of cycles with a clock edge at the register, and enable the same share at its nearest clock gate.",
+        "Change is the share of cycles in which the output toggles, and hold the share of clocked cycles in which it does not.",
+        "Clock pin is the flop's internal power from the power table. It also holds the power of data and output",
+        "transitions, so it overstates the clock's part for registers that change often.",
+        "Network is the clock buffers and gates above the flop, each cell's power split equally over the clock pins below it.",
+        "Holding is (clock pin + network) x hold.",
     ]
     if excess:
         holding_notes.append(f"{excess} registers toggle their output more often than they are clocked; their hold share is 0.")
     holding_columns = [("register group", "s"), ("unit", "s"), ("bits", "d"), ("clock", "s"), ("clocked %", ".1f"), ("enable %", ".1f"),
                        ("change %", ".1f"), ("hold %", ".1f"), ("clock pin mW", ".4f"), ("network mW", ".4f"), ("holding mW", ".4f")]
-    groups = summarize_holding(registers, "group")
+    groups = summarize_holding(registers, "group", args.clock_port)
     write_table(args.out, "holding", holding_columns, [
         [row["name"], row["unit"], row["bits"], row["clock"], 100 * row["clocked"], None if row["enable"] is None else 100 * row["enable"],
          100 * row["changes"], 100 * row["hold"], row["clock_pin_mw"], row["network_mw"], row["holding_mw"]] for row in groups
     ], holding_notes)
-    units = summarize_holding(registers, "unit")
+    units = summarize_holding(registers, "unit", args.clock_port)
     write_table(args.out, "holding_units", [("unit", "s")] + holding_columns[2:], [
         [row["name"], row["bits"], row["clock"], 100 * row["clocked"], None if row["enable"] is None else 100 * row["enable"],
          100 * row["changes"], 100 * row["hold"], row["clock_pin_mw"], row["network_mw"], row["holding_mw"]] for row in units

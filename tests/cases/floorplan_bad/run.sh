@@ -26,6 +26,8 @@ good=$build/$level/$stage/$stage.def
 mkdir -p $out
 
 # Each check that a fault must fail has to pass on the good layout first.
+# Both are read as DEF, without the spare cells' checks.
+export SPARES_LEFT_OUT=1
 LEVEL=$level STAGE=$stage BUILD=$build/$level DEF=$good \
   $tool scripts/check_floorplan.tcl > $out/good.log 2>&1
 
