@@ -321,9 +321,11 @@ synchronizer.
 Clock gates are ICG cells of the approved list behind a wrapper, with SE
 tied to ``scan_en``. They gate the encoder, list and readout registers at
 the top and the bank and multiplier stages in the tile, enabled by valid.
-Each enable is ORed with the synchronized reset and the clear, so that
-a gated register sees edges while it is reset. Valids, pointers and
-counters stay on ungated clocks.
+Each of these enables is ORed with the synchronized reset and the clear,
+so that a gated register sees edges while it is reset. Valids, pointers
+and counters stay on ungated clocks. Release 3.0 adds gates whose enables
+follow release 2.2's next-state logic, with a reset ORed in only where
+that register is reset (section Release 3.0, Enables).
 
 The tile's clock insertion delay, read from its Liberty view, is a budget
 of the top's clock tree. The top's stage registers next to the tiles are
@@ -1491,3 +1493,353 @@ four-state bench on the final netlists, the floorplan check, flat timing
 across the hierarchy, port timing and the cell list all run on release
 2.2's final top with release 2.1's tile (``make grade22-CHECK``). The
 grade's view target writes release 2.2's top views beside release 2.1's.
+
+Release 3.0, power recovery of the 1.1 GHz part
+-----------------------------------------------
+
+Release 3.0 is release 2.2's function (the rounding readout and the
+overlong frame dropped) laid out anew at both levels at 909 ps, with
+spare cells in the base layers as in release 2.1, and with the logic's
+power on the workload cut by at least 15% against release 1.1 (R14). The
+SRAMs count at their stated power, which no design change moves, so the
+cut is taken from the logic alone: the tile at most 32.6 mW (R14 34.19 mW,
+24.10 mW of it SRAMs) and the top at most 156.1 mW with four such tiles.
+The top's own logic, its power less its tiles' and its SRAMs' figures,
+is held to 85% of R14's 7.871 mW, 6.690 mW, by ``make own-logic-power``
+after the sign-off runs. Every other target of section Targets holds as
+before.
+
+The figure is the sign-off's power at the typical corner over the whole
+workload run, with the stimulus that release 1.1's generator wrote
+(``make cases-check`` compares it byte for byte). The bench, its cases and
+the power run's window are release 2.2's as locked.
+
+Baseline
+~~~~~~~~
+
+We measured before changing anything. R39 rebuilt release 1.1 from its
+release commit, and its final layouts equal R14's. The sign-off's power
+figures split into groups, and ``scripts/power_breakdown.py`` splits them
+further by unit and by clock cell, and counts the registers that are
+clocked while they hold their value from the workload's activity at
+every pin. The record of R39 and R40 gives the tables.
+
+.. list-table:: Logic power of release 1.1 (R39, equal to R14), mW
+   :header-rows: 1
+
+   * - level
+     - logic
+     - clock network
+     - registers
+     - combinational
+     - leakage (inside the others)
+   * - ``dmac_tile``
+     - 10.087
+     - 2.429
+     - 3.967
+     - 3.691
+     - 0.019
+   * - ``dmac_top``, own
+     - 7.871
+     - 2.467
+     - 3.863
+     - 1.541
+     - 0.034
+
+The causes, ranked by the power they take:
+
+- At the top, registers on ungated clocks that hold their value through
+  a multiplexer: the compactor's beat queue, the input FIFO's words, the
+  broadcast stages towards the tiles, the thresholds, the parser's weight
+  and issue words (5.15 mW of clock pin and tree power spent in cycles
+  without a change, 4.2 mW of it on ungated clocks).
+- In both levels, clock buffers that toggle at every edge in front of
+  pins that need few edges: the pairs of buffers that bring each SRAM
+  clock pin to the registers' latency (0.71 mW in the tile, 0.54 mW at the
+  top), and the tree's BUFx12f and BUFx8 leaves (0.97 and 0.90 mW).
+- In the tile, the bank's forwarding entries, which shift on every update
+  (two 192-bit copies per update), and the multipliers' stage registers.
+  The tile's port registers hold 99% of cycles but stay on the ungated
+  clock (section Enables).
+
+Release 2.1's flow adds one more cause, measured in R40 on release 2.2's
+RTL laid out with release 3.0's flow before any change: each spare
+register hangs on the tree through two BUFx6f buffers that toggle at
+every edge, 0.30 mW in the tile and 1.15 mW at the top.
+
+Stages of measurement
+~~~~~~~~~~~~~~~~~~~~~
+
+A change to clock gates, registers or the tree is judged after clock-tree
+synthesis, since a placed database has ideal clocks and shows no tree,
+and a combinational or threshold-voltage change at placement. Each is
+measured against the layout before it at the same stage with the same
+gate-level workload, and the final figure is the sign-off's on the final
+layouts.
+
+Enables
+~~~~~~~
+
+R14's workload showed that most of the top's clock power went into
+registers that were clocked at every edge while they held their value
+through a multiplexer. We move those registers behind clock gates of the
+approved list (the clock gate wrapper, held open by ``scan_en`` in shift
+mode) and remove their hold multiplexers. Registers that share one enable
+share one gate. A memory written in place (the input FIFO, the beat queue
+and the thresholds) gets one gate per word, opened by its write and the
+word's decode.
+
+Each enable is release 2.2's own next-state condition for that register,
+so a gated register loads in exactly the cycles in which release 2.2's
+register takes a new value. A reset is ORed in only where release 2.2
+resets the register, and only the core reset. The thresholds and the
+weight base are the only such registers here, and their gates must be open
+while the synchronous reset acts. The clear is ORed into no new enable,
+because it must leave the thresholds, the weights and the output FIFO as
+they are. Valids, pointers and counters stay on the ungated clock, and so
+do the port registers of both streams.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 6 6 22 19 18
+
+   * - unit
+     - registers
+     - bits
+     - clock
+     - next state in release 2.2
+     - gate enable
+     - reset or clear ORed in
+   * - ``u_stream_in``
+     - ``fifo_word[k].data``, k = 0 to 7, one gate each
+     - 8 x 67
+     - ``isp_clk``
+     - ``input_valid & write_pointer[2:0] == k``
+     - the same
+     - none. Neither reset changes the FIFO's storage.
+   * - ``u_stream_in``
+     - ``beat_start``, ``beat_last``, ``beat_user``, ``beat_data``
+     - 67
+     - ``clk``
+     - ``load`` (``~flush & ~core_reset & ~empty & (~beat_valid | beat_pop)``)
+     - ``load``
+     - none. A core reset keeps the head beat, and ``~core_reset`` is part
+       of ``load`` already.
+   * - ``u_parser``
+     - ``issue_index``, ``issue_data``, ``issue_threshold``
+     - 82
+     - ``clk``
+     - ``data_pop``
+     - ``data_pop``
+     - none
+   * - ``u_parser``
+     - ``g_threshold[k].data``, k = 0 to 3, one gate each
+     - 4 x 64
+     - ``clk``
+     - 0 on ``core_reset``, else ``beat_data`` on
+       ``threshold_write & index[1:0] == k``
+     - ``(threshold_write & index[1:0] == k) | core_reset``
+     - core reset, which zeroes the word. Not the clear and not the stream
+       reset, which keep it.
+   * - ``u_parser``
+     - ``base``
+     - 8
+     - ``clk``
+     - 0 on ``core_reset``, else ``beat_data[15:8]`` on
+       ``header_pop & opcode == 3``
+     - ``(header_pop & opcode == 3) | core_reset``
+     - core reset, as for the thresholds
+   * - ``u_parser``
+     - ``weight_tile``, ``weight_first``, ``weight_final``,
+       ``readout_shift``
+     - 23
+     - ``clk``
+     - ``header_pop``
+     - ``header_pop``
+     - none
+   * - ``u_parser``
+     - ``weight_column``, ``weight_data``
+     - 72
+     - ``clk``
+     - ``weight_write``
+     - ``weight_write``
+     - none
+   * - ``u_compactor``
+     - ``g_entry[k].data`` (the beat queue), k = 0 to 3, one gate each
+     - 4 x 90
+     - ``clk``
+     - ``beat_valid & queue_write[1:0] == k``
+     - the same
+     - none
+   * - ``u_compactor``
+     - ``work_deltas``, ``work_row``, ``work_column``
+     - 85
+     - ``clk``
+     - ``load``
+     - ``load``
+     - none
+   * - ``u_compactor``
+     - ``push_a_entry``
+     - 25
+     - ``clk``
+     - every cycle
+     - ``push & need_a``, the condition that sets ``push_a_valid``
+     - none
+   * - ``u_compactor``
+     - ``push_b_entry``
+     - 25
+     - ``clk``
+     - every cycle
+     - ``push & need_b``, the condition that sets ``push_b_valid``
+     - none
+   * - ``u_readout``
+     - ``request_position``, ``request_shift``
+     - 13
+     - ``clk``
+     - ``issue``
+     - ``issue``
+     - none
+
+That is 25 gates over 1,552 register bits. The list entries are the one
+case gated by their valid rather than by release 2.2's condition. Release
+2.2 loads them at every edge, but their only reader is the list's register
+file write port, and only in a cycle in which ``push_a_valid`` or
+``push_b_valid`` is set, so no port of the top or of a tile can show the
+values that they no longer take while their valid is low.
+
+Enable timing at the top
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+An enable is timed to the gate's own clock pin, which sits ahead of the
+registers that it drives. We read both from the top's clock tree database
+of R40 (``build/dmac_top/cts/cts.odb``) with the router's
+timer, at SS with propagated clocks and the functional constraints. Its 13
+existing gates have clock pins 54 to 122 ps ahead of the mean of their
+registers, and a library setup of 38 to 92 ps (ICGx3 to ICGx8DC). The
+budget of an enable path, from the launching register's clock pin to the
+gate, is therefore
+
+    909 ps - 27 ps (uncertainty) - 92 ps (gate setup) - 122 ps (advance) = 668 ps
+
+taken at the worst of both figures, without the credit for common clock
+path pessimism (28 to 50 ps on these paths). The launching registers sit at
+the latency of the gated ones (the top's ungated registers arrive at 431
+to 459 ps), so the figure needs no further term. On ``isp_clk`` the same
+terms give 1,818 - 55 - 92 - 122 = 1,549 ps.
+
+The arrival of each enable is taken from the same database, where release
+2.2's enable net drives the hold multiplexers: the root of that net, ahead
+of its buffer tree, with the worst path through it. A gate loads that net
+with one pin instead of tens or hundreds of multiplexers, so the figures
+below are upper bounds for the unchanged logic. Where a decode term is added we count one level
+more, about 40 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 14 12
+
+   * - gate
+     - worst source register
+     - levels
+     - enable, ps after launch
+     - margin, ps
+   * - FIFO words (8)
+     - ``input_valid``, ``write_pointer``
+     - 2 (estimate)
+     - 150 (estimate)
+     - 1,400
+   * - head beat
+     - ``u_stream_in.g_write_sync[2].u_sync.sync`` (through ``empty``)
+     - 3
+     - 366
+     - 302
+   * - issue
+     - ``u_readout.issuing`` (through the barrier and ``beat_pop``)
+     - 4
+     - 322
+     - 346
+   * - thresholds (4)
+     - ``u_readout.issuing``
+     - 7 + 1
+     - 370 + 40
+     - 258
+   * - base
+     - ``u_readout.issuing``
+     - 10
+     - 550
+     - 118
+   * - header
+     - ``u_readout.issuing``
+     - 8
+     - 421
+     - 247
+   * - weight word
+     - ``u_stream_in.beat_user``
+     - 8
+     - 377
+     - 291
+   * - queue entries (4)
+     - ``u_encoder.write_mask``, ``u_compactor.queue_write``
+     - 5 (estimate)
+     - 300 (estimate)
+     - 368
+   * - working beat
+     - ``u_list_b.read_pointer`` (through ``room_b``, ``push``, ``load``)
+     - 15
+     - 527
+     - 141
+   * - list entries (2)
+     - ``u_list_b.read_pointer`` (through ``room_b`` and ``push``)
+     - 13 + 1
+     - 478 + 40
+     - 150
+   * - readout request
+     - ``u_readout.rows_reserved``
+     - 3
+     - 327
+     - 341
+
+The base and the working beat have the least margin, about 120 and 140 ps.
+Both run through the top's longest control cones (the barrier, and the
+list room check of the compactor's push), which already limit the hold
+multiplexers that they replace. Synthesis of the changed RTL alone, with
+its own layout estimate, names the working beat's enable as the top's
+latest path, met with 14 ps to spare (from ``u_compactor.work_mask``
+through the pair select, ``need_a``, ``push`` and ``load``, 15 cells),
+where release 2.2's RTL gave 0 ps on a path of the encoder. These are
+estimates before placement. The layout's timing of the gate enables is
+the figure that counts.
+
+The head beat's gate takes its enable through ``empty``, from the write
+pointer's synchronizer, so the input FIFO's words stay a qualified
+crossing, now through a clock gate instead of a multiplexer select.
+
+Causes left ungated at the top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- ``u_readout.m_axis_tdata`` and ``u_stream_in.input_data`` are the port
+  registers of the two streams and keep the ungated clock and its port
+  budget.
+- The broadcast stages (``u_broadcast``: ``tile_weight_data``,
+  ``stage1_weight_data``, ``tile_weight_column``, ``tile_a_*`` and
+  ``tile_b_*``, ``stage1_a_entry`` and ``stage1_b_entry``,
+  ``tile_request_*`` and ``stage1_request_*``, 1.24 mW of R14's holding
+  power) are loaded at every edge in release 2.2, and every one drives a
+  tile input port. An enable of "source changed at the last edge" repeats
+  release 2.2's values once a copy has equalled its source, as from an
+  all-zero or all-one start. From a random power-up state, though, a gated
+  copy keeps its own value until its source next changes, which no reset
+  forces (the sources have none), and the tile ports show that value while
+  their valids are low. The cycle comparison's run from a random start
+  finds exactly this, so these stages stay ungated.
+- ``u_broadcast.tile_clear_row`` and ``stage1_clear_row`` (30 bits) and
+  ``tile_weight_tile`` and ``stage1_weight_tile`` (10 bits) drive tile
+  ports as well, and are too few bits for a gate and a change flag.
+- ``u_compactor.work_mask`` (8 bits) changes in 27% of cycles, so a gate
+  would cost about what it saves.
+- ``u_parser.index``, ``u_readout.position`` and ``return_count``,
+  ``u_clear.index`` and the list pointers are counters and stay ungated.
+- ``u_encoder``'s stages and ``u_list_a``/``u_list_b``'s head buffers are
+  behind gates already. The head buffer's gate is open in 78% of cycles
+  while its second and third entries hold in 99%, so a gate for each entry
+  would save a further 0.2 mW or so.

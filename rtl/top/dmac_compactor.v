@@ -2,6 +2,7 @@
 module dmac_compactor (
   input  wire        clk,
   input  wire        core_reset,
+  input  wire        scan_en,
   input  wire [7:0]  base,
 
   // SURVIVORS FROM THE ENCODER
@@ -21,21 +22,41 @@ module dmac_compactor (
   output wire        busy
 );
 
+  genvar entry;
+
   // BEAT QUEUE
   // The parser's credits keep the queue from overflowing
-  reg  [89:0] queue [0:3]; // index, mask, deltas
-  reg  [2:0]  queue_write;
-  reg  [2:0]  queue_read;
-  wire        queue_empty;
-  wire [89:0] queue_head;
+  wire [359:0] queue; // four beats of index, mask, deltas
+  reg  [2:0]   queue_write;
+  reg  [2:0]   queue_read;
+  wire         queue_empty;
+  wire [89:0]  queue_head;
 
   assign queue_empty = queue_write == queue_read;
-  assign queue_head = queue[queue_read[1:0]];
+  assign queue_head = queue[90*queue_read[1:0] +: 90];
 
-  always @(posedge clk) begin
-    if (beat_valid)
-      queue[queue_write[1:0]] <= {beat_index, beat_mask, beat_deltas};
-  end
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+      reg  [89:0] data;
+      wire        entry_write;
+      wire        entry_clock;
+
+      assign entry_write = beat_valid & (queue_write[1:0] == entry);
+
+      dmac_clock_gate u_gate_entry (
+        .clk     (clk),
+        .enable  (entry_write),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        data <= {beat_index, beat_mask, beat_deltas};
+      end
+
+      assign queue[90*entry +: 90] = data;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (core_reset)
@@ -106,12 +127,19 @@ module dmac_compactor (
       work_mask <= remaining;
   end
 
-  always @(posedge clk) begin
-    if (load) begin
-      work_deltas <= queue_head[71:0];
-      work_row <= queue_head[84:80];
-      work_column <= {3'd0, queue_head[89:85]} + base;
-    end
+  wire work_clock;
+
+  dmac_clock_gate u_gate_work (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (work_clock)
+  );
+
+  always @(posedge work_clock) begin
+    work_deltas <= queue_head[71:0];
+    work_row <= queue_head[84:80];
+    work_column <= {3'd0, queue_head[89:85]} + base;
   end
 
   always @(posedge clk) begin
@@ -132,8 +160,30 @@ module dmac_compactor (
     end
   end
 
-  always @(posedge clk) begin
+  // Only the list's write port reads an entry, and only with its valid, so
+  // each entry loads only when its valid is set.
+  wire push_a_clock;
+  wire push_b_clock;
+
+  dmac_clock_gate u_gate_push_a (
+    .clk     (clk),
+    .enable  (push & need_a),
+    .scan_en (scan_en),
+    .gclk    (push_a_clock)
+  );
+
+  dmac_clock_gate u_gate_push_b (
+    .clk     (clk),
+    .enable  (push & need_b),
+    .scan_en (scan_en),
+    .gclk    (push_b_clock)
+  );
+
+  always @(posedge push_a_clock) begin
     push_a_entry <= next_list_b ? second_entry : first_entry;
+  end
+
+  always @(posedge push_b_clock) begin
     push_b_entry <= next_list_b ? first_entry : second_entry;
   end
 

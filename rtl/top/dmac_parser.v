@@ -3,6 +3,7 @@ module dmac_parser (
   input  wire        clk,
   input  wire        core_reset,
   input  wire        flush,
+  input  wire        scan_en,
 
   // INPUT FIFO HEAD
   input  wire        beat_valid,
@@ -60,10 +61,12 @@ module dmac_parser (
   reg         weight_active; // weight payload still to be written
   reg [7:0]   weight_first;
   reg [7:0]   weight_final;  // count - 1
-  reg [255:0] thresholds;
   reg [2:0]   credits;
   reg         busy_seen;
   reg [2:0]   drain;
+
+  wire [255:0] thresholds;
+  genvar       word;
 
   // ACCEPT
   wire       gate_open;
@@ -139,6 +142,8 @@ module dmac_parser (
   end
 
   // ISSUE TO THE ENCODER
+  wire issue_clock;
+
   always @(posedge clk) begin
     if (core_reset)
       issue_valid <= 1'b0;
@@ -146,39 +151,65 @@ module dmac_parser (
       issue_valid <= data_pop;
   end
 
-  always @(posedge clk) begin
-    if (data_pop) begin
-      issue_index <= beat_index;
-      issue_data <= beat_data;
-      issue_threshold <= thresholds[{beat_index[9:5], 3'd0} +: 8];
-    end
+  dmac_clock_gate u_gate_issue (
+    .clk     (clk),
+    .enable  (data_pop),
+    .scan_en (scan_en),
+    .gclk    (issue_clock)
+  );
+
+  always @(posedge issue_clock) begin
+    issue_index <= beat_index;
+    issue_data <= beat_data;
+    issue_threshold <= thresholds[{beat_index[9:5], 3'd0} +: 8];
   end
 
   // THRESHOLDS AND BASE
-  // One word per payload beat; a variable part-select here was mis-simulated
-  // after translation by the mutation flow, so the words are decoded by case.
-  always @(posedge clk) begin
-    if (core_reset) begin
-      thresholds <= 256'd0;
-    end
-    else if (threshold_write) begin
-      case (index[1:0])
-        2'd0: thresholds[63:0] <= beat_data;
-        2'd1: thresholds[127:64] <= beat_data;
-        2'd2: thresholds[191:128] <= beat_data;
-        default: thresholds[255:192] <= beat_data;
-      endcase
-    end
-  end
+  // One word per payload beat. The gates open for the core reset, which
+  // zeroes these registers, but not for the clear, which must keep them.
+  wire base_clock;
 
-  always @(posedge clk) begin
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_threshold
+      reg  [63:0] data;
+      wire        threshold_clock;
+
+      dmac_clock_gate u_gate_threshold (
+        .clk     (clk),
+        .enable  ((threshold_write & (index[1:0] == word)) | core_reset),
+        .scan_en (scan_en),
+        .gclk    (threshold_clock)
+      );
+
+      always @(posedge threshold_clock) begin
+        if (core_reset)
+          data <= 64'd0;
+        else
+          data <= beat_data;
+      end
+
+      assign thresholds[64*word +: 64] = data;
+    end
+  endgenerate
+
+  dmac_clock_gate u_gate_base (
+    .clk     (clk),
+    .enable  ((header_pop & (opcode == OPCODE_BASE)) | core_reset),
+    .scan_en (scan_en),
+    .gclk    (base_clock)
+  );
+
+  always @(posedge base_clock) begin
     if (core_reset)
       base <= 8'd0;
-    else if (header_pop & (opcode == OPCODE_BASE))
+    else
       base <= beat_data[15:8];
   end
 
   // WEIGHT WRITE
+  wire header_clock;
+  wire weight_clock;
+
   always @(posedge clk) begin
     if (core_reset | flush)
       weight_active <= 1'b0;
@@ -188,12 +219,17 @@ module dmac_parser (
       weight_active <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (header_pop) begin
-      weight_tile <= beat_data[9:8];
-      weight_first <= beat_data[23:16];
-      weight_final <= beat_data[31:24];
-    end
+  dmac_clock_gate u_gate_header (
+    .clk     (clk),
+    .enable  (header_pop),
+    .scan_en (scan_en),
+    .gclk    (header_clock)
+  );
+
+  always @(posedge header_clock) begin
+    weight_tile <= beat_data[9:8];
+    weight_first <= beat_data[23:16];
+    weight_final <= beat_data[31:24];
   end
 
   always @(posedge clk) begin
@@ -203,11 +239,16 @@ module dmac_parser (
       weight_valid <= weight_write;
   end
 
-  always @(posedge clk) begin
-    if (weight_write) begin
-      weight_column <= weight_first + index[7:0];
-      weight_data <= beat_data;
-    end
+  dmac_clock_gate u_gate_weight (
+    .clk     (clk),
+    .enable  (weight_write),
+    .scan_en (scan_en),
+    .gclk    (weight_clock)
+  );
+
+  always @(posedge weight_clock) begin
+    weight_column <= weight_first + index[7:0];
+    weight_data <= beat_data;
   end
 
   // CLEAR AND READOUT REQUESTS
@@ -231,9 +272,8 @@ module dmac_parser (
       readout_start <= header_pop & (opcode == OPCODE_READOUT);
   end
 
-  always @(posedge clk) begin
-    if (header_pop)
-      readout_shift <= beat_data[12:8];
+  always @(posedge header_clock) begin
+    readout_shift <= beat_data[12:8];
   end
 
   // CREDITS

@@ -91,11 +91,18 @@ module dmac_readout (
       request_valid <= issue;
   end
 
-  always @(posedge clk) begin
-    if (issue) begin
-      request_position <= position;
-      request_shift <= shift_value;
-    end
+  wire request_clock;
+
+  dmac_clock_gate u_gate_request (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always @(posedge request_clock) begin
+    request_position <= position;
+    request_shift <= shift_value;
   end
 
   // RETURN STAGES

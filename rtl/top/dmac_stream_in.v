@@ -20,12 +20,16 @@ module dmac_stream_in (
   output reg         beat_last,
   output reg         beat_start,
   input  wire        beat_pop,
-  output wire        flush
+  output wire        flush,
+
+  // TEST
+  input  wire        scan_en
 );
 
   localparam [4:0] DEPTH = 5'd8;
 
   genvar bit_index;
+  genvar entry;
 
   // INPUT REGISTERS
   reg        input_valid;
@@ -97,12 +101,32 @@ module dmac_stream_in (
   end
 
   // FIFO WORDS
-  reg [66:0] fifo_word [0:7]; // start, last, user, data
+  // The block keeps the name fifo_word, which the list of clock domain
+  // crossings matches.
+  wire [535:0] stored_words;
 
-  always @(posedge isp_clk) begin
-    if (input_valid)
-      fifo_word[write_pointer[2:0]] <= {packet_start, input_last, input_user, input_data};
-  end
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : fifo_word
+      reg  [66:0] data; // start, last, user, data
+      wire        word_write;
+      wire        word_clock;
+
+      assign word_write = input_valid & (write_pointer[2:0] == entry);
+
+      dmac_clock_gate u_gate_word (
+        .clk     (isp_clk),
+        .enable  (word_write),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+      );
+
+      always @(posedge word_clock) begin
+        data <= {packet_start, input_last, input_user, input_data};
+      end
+
+      assign stored_words[67*entry +: 67] = data;
+    end
+  endgenerate
 
   // READ POINTER INTO THE STREAM DOMAIN
   reg  [3:0] read_gray;
@@ -218,9 +242,18 @@ module dmac_stream_in (
       beat_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (load)
-      {beat_start, beat_last, beat_user, beat_data} <= fifo_word[read_pointer[2:0]];
+  // HEAD BEAT
+  wire beat_clock;
+
+  dmac_clock_gate u_gate_beat (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always @(posedge beat_clock) begin
+    {beat_start, beat_last, beat_user, beat_data} <= stored_words[67*read_pointer[2:0] +: 67];
   end
 
 endmodule

@@ -71,7 +71,8 @@ module dmac_top (
     .beat_last         (beat_last),
     .beat_start        (beat_start),
     .beat_pop          (beat_pop),
-    .flush             (flush)
+    .flush             (flush),
+    .scan_en           (scan_en)
   );
 
   // PARSER
@@ -97,6 +98,7 @@ module dmac_top (
     .clk             (clk),
     .core_reset      (core_reset),
     .flush           (flush),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_user       (beat_user),
@@ -175,6 +177,7 @@ module dmac_top (
   dmac_compactor u_compactor (
     .clk          (clk),
     .core_reset   (core_reset),
+    .scan_en      (scan_en),
     .base         (base),
     .beat_valid   (survivor_valid),
     .beat_index   (survivor_index),
