@@ -908,3 +908,24 @@ BUMP_PITCH := 43.2
 .PHONY: power-sources
 power-sources: dmac_top-final dmac_tile-final
 	python3 scripts/power_sources.py --bump-pitch $(BUMP_PITCH) $(BUILD)/dmac_top/final/final.def $(BUILD)/dmac_tile/final/final.def
+
+# STAGE POWER
+# A level's power on the gate-level workload at any layout stage, for
+# judging a change at the stage that shows it: the tile's netlist in all
+# four copies with u_tile0 measured, or the top's netlist with the tiles as
+# RTL and each counted at the tile's figure of the same stage. Parasitics
+# are estimated from the placement before routing.
+STAGE_POWER := $(BUILD)/stage_power
+
+# $(1) level, $(2) stage
+stage_power = LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) STAGE_DB=$(BUILD)/$(1)/$(2)/$(2).odb \
+  OUT=$(STAGE_POWER)/$(1)_$(2) RTL="$(dmac_top_RTL)" BENCH=tb/dmac_tb.sv CASES=$(CASES) \
+  SIM_MODELS="$(SIM_CELLS) $(SIM_GATES) $(SIM_MODELS)" SRAM_VIEWS=$(SRAM_VIEWS) THREADS=$(THREADS) \
+  LAYOUT_TOOL="$(PNR) $(PNR_FLAGS)" $(PIN) bash scripts/stage_power.sh
+
+stage-power-dmac_tile-%: $(BUILD)/dmac_tile/%/done $(CASES)/done $(SRAM_VIEWS)/done $(SIM_CELLS) $(SIM_GATES) FORCE
+	@$(call stage_power,dmac_tile,$*)
+
+stage-power-dmac_top-%: stage-power-dmac_tile-% $(BUILD)/dmac_top/%/done FORCE
+	@BLOCK_VIEWS=$(BUILD)/dmac_tile/abstract BLOCK_POWER=dmac_tile=$(STAGE_POWER)/dmac_tile_$* \
+	  $(call stage_power,dmac_top,$*)

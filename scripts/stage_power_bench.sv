@@ -1,9 +1,9 @@
+// Workload bench that writes the activity file for the power of a layout stage.
 `timescale 1ns/1ps
 
-// The bench runs unchanged inside this module, which only opens the
-// activity file: the bench itself must not write files.
 module stage_power_bench;
 
+  // The bench itself may not write files, so it runs unchanged in here.
   dmac_tb bench ();
 
   initial begin
