@@ -215,3 +215,70 @@ classes of failure before its ECO stage was written.
        the used spares to it and the unused ones to their ties
      - ``make grade-eco22-spares-bad`` (a used spare's input put back on
        its tie, an unused spare's input on a design net)
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (power recovery of the 1.1 GHz part) was read
+against the rule that every change keeps release 2.2's behaviour cycle
+for cycle at the top's and each tile's ports, and against the stages at
+which a power change can be measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - The thresholds lose their hold multiplexer and get a gate whose
+       enable is the write strobe or the reset or the clear. A weight
+       write is followed by its clear, so for 128 cycles every threshold
+       loads the payload lanes, and the next frame passes every nonzero
+       delta. A readout under back-pressure followed by a clear overwrites
+       unsent output FIFO rows the same way.
+     - serious
+     - each enable is release 2.2's own load condition, with the core
+       reset ORed in only for registers that release 2.2 resets (the
+       thresholds and the base), and the clear in none of the new gates
+       (specification, section Release 3.0, Enables)
+     - the cycle comparison with its cases threshold_weight_clear and
+       readout_backpressure_clear; both fail when the thresholds or the
+       output FIFO rows are loaded during the clear
+   * - DR-24
+     - The tile's configuration data port register is wide and rarely
+       valid. Gating it from the port's valid times the gate's enable from
+       the unregistered port to the gate's clock pin, and takes 100 to
+       150 ps off the top's longest broadcast path.
+     - serious
+     - port registers of both levels stay on ungated clocks, and gating
+       starts behind them from registered valids
+     - the tile's port budgets in the sign-off, flat timing across the
+       hierarchy at SS
+   * - DR-25
+     - A gate moved towards its subtree's root, or a tree with fewer
+       levels, changes nothing on a placed database with ideal clocks, and
+       a placed figure set against R14's routed 10.09 mW counts the missing
+       tree and wire as a saving (release 1.0's tile read 0.42 mW of clock
+       network at placement and 2.53 mW after the tree).
+     - serious
+     - the baseline is R14's layouts rebuilt from release 1.1's commit
+       (R39), and release 2.2's RTL in release 3.0's flow measured at the
+       tree stage and final (R40); gate, register and tree changes are
+       judged after the tree with the project's stage power, placement
+       only for combinational and threshold-voltage changes
+     - record of R39 and R40, the stage power figures of each change, and
+       the sign-off's power on the final layouts
+   * - DR-26
+     - Release 1.1's patch holds the rounding readout's RTL hunks. Applied
+       to a main whose RTL already rounds it is rejected, no bench is
+       built, and the cycle comparison loses its reference.
+     - serious
+     - main carries release 2.2's bench and model as plain files equal to
+       the locked copy; the patches stay in ``eco/``; the cycle
+       comparison takes release 2.2's RTL from its release commit by git
+       and applies the patches there
+     - the sign-off's lock item in every run, ``make cycle-compare``
