@@ -1843,3 +1843,56 @@ Causes left ungated at the top
   behind gates already. The head buffer's gate is open in 78% of cycles
   while its second and third entries hold in 99%, so a gate for each entry
   would save a further 0.2 mW or so.
+
+Forwarding entries written in place
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.2's bank shifts its forwarding sums on every update:
+``stage9_sum`` takes ``stage8_sum`` and ``stage10_sum`` takes
+``stage9_sum``, 390 register bits clocked for one new sum (the stage 9
+row and two sums). Release 3.0 keeps stages 7 and 8 and the SRAM's write
+port as they are, and writes the stage 9 sum in place:
+
+- Two entries of ``24 x LANES`` bits, ``entry0_sum`` and ``entry1_sum``,
+  each behind its own clock gate, and a view bit ``view9`` on the ungated
+  clock that names the entry holding release 2.2's ``stage9_sum``.
+- When stage 9 loads (release 2.2's enable, ``stage8_valid`` with the
+  reset and the clear), ``stage8_sum`` goes into the other entry and
+  ``view9`` moves to it. The entry that stage 9 held before the edge then
+  holds the sum that release 2.2's ``stage10_sum`` takes at that edge.
+- Release 2.2 reads ``stage10_sum`` only in the cycle after it took stage
+  9's sum, since ``take_stage10`` needs ``stage9_valid``, which loads
+  stage 10 at the same edge. So stage 10 needs no entry of its own, and two
+  entries always suffice.
+- The adder's select of each entry is registered one edge ahead from the
+  view after the edge, so the add keeps release 2.2's four-term select and
+  the read-modify-write loop keeps its depth.
+
+One update now clocks 198 bits (the stage 9 row and one entry) in place
+of 390. The sums have no reset in release 2.2 and load during a reset, so
+after two reset edges the entry under ``view9`` holds release 2.2's stage 9
+sum from any start. In a cycle in which stage 8 loads for a reset or a
+clear alone, its sum may differ from release 2.2's; that sum reaches only
+the SRAM's write data while the write enable is low (the clear's own
+write masks it to zero), and no update forwards it. The cycle comparison
+passes on every case, from zero, one and random starts.
+
+The entry gates' enable takes ``stage8_valid``, the reset, the clear and
+``view9`` through two levels of logic. With the tile's figures from R40's
+clock tree (gate setup up to 93 ps, gate clock pin up to 140 ps ahead of
+the launching registers) the budget is 909 - 27 - 93 - 140 = 649 ps.
+
+Causes left as they are in the tile
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The port registers (``cfg_wr_data_q``, ``bc_*_q``, ``cfg_ro_*_q``,
+  ``cfg_clear_row_q``) stay on the ungated clock with their port budgets.
+- The multipliers' ``stage6_weight`` (64 bits each, loaded on valid, 99.5%
+  of loads equal) would need an enable from a comparison with the SRAM's
+  new word, which costs about what it saves.
+- The multipliers' products and the bank's ``stage7_data`` and
+  ``stage8_sum`` load on valid already; their holding share is data that
+  repeats, which no enable can tell apart.
+- The bank's ``stage5_row`` and ``stage6_row`` (6 bits each, about
+  0.012 mW each in R39) and the readout's two shift stages (7 bits each)
+  are too few bits for a gate and its enable.

@@ -93,11 +93,12 @@ module dmac_tile_bank #(
   reg                take_stage8;
   reg                take_stage9;
   reg                take_stage10;
+  wire               stage7_load = stage6_valid | stage6_readout | reset | clear;
   wire               stage7_clk;
 
   dmac_clock_gate u_gate_stage7 (
     .clk     (clk),
-    .enable  (stage6_valid | stage6_readout | reset | clear),
+    .enable  (stage7_load),
     .scan_en (scan_en),
     .gclk    (stage7_clk)
   );
@@ -122,11 +123,34 @@ module dmac_tile_bank #(
 
   assign row_data = stage7_data;
 
+  // ENTRY SELECT
+
+  // Each entry's select is registered from the view after the edge, to keep
+  // the view multiplexer out of the add. Stage 10's entry is the one that
+  // stage 9 holds before the edge.
+  reg                 view9;               // entry holding stage 9
+  reg                 take_entry0;
+  reg                 take_entry1;
+  wire                stage9_load;
+  wire                view9_next;
+  wire                take_stage9_next;
+  wire                take_stage10_next;
+
+  assign view9_next = stage9_load ? ~view9 : view9;
+
+  assign take_stage9_next = stage7_load ? ~match_stage7 & match_stage8 : take_stage9;
+  assign take_stage10_next = stage7_load ? ~match_stage7 & ~match_stage8 & match_stage9 : take_stage10;
+
+  always @(posedge clk) begin
+    take_entry0 <= (take_stage9_next & ~view9_next) | (take_stage10_next & ~view9);
+    take_entry1 <= (take_stage9_next & view9_next) | (take_stage10_next & view9);
+  end
+
   // ADD
 
   reg  [24*LANES-1:0] stage8_sum;
-  reg  [24*LANES-1:0] stage9_sum;
-  reg  [24*LANES-1:0] stage10_sum;
+  reg  [24*LANES-1:0] entry0_sum;
+  reg  [24*LANES-1:0] entry1_sum;
   reg  [16:0]         product;
   reg  [23:0]         base;
   reg  [24*LANES-1:0] sum_next;
@@ -136,8 +160,8 @@ module dmac_tile_bank #(
       product = stage7_list ? product_b[17*j +: 17] : product_a[17*j +: 17];
       base = ({24{take_memory}} & stage7_data[24*j +: 24])
            | ({24{take_stage8}} & stage8_sum[24*j +: 24])
-           | ({24{take_stage9}} & stage9_sum[24*j +: 24])
-           | ({24{take_stage10}} & stage10_sum[24*j +: 24]);
+           | ({24{take_entry0}} & entry0_sum[24*j +: 24])
+           | ({24{take_entry1}} & entry1_sum[24*j +: 24]);
       sum_next[24*j +: 24] = base + {{7{product[16]}}, product};
     end
   end
@@ -180,11 +204,13 @@ module dmac_tile_bank #(
 
   // STAGE 9: WRITTEN
 
+  assign stage9_load = stage8_valid | reset | clear;
+
   wire stage9_clk;
 
   dmac_clock_gate u_gate_stage9 (
     .clk     (clk),
-    .enable  (stage8_valid | reset | clear),
+    .enable  (stage9_load),
     .scan_en (scan_en),
     .gclk    (stage9_clk)
   );
@@ -198,24 +224,50 @@ module dmac_tile_bank #(
 
   always @(posedge stage9_clk) begin
     stage9_row <= stage8_row;
-    stage9_sum <= stage8_sum;
   end
 
   // STAGE 10: WRITTEN ONE EDGE EARLIER
 
   // A read at the edge of a write returns the old word, so the sum written
   // at that edge is held one more cycle for the update that read it.
-  wire stage10_clk;
 
-  dmac_clock_gate u_gate_stage10 (
+  // VIEWS
+
+  // Stage 9 loads the other entry and takes it over, so the entry that
+  // stage 9 held before the edge keeps the sum for stage 10. Release 2.2's
+  // stage 10 is read only in the cycle after it took stage 9's sum, which
+  // is that entry.
+  always @(posedge clk) begin
+    view9 <= view9_next;
+  end
+
+  // ENTRIES
+
+  // Reset and clear reach the entries only through the stage 9 load, which
+  // also loads the row.
+  wire entry0_clk;
+  wire entry1_clk;
+
+  dmac_clock_gate u_gate_entry0 (
     .clk     (clk),
-    .enable  (stage9_valid | reset | clear),
+    .enable  (stage9_load & view9),
     .scan_en (scan_en),
-    .gclk    (stage10_clk)
+    .gclk    (entry0_clk)
   );
 
-  always @(posedge stage10_clk) begin
-    stage10_sum <= stage9_sum;
+  dmac_clock_gate u_gate_entry1 (
+    .clk     (clk),
+    .enable  (stage9_load & ~view9),
+    .scan_en (scan_en),
+    .gclk    (entry1_clk)
+  );
+
+  always @(posedge entry0_clk) begin
+    entry0_sum <= stage8_sum;
+  end
+
+  always @(posedge entry1_clk) begin
+    entry1_sum <= stage8_sum;
   end
 
 endmodule
