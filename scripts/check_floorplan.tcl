@@ -801,11 +801,7 @@ if {$spares} {
   # decaps lack.
   set signal_masters [dict create]
   set logic_cells {}
-  set reach_cells {}
   foreach cell $cells {
-    if {![string match spare_* [$cell getName]]} {
-      lappend reach_cells $cell
-    }
     set master [$cell getMaster]
     set name [$master getName]
     if {![dict exists $signal_masters $name]} {
@@ -977,19 +973,19 @@ if {$spares} {
   }
 
   # REACH
-  # Manhattan distance from each cell's centre to the nearest cluster's
-  # outline, taps and fill included. Cells in the channels between blocks
-  # are excepted.
+  # Manhattan distance from each logic cell's centre to the nearest
+  # cluster's outline. Taps and fill are left out, since a fix never uses
+  # them, and so are cells in the channels between blocks.
   run_check spare_reach {
     if {![dict size $outlines]} {
-      report_check spare_reach 0 "no cluster for [llength $reach_cells] cells"
+      report_check spare_reach 0 "no cluster for [llength $logic_cells] logic cells"
     } else {
       set checked 0
       set excepted 0
       set in_band 0
       set far {}
       set worst [dict create main {-1 {}} band {-1 {}}]
-      foreach cell $reach_cells {
+      foreach cell $logic_cells {
         lassign [box_um [$cell getBBox]] x0 y0 x1 y1
         set x [expr {($x0 + $x1) / 2}]
         set y [expr {($y0 + $y1) / 2}]
@@ -1027,7 +1023,7 @@ if {$spares} {
       set band_text [expr {[llength $bands] ? [format ", %d in the pin-edge band within %.1f um, worst %.2f um at %s" \
         $in_band $spare_band_reach $band_distance $band_where] : ""}]
       report_check spare_reach [expr {$checked > 0 && [llength $far] == 0}] \
-        [format "%d cells within %.1f um of %d clusters, worst %.2f um at %s%s; %d in channels excepted; %d out of reach: %s" \
+        [format "%d logic cells within %.1f um of %d clusters, worst %.2f um at %s%s; %d in channels excepted; %d out of reach: %s" \
           $checked $spare_reach [dict size $outlines] $main_distance $main_where $band_text $excepted \
           [llength $far] [lrange $far 0 4]]
     }

@@ -67,20 +67,38 @@ set place_pad 1
 
 # SPARE CELLS
 # Clusters of spare cells for a metal-only fix (flow/scripts/spares.tcl):
-# every row site within 25 um of a cluster, none in the band along the pin
+# every logic cell within 25 um of a cluster, none in the band along the pin
 # edge that the floor plan keeps for the port logic. The weight SRAMs stand
 # right under that band, so a site in the band over their middle lies
 # 25.9 um from the nearest place outside it: the band's sites get 26.5 um.
 set spare_reach 25.0
 set spare_pin_band $port_clearance
 set spare_band_reach 26.5
+# Spare register clocks (flow/scripts/cts.tcl): straight on a leaf within
+# 40 um, else a chain of small buffers at most 40 um apart
+set spare_clock_buffer BUFx2_ASAP7_75t_L
+set spare_clock_span 40.0
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 20
+set clock_port_root_buffer BUFx24_ASAP7_75t_L
+set clock_port_reach 50
+# The tree builder keeps about 38 ps of skew in reserve for routing. Under a
+# bound below that it builds for the least skew, with small leaves and
+# chains of buffers that only delay; above it the leaves fill up to the
+# slew aim and the tree comes out with 9 to 14 ps of skew.
+set clock_max_skew 40
 set clock_max_slew 60
+set clock_slew_aim 50
+set clock_slew_shift 2
+set clock_slew_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# SRAM clock pins
+set sram_clock_tap BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_lead 30
+set sram_clock_tolerance 10
 set sram_clock_trials 6
 
 # TIMING REPAIR

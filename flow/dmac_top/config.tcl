@@ -74,9 +74,26 @@ set place_pad 1
 # so the top's registers beside the tiles come out balanced to it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 20
+# Above the tree builder's reserve for routing, as in the tile
+set clock_max_skew 40
+# The trunks to the tiles and the notch ran up to 110 ps of slew at the
+# slow corner on wires of over 100 um between two cells.
+set clock_buffer_distance 80
 set clock_max_slew 60
+set clock_slew_aim 50
+set clock_slew_shift 2
+set clock_slew_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# SRAM clock pins
+set sram_clock_tap BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+# The top's SRAM inputs have 149 ps of setup slack or more at the tree
+# stage, and the nets near the delta store arrive well ahead of its
+# registers, so its clock pins may come 20 to 100 ps early and their
+# branches stay short.
+set sram_clock_lead 60
+set sram_clock_tolerance 40
+set sram_clock_repeat 80
 set sram_clock_trials 6
 
 # PORT BUFFERS
@@ -85,10 +102,13 @@ set keep_input_buffers 1
 
 # SPARE CELLS
 # Clusters of spare cells for a metal-only fix (flow/scripts/spares.tcl):
-# every row site within 25 um of a cluster, the channels between the tiles
+# every logic cell within 25 um of a cluster, the channels between the tiles
 # excepted and kept free of clusters.
 set spare_reach 25.0
 set spare_channel_width $tile_channel
+# Spare register clocks, as in the tile
+set spare_clock_buffer BUFx2_ASAP7_75t_L
+set spare_clock_span 40.0
 
 # TIMING REPAIR
 set setup_margin 10

@@ -4,9 +4,9 @@
 # stitched. Each spare register goes into a chain of clk. The
 # specification's section Release 2.1, Spare cells gives the plan. Settings
 # (the grade's configurations):
-#   spare_reach          every cell lies within this Manhattan distance (um)
-#                        of a cluster's outline, those in the top's channels
-#                        between blocks excepted
+#   spare_reach          every cell with a signal pin lies within this
+#                        Manhattan distance (um) of a cluster's outline, those
+#                        in the top's channels between blocks excepted
 #   spare_pin_band       depth (um) of the band along each edge that holds
 #                        signal pins, kept free of clusters (tile)
 #   spare_band_reach     the reach for cells inside that band, where
@@ -278,17 +278,66 @@ proc spare_nearest {px py} {
   return $best
 }
 
-# SAMPLES
-# A point every micron along each row's centre line, so that every cell of
-# the level, the buffers of later stages and the fill included, is reached.
-# The channels between blocks are left out. The clusters are placed so that
-# each sample lies within the reach less 0.6 um of a cluster's outline, so
-# every cell centre, at most 0.5 um from a sample, is within the reach.
+# LOGIC IN REACH
+# Distance in grid steps from each 1 um square of the die to the nearest
+# cell with a signal pin, by a forward and a backward sweep. Taps and fill
+# have none, so rows that hold nothing else need no cluster.
 set spare_step [spare_um 1.0]
+set spare_die [$spare_block getDieArea]
+set spare_columns [expr {([$spare_die xMax] - [$spare_die xMin]) / $spare_step + 1}]
+set spare_lines [expr {([$spare_die yMax] - [$spare_die yMin]) / $spare_step + 1}]
+set spare_logic_distance [lrepeat [expr {$spare_columns * $spare_lines}] [expr {$spare_columns + $spare_lines}]]
+proc spare_grid_index {x y} {
+  global spare_die spare_step spare_columns
+  return [expr {(($y - [$spare_die yMin]) / $spare_step) * $spare_columns + ($x - [$spare_die xMin]) / $spare_step}]
+}
+foreach inst [$spare_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set box [$inst getBBox]
+      lset spare_logic_distance [spare_grid_index [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 0
+      break
+    }
+  }
+}
+for {set k 0} {$k < $spare_columns * $spare_lines} {incr k} {
+  set distance [lindex $spare_logic_distance $k]
+  if {$k % $spare_columns > 0} {
+    set distance [expr {min($distance, [lindex $spare_logic_distance [expr {$k - 1}]] + 1)}]
+  }
+  if {$k >= $spare_columns} {
+    set distance [expr {min($distance, [lindex $spare_logic_distance [expr {$k - $spare_columns}]] + 1)}]
+  }
+  lset spare_logic_distance $k $distance
+}
+for {set k [expr {$spare_columns * $spare_lines - 1}]} {$k >= 0} {incr k -1} {
+  set distance [lindex $spare_logic_distance $k]
+  if {$k % $spare_columns < $spare_columns - 1} {
+    set distance [expr {min($distance, [lindex $spare_logic_distance [expr {$k + 1}]] + 1)}]
+  }
+  if {$k < $spare_columns * ($spare_lines - 1)} {
+    set distance [expr {min($distance, [lindex $spare_logic_distance [expr {$k + $spare_columns}]] + 1)}]
+  }
+  lset spare_logic_distance $k $distance
+}
+
+# SAMPLES
+# A point every micron along each row's centre line with a cell of logic in
+# reach, so that every such cell, the buffers of later stages beside it
+# included, is reached. The channels between blocks are left out. The
+# clusters are placed so that each sample lies within the reach less 0.6 um
+# of a cluster's outline, so every cell centre, at most 0.5 um from a
+# sample, is within the reach. The grid's distance may fall short of the
+# true one by 2 um, and a sample is kept where it could be in reach.
 set spare_limit [expr {[spare_um $spare_reach] - [spare_um 0.6]}]
 set spare_band_limit [expr {[spare_um $spare_band_reach] - [spare_um 0.6]}]
 set spare_samples {}
 set spare_sample_limits {}
+set spare_empty_samples 0
 proc spare_inside {x y rects} {
   foreach rect $rects {
     lassign $rect x1 y1 x2 y2
@@ -304,8 +353,13 @@ foreach entry $spare_rows {
     if {[spare_inside $x $y $spare_channels]} {
       continue
     }
+    set limit [expr {[spare_inside $x $y $spare_band_rects] ? $spare_band_limit : $spare_limit}]
+    if {([lindex $spare_logic_distance [spare_grid_index $x $y]] - 2) * $spare_step > $limit} {
+      incr spare_empty_samples
+      continue
+    }
     lappend spare_samples $x $y
-    lappend spare_sample_limits [expr {[spare_inside $x $y $spare_band_rects] ? $spare_band_limit : $spare_limit}]
+    lappend spare_sample_limits $limit
   }
 }
 set spare_sample_count [expr {[llength $spare_samples] / 2}]
@@ -504,8 +558,8 @@ foreach inst [$spare_block getInsts] {
   }
 }
 set report [open $build/place/spares.txt w]
-puts $report [format "spares: %d clusters (%d for the pin-edge band, %d on grid points, %d for holes), %d cells, %.2f um2, register %s, reach %.1f um (%.1f um in the pin-edge band) over %d row samples" \
-  [llength $spare_clusters] $band_clusters $grid_points $added $cells $area $spare_register $spare_reach $spare_band_reach $spare_sample_count]
+puts $report [format "spares: %d clusters (%d for the pin-edge band, %d on grid points, %d for holes), %d cells, %.2f um2, register %s, reach %.1f um (%.1f um in the pin-edge band) over %d row samples with logic in reach (%d without left out)" \
+  [llength $spare_clusters] $band_clusters $grid_points $added $cells $area $spare_register $spare_reach $spare_band_reach $spare_sample_count $spare_empty_samples]
 foreach cluster $spare_clusters {
   lassign $cluster prefix cx cy
   puts $report [format "%s %.3f %.3f" $prefix [expr {$cx / $spare_dbu}] [expr {$cy / double($spare_dbu)}]]

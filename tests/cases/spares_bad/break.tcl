@@ -78,6 +78,54 @@ switch $::env(FAULT) {
     # spare_03_reg cut out of its chain.
     bypass [instance spare_03_reg]
   }
+  reach {
+    # A buffer of the design moved to the point of the die farthest from
+    # every cluster, which must lie beyond the band's reach.
+    set outlines [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^(spare_\d+)_} [$inst getName] -> prefix]} {
+        set box [$inst getBBox]
+        if {[dict exists $outlines $prefix]} {
+          lassign [dict get $outlines $prefix] x1 y1 x2 y2
+          dict set outlines $prefix [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+        } else {
+          dict set outlines $prefix [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set die [$block getDieArea]
+    set step [$block getDbUnitsPerMicron]
+    set farthest {-1 0 0}
+    for {set x [$die xMin]} {$x <= [$die xMax]} {incr x $step} {
+      for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $step} {
+        set nearest Inf
+        foreach outline [dict values $outlines] {
+          lassign $outline x1 y1 x2 y2
+          set nearest [expr {min($nearest, max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2))}]
+        }
+        if {$nearest > [lindex $farthest 0]} {
+          set farthest [list $nearest $x $y]
+        }
+      }
+    }
+    lassign $farthest distance x y
+    if {$distance <= 27 * $step} {
+      error "no point of the die beyond the reach of every cluster"
+    }
+    set buffer NULL
+    foreach inst [$block getInsts] {
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match *spare_* [$inst getName]]} {
+        set buffer $inst
+        break
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "no buffer in the design"
+    }
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  }
   default {
     error "no fault $::env(FAULT)"
   }
