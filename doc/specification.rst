@@ -1896,3 +1896,360 @@ Causes left as they are in the tile
 - The bank's ``stage5_row`` and ``stage6_row`` (6 bits each, about
   0.012 mW each in R39) and the readout's two shift stages (7 bits each)
   are too few bits for a gate and its enable.
+
+Clock trees
+~~~~~~~~~~~
+
+We designed both levels' trees from the clock power of the tile's first
+release 3.0 layout. There the clock network took 2.84 mW of the tile's
+10.41 mW of logic. Three causes stood out:
+
+- The tree builder balanced the tile to about 5 ps of skew. It did so with
+  small leaves (13 to 22 registers) on ``BUFx12f`` cells that reached only
+  23 ps of slew at the slow corner, and with chains of buffers that only
+  delay. The tile had 346 tree buffers in up to seven levels.
+- Each SRAM clock pin had two ``BUFx6f`` buffers and a branch of 75 um on
+  average between them. The branch was chosen for its delay, since the pin
+  was aimed at the latency of its registers.
+- The SRAM inputs' 50 ps of hold then took 812 hold buffers (0.21 mW)
+  ahead of the SRAMs, most of them on address and data nets.
+
+The register clock pins, the leaf wires and the SRAM clock pins themselves
+(25 fF each) switch at every edge whatever the tree is, so they set what
+the tree can save.
+
+Tile
+^^^^
+
+- Skew bound. The tree builder keeps 37 to 39 ps of skew in reserve for
+  routing. Under a bound below that reserve it builds for the least skew.
+  With ``clock_max_skew`` at 40 ps it fills the leaves up to the slew aim
+  (most leaves drive 24 to 48 registers) and leaves out the delay chains.
+  The tree comes out with 7.5 ps of skew by its own report, in 206 buffers
+  and paths of five to six buffers instead of 332 and six to seven.
+- Root. The tree builder puts the root amid its sinks, up to 73 um from the
+  ``clk`` pin, where the port's driver of the constraints (``BUFx4``) gave
+  the root a 61 ps edge at the slow corner. The root now moves towards its
+  pin until that wire is 50 um (``clock_port_reach``) and takes a
+  ``BUFx24``. The root is common to every sink, so the balance stays, and
+  its sharper edge shortens every path of the tree.
+- Slew. A buffer of the tree whose loads see more than 50 ps at the slow
+  corner (``clock_slew_aim``) takes the smallest larger cell that meets the
+  aim and moves its loads by 2 ps at most. This keeps 10 ps in hand below
+  the 60 ps limit after routing.
+- SRAM clock pins. Each pin keeps a buffer beside it (``BUFx6f``, 43 ps at
+  the pin's 25 fF), and its tap is a ``BUFx4``. The pin is aimed 30 ps
+  (``sram_clock_lead``) ahead of the registers that launch into it. Of the
+  nets that bring it within 10 ps of that aim, the one with the shortest
+  branch is taken. An earlier SRAM clock only widens its inputs' hold, and
+  the inputs had 144 ps of setup slack or more at the tree stage. The
+  branches are now 28 um long on average, where they were 79 um.
+- Buffer sizes. We tried smaller leaf and trunk cells (``BUFx4f``, ``BUFx5``
+  and ``BUFx6f`` for every level). Under the tight skew bound the tree
+  builder then made more and smaller leaves, which saved 0.1 mW at most, and
+  a ``BUFx16f`` root cell changed the whole tree for the worse. The cells are
+  left to the tree builder, and only the slew repair above resizes them.
+
+Top
+^^^
+
+The top takes the same skew bound, slew aim and SRAM taps. The top's
+baseline tree had 37 clock pins over 60 ps at the slow corner (up to
+109 ps) on trunks that run over 100 um to the tiles and the notch without a
+buffer. ``clock_buffer_distance`` of 80 um splits such wires. The delta
+store's SRAMs stand up to 180 um from the nearest ungated net of the tree,
+so their pins are aimed 20 to 100 ps early (lead 60 ps, tolerance 40 ps;
+the top's SRAM inputs have 149 ps of setup slack or more), and a branch
+over 80 um (``sram_clock_repeat``) gets a repeater halfway.
+
+Results
+^^^^^^^
+
+In R44 each pair was built from one snapshot of the RTL with four threads, the
+baseline with the tree settings of release 2.2, and measured with the
+sign-off's power at the typical corner on the whole workload.
+
+.. list-table:: Tile, final layout
+   :header-rows: 1
+
+   * - figure
+     - R44 baseline
+     - R44 tree
+   * - power
+     - 33.086 mW
+     - 32.564 mW
+   * - logic (power less SRAMs)
+     - 8.974 mW
+     - 8.452 mW
+   * - clock network
+     - 2.298 mW
+     - 1.926 mW
+   * - registers, combinational
+     - 3.026, 3.649 mW
+     - 3.035, 3.491 mW
+   * - tree buffers
+     - 332 (105 ``BUFx12f``, 207 ``BUFx6f``, 13 ``BUFx8``, 7 ``BUFx4``)
+     - 206 (110 ``BUFx12f``, 72 ``BUFx6f``, 7 ``BUFx8``, 14 ``BUFx4``,
+       2 ``BUFx10``, 1 ``BUFx24``)
+   * - SRAM clock buffers
+     - 52 ``BUFx6f``, 0.69 mW
+     - 26 ``BUFx6f`` and 26 taps (24 ``BUFx4``), 0.57 mW
+   * - hold buffers
+     - 2,228, 0.24 mW
+     - 1,126, 0.09 mW
+   * - setup at SS (tree, global route, final)
+     - +28.4, +16.1, +22.7 ps
+     - +27.2, +15.0, +19.5 ps
+   * - hold (tree, global route, final)
+     - +9.5, +10.6, +9.4 ps
+     - +9.6, +10.9, +10.0 ps
+   * - worst clock slew at SS, final
+     - 57.1 ps
+     - 47.7 ps
+   * - insertion of the timing view, SS
+     - 145.2 to 195.3 ps, mean 174.7 ps
+     - 116.3 to 187.7 ps, mean 166.5 ps
+   * - mean insertion, TT and FF
+     - 130.7 and 106.0 ps
+     - 126.8 and 104.9 ps
+
+The view's least insertion falls by 29 ps because the ungated registers,
+which the delay chains no longer hold back, now arrive 12 to 14 ps ahead
+of the gated ones. The greatest and the mean fall too. The spare registers'
+clock buffers are left out of the slews above; they are built apart.
+
+At the tree stage (``scripts/stage_power.sh``, same workload) the same pair
+reads 33.180 and 32.660 mW, with the clock network at 2.447 and 2.040 mW,
+so the gain seen after the tree holds to the final layout.
+
+.. list-table:: Top, final layout, its own logic and SRAMs
+   :header-rows: 1
+
+   * - figure
+     - R44 baseline
+     - R44 tree
+   * - power
+     - 26.292 mW
+     - 26.347 mW
+   * - of it spare register clock buffers
+     - 1.107 mW
+     - 1.270 mW
+   * - power less those buffers
+     - 25.185 mW
+     - 25.077 mW
+   * - clock buffers
+     - 406
+     - 271
+   * - clock pins over 60 ps at SS
+     - 37, up to 108.6 ps
+     - 1 (63.6 ps, a leaf that 16 spare taps load)
+   * - setup at SS and hold, final
+     - +28.1 and +5.6 ps
+     - +58.0 and +3.8 ps
+
+With four tiles the chip falls from 158.64 to 156.60 mW. The spare
+registers' new chains of ``BUFx2`` (section Clock of the spare registers)
+take their load off the leaves; with them R44's build of both changes keeps every clock pin within 52.8 ps in the tile and
+56.4 ps at the top at the slow corner.
+
+Spare cells at low power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps release 2.1's kit, reach and keep-outs (section Release
+2.1, Spare cells). Two things change: how a spare register is clocked, and
+which grid points of the clusters are kept.
+
+Clock of the spare registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.1 every spare register had two ``BUFx6f`` of its own, a tap
+beside a load of an ungated leaf and a buffer beside the register. Both
+switch at every edge of ``clk``. On R40's layouts they took 0.296 mW of the
+tile's logic and 1.146 mW of the top's own logic, and 36 of the top's 56
+branches ran above the tree's 60 ps slew limit at the tree stage.
+
+The tree stage (``flow/scripts/cts.tcl``) now hangs each spare register in
+one of two ways:
+
+- Straight on the nearest ungated leaf that clocks design registers, with
+  no buffer, where that leaf's nearest load lies within
+  ``spare_clock_span`` (40 um) and every load of the leaf stays within
+  60 ps of slew at the slow corner. The spare then arrives as the
+  registers of that leaf do.
+- Otherwise through a chain of ``spare_clock_buffer`` (``BUFx2``) from a
+  load of an ungated net, with a buffer at least every 40 um, so that the
+  branch keeps the slew limit. The number of buffers is chosen for an
+  arrival near the registers' mean, at about 40 ps a stage. No buffer is
+  placed on a macro or a tile, since the legalizer would move it far away
+  and stretch a stage. The nearest candidates are tried with the timer,
+  each path across first and up first, and of those that keep the limit
+  the one nearest the mean is taken.
+
+Leaves that clock only clock gates arrive about 100 ps before the
+registers, and take no spare. We measured that alternative too. It is the
+cheapest (34.229 mW at the tile), but it put 11 of the tile's 21 spares 73
+to 117 ps before the mean and lowered the tile view's least clock
+insertion from 142 to 65 ps. A single small buffer at the leaf cannot
+drive the longest branches: at 84 um a ``BUFx2`` gave 114 ps of slew and a
+``BUFx6f`` 65 ps. Two buffers per distant spare measured 34.32 to
+34.36 mW at the tile.
+
+The chain buffers are ``clock_spare_NN_reg_K``. The cell list counts them
+with cluster NN. The floorplan check holds each register to the tree of
+``clk`` and to a whole chain of ``clk``, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - straight on a leaf
+     - on a chain
+     - chain buffers
+     - arrival against the registers' mean
+   * - ``dmac_tile``
+     - 12
+     - 9
+     - 18
+     - -34.2 to +12.7 ps (R40: -24.8 to -3.9 ps)
+   * - ``dmac_top``
+     - 25
+     - 21
+     - 96
+     - -40.8 to +88.9 ps (R40: -31.5 to +39.2 ps)
+
+At the top the leaves that clock design registers arrive well after the
+mean of all its registers, so the 25 spares straight on them come 34 to
+61 ps after it, as the registers of their leaves do. The latest spare
+(``spare_12``, +88.9 ps) stands at the east end of the strip under the
+notch, and its chain of nine buffers runs from the root net.
+
+Grid points
+^^^^^^^^^^^
+
+The reach holds for every cell with a signal pin. Taps, fill and decaps
+have none, and a fix never uses them, so they are left out of the check.
+Cells in the top's channels are excepted as before.
+
+The placement stage (``flow/scripts/spares.tcl``) computes, on a 1 um grid
+over the die, the Manhattan distance to the nearest cell with a signal pin.
+A row sample with no such cell within its reach is dropped. The grid then
+leaves out each point whose diamond holds no remaining sample, as it did
+for points with nothing left to reach. The grid's distance can be short of
+the true one by 2 um, so a sample is kept wherever a cell might be in
+reach.
+
+Release 2.1's grid covered every row, because R29's route stage had put
+buffers 27 to 34 um from a cluster in rows without logic. On R40's final
+top, 32 cells stand more than 25 um from the points that logic alone would
+keep, up to 140 um away. All of them are buffers on the spare registers'
+own scan and scan-enable nets, which come with the clusters in those rows,
+so they go away with those clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - row samples with logic in reach
+     - clusters
+     - kit cells, share of all standard cells
+     - clock cells of the spares
+     - worst reach on the final layout
+   * - ``dmac_tile``
+     - 29,847 of 29,847
+     - 21 (R40: 21)
+     - 273, 1.27% of 21,560 (R40: 1.28% of 21,384)
+     - 18 (R40: 42)
+     - 23.76 um, 25.54 um in the pin-edge band
+   * - ``dmac_top``
+     - 94,077 of 137,380
+     - 46 (R40: 56)
+     - 598, 2.46% of 24,292 (R40: 2.97% of 24,510)
+     - 96 (R40: 112)
+     - 23.35 um
+
+The tile has logic in reach of every row, so its grid is unchanged. The
+top cannot come near 1% at this reach. A cluster reaches at most a diamond
+of about 1,190 um2, and the rows with logic in reach hold about
+25,400 um2, so no grid does it with fewer than 22 clusters. The strips
+between the tiles and the SRAM columns make it 46 in practice. Near 1%
+(about 18 clusters) would need a reach of about 40 um.
+
+Measured gains
+^^^^^^^^^^^^^^
+
+In R43 each change was built at 4 threads from R40's commit, from synthesis to
+the final layout of both levels, and measured by the sign-off's power
+check (``--only power``, typical corner, the whole workload run). The
+rebuild of R40 is byte for byte equal to R40. The top's run counts no
+tile, so its ``power_mw`` less ``macro_power_mw`` is its own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - tile power_mw
+     - tile logic
+     - tile clock_power_mw
+     - top power_mw without tiles
+     - top own logic
+     - top clock_power_mw
+   * - R40
+     - 34.509
+     - 10.410
+     - 2.838
+     - 28.179
+     - 9.163
+     - 3.689
+   * - R43, spare clocks
+     - 34.249
+     - 10.151
+     - 2.593
+     - 27.598
+     - 8.583
+     - 3.056
+   * - R43, spare clocks and grid
+     - 34.249
+     - 10.151
+     - 2.593
+     - 27.417
+     - 8.402
+     - 2.918
+
+By instance group the spare clock cells fall from 0.296 to 0.053 mW at the
+tile and from 1.146 to 0.477 mW (clocks alone) and 0.344 mW (with the
+grid) at the top. The top's spare registers fall from 0.076 to 0.061 mW.
+The other groups move by up to 0.05 mW from run to run, as repair takes
+other paths. The tile's two layouts are
+equal, since the tile's grid is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - tree stage, setup / hold
+     - global route
+     - final
+   * - tile, R40
+     - +26.6 / +8.9 ps
+     - +23.0 / +11.1 ps
+     - +31.3 / +8.6 ps
+   * - tile, R43
+     - +27.8 / +8.9 ps
+     - +28.2 / +11.2 ps
+     - +37.6 / +9.5 ps
+   * - top, R40
+     - +55.8 / +8.4 ps
+     - +17.4 / +9.1 ps
+     - +20.4 / +8.0 ps
+   * - top, R43
+     - +39.6 / +9.8 ps
+     - +41.7 / +9.3 ps
+     - +57.4 / +8.1 ps
+
+On the final layouts at the slow corner, with the extracted parasitics,
+every spare clock pin and chain buffer is within 60 ps (worst 41.6 ps at
+the tile and 56.4 ps at the top, against 61.0 and 248.7 ps on R40). The
+floorplan check passes on the placed and final layouts of both levels, and
+``make spares-bad`` fails each of its four faults, a logic cell moved out
+of every cluster's reach among them. The figures rest on the kit's
+typical-only SRAM views and the stated SRAM power, so they are estimates.

@@ -132,10 +132,10 @@ def derive(args):
 
 
 # SPARE CELLS
-# Spare clusters are instances named spare_NN_ROLE. The two clock buffers
-# that the tree stage gives each spare register, clock_spare_NN_reg and its
-# _tap, count with its cluster. Everything below a spare instance of a
-# hierarchy is a spare too.
+# Spare clusters are instances named spare_NN_ROLE. The clock buffers that
+# the tree stage gives a spare register (clock_spare_NN_reg and its _tap, or
+# a chain clock_spare_NN_reg_K) count with its cluster. Everything below a
+# spare instance of a hierarchy is a spare too.
 SPARE = re.compile(r"(clock_)?spare_")
 CLUSTER = re.compile(r"(?:clock_)?(spare_\d+)")
 
