@@ -798,7 +798,7 @@ if {$spares} {
   }
 
   # A cell holds logic if its master has a signal pin, which taps, fill and
-  # decaps lack.
+  # decaps lack. The spares and their own clock buffers are not logic.
   set signal_masters [dict create]
   set logic_cells {}
   foreach cell $cells {
@@ -813,7 +813,7 @@ if {$spares} {
       }
       dict set signal_masters $name $signal
     }
-    if {[dict get $signal_masters $name] && ![string match spare_* [$cell getName]]} {
+    if {[dict get $signal_masters $name] && ![regexp {^(clock_)?spare_} [$cell getName]]} {
       lappend logic_cells $cell
     }
   }
