@@ -2253,3 +2253,29 @@ floorplan check passes on the placed and final layouts of both levels, and
 ``make spares-bad`` fails each of its four faults, a logic cell moved out
 of every cluster's reach among them. The figures rest on the kit's
 typical-only SRAM views and the stated SRAM power, so they are estimates.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM port acts only in a cycle with its enable, yet its clock pin,
+about 25 fF, switched at every edge through the buffer in front of it.
+The SRAM wrappers now hold a clock gate per port, enabled by that port's
+own enable (``ren`` for ``rclk``, ``wen`` for ``wclk``, ``ce`` for the
+weight SRAMs' ``clk``) and held open by ``scan_en`` in shift mode. The
+macros' models take an edge only with the enable set, so every port and
+every SRAM output behave as in release 2.2. The enables are those of
+release 2.2's SRAM ports, from the bank's registered valids and the tile's
+registered port valids, never from a port directly.
+
+The tree stage hangs a gated SRAM pin by its gate: the gate's clock pin
+leaves the clock net in place of the SRAM's, is aimed by the SRAM pin's
+latency as before, and its tap's branch ends on the gate with no buffer
+beside it, since the gate drives the SRAM pin itself. The gate adds a
+stage, so the SRAM pins come 57 to 89 ps after their aim of 30 ps ahead of
+the launching registers' mean (R46's tree stage), and more SRAM inputs take
+hold buffers. On the tile after the tree (stage power, 8 threads) the gates
+took the tile from 32.833 mW (R45's tile) to 32.580 mW: clock network 1.933
+to 1.643 mW, combinational 3.283 to 3.366 mW. A first form that kept a
+buffer beside each gate read 32.769 mW. The enable paths are the SRAM
+inputs' own, which had 116 ps or more of setup slack, less the gate's
+setup and its earlier clock pin.

@@ -25,18 +25,31 @@ set dbu [$block getDbUnitsPerMicron]
 # The tree builder would give the SRAMs a tree of their own, far from the
 # latency of the registers that feed them, so their clock pins leave the
 # clock net here and join the register tree once it is built.
+# An SRAM clock pin behind a clock gate of its own keeps it, and the gate's
+# clock pin leaves the net in its place, aimed by the SRAM pin's latency.
 set sram_clock_pins {}
+set sram_aim {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
     set iterm [$block findITerm [get_full_name $pin]]
+    set gate {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+        set gate [[$other getInst] findITerm CLK]
+      }
+    }
+    if {[llength $gate]} {
+      dict set sram_aim $gate $iterm
+      set iterm $gate
+    }
     dict set sram_clock_pins $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
-puts "[dict size $sram_clock_pins] SRAM clock pins taken off the clock nets"
+puts "[dict size $sram_clock_pins] SRAM clock pins taken off the clock nets, [dict size $sram_aim] of them by their gates"
 
 # SPARE REGISTERS OFF THE TREE
 # Spare clusters stand on a grid over the rows, so their registers spread
@@ -267,8 +280,12 @@ proc nearest_tap {net x y} {
 }
 
 proc hang {iterm tap nets} {
-  global dbu sram_clock_trials sram_clock_lead sram_clock_tolerance
-  set target [expr {[launch_latency $iterm] - $sram_clock_lead}]
+  global dbu sram_clock_trials sram_clock_lead sram_clock_tolerance sram_aim
+  set aim $iterm
+  if {[dict exists $sram_aim $iterm]} {
+    set aim [dict get $sram_aim $iterm]
+  }
+  set target [expr {[launch_latency $aim] - $sram_clock_lead}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set ranked {}
   foreach net $nets {
@@ -292,7 +309,7 @@ proc hang {iterm tap nets} {
   if {[$input getNet] ne "NULL"} {
     lappend ranked [list 0 [$input getNet] [$tap getLocation]]
   }
-  set sram_pin [get_pins [$iterm getName]]
+  set sram_pin [get_pins [$aim getName]]
   set best {}
   foreach entry $ranked {
     lassign $entry cost parent location
@@ -311,7 +328,7 @@ proc hang {iterm tap nets} {
   $input disconnect
   $input connect $parent
   $tap setLocation {*}$location
-  return [format "%s on %s: aim %.1f ps, off by %+.1f ps, branch %.1f um" [$iterm getName] [$parent getName] \
+  return [format "%s on %s: aim %.1f ps, off by %+.1f ps, branch %.1f um" [$aim getName] [$parent getName] \
     $target $offset $branch]
 }
 
@@ -320,20 +337,27 @@ set tap_master [[ord::get_db] findMaster $sram_clock_tap]
 set hang_master [[ord::get_db] findMaster $sram_clock_buffer]
 set taps {}
 set index 0
+# A gate drives its SRAM pin itself, and its own clock pin is light, so
+# the tap's branch ends on it with no buffer beside it.
 dict for {iterm root} $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
-  set buffer [odb::dbInst_create $block $hang_master sram_clock_buffer_$index]
   set branch [odb::dbNet_create $block sram_clock_branch_$index]
-  set net [odb::dbNet_create $block sram_clock_net_$index]
-  foreach new_net [list $branch $net] {
-    $new_net setSigType CLOCK
-  }
+  $branch setSigType CLOCK
   [$tap findITerm Y] connect $branch
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  foreach new_inst [list $tap $buffer] {
+  set new_insts [list $tap]
+  if {[dict exists $sram_aim $iterm]} {
+    $iterm connect $branch
+  } else {
+    set buffer [odb::dbInst_create $block $hang_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend new_insts $buffer
+  }
+  foreach new_inst $new_insts {
     $new_inst setLocation $pin_x $pin_y
     $new_inst setPlacementStatus PLACED
   }

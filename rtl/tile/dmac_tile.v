@@ -106,6 +106,7 @@ module dmac_tile #(
 
   dmac_ram_256x64 u_weight_a (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bc_a_valid_q | weight_write),
     .we    (weight_write),
     .addr  (weight_a_addr),
@@ -115,6 +116,7 @@ module dmac_tile #(
 
   dmac_ram_256x64 u_weight_b (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bc_b_valid_q | weight_write),
     .we    (weight_write),
     .addr  (weight_b_addr),
@@ -210,6 +212,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank0_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[0]),
     .raddr (bank_raddr[5:0]),
     .rdata (bank_rdata[63:0]),
@@ -221,6 +224,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank0_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[0]),
     .raddr (bank_raddr[5:0]),
     .rdata (bank_rdata[127:64]),
@@ -232,6 +236,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank0_ram2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[0]),
     .raddr (bank_raddr[5:0]),
     .rdata (bank_rdata[191:128]),
@@ -268,6 +273,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank1_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[1]),
     .raddr (bank_raddr[11:6]),
     .rdata (bank_rdata[255:192]),
@@ -279,6 +285,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank1_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[1]),
     .raddr (bank_raddr[11:6]),
     .rdata (bank_rdata[319:256]),
@@ -290,6 +297,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank1_ram2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[1]),
     .raddr (bank_raddr[11:6]),
     .rdata (bank_rdata[383:320]),
@@ -326,6 +334,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank2_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[2]),
     .raddr (bank_raddr[17:12]),
     .rdata (bank_rdata[447:384]),
@@ -337,6 +346,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank2_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[2]),
     .raddr (bank_raddr[17:12]),
     .rdata (bank_rdata[511:448]),
@@ -348,6 +358,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank2_ram2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[2]),
     .raddr (bank_raddr[17:12]),
     .rdata (bank_rdata[575:512]),
@@ -384,6 +395,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank3_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[3]),
     .raddr (bank_raddr[23:18]),
     .rdata (bank_rdata[639:576]),
@@ -395,6 +407,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank3_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[3]),
     .raddr (bank_raddr[23:18]),
     .rdata (bank_rdata[703:640]),
@@ -406,6 +419,7 @@ module dmac_tile #(
 
   dmac_rf_64x64 u_bank3_ram2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (bank_ren[3]),
     .raddr (bank_raddr[23:18]),
     .rdata (bank_rdata[767:704]),

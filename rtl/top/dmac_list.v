@@ -42,6 +42,7 @@ module dmac_list (
   // REGISTER FILE
   dmac_rf_64x64 u_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (read_issue),
     .raddr (read_pointer[5:0]),
     .rdata (read_data),
