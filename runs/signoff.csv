@@ -111,31 +111,31 @@ dmac_top_eco,wire_length_um,265328
 dmac_tile_lp,bench_conflict_deltas_per_kcycle,1833
 dmac_tile_lp,bench_deltas_per_kcycle,1872
 dmac_tile_lp,bench_peak_deltas_per_kcycle,2000
-dmac_tile_lp,cell_area_um2,3093.29
+dmac_tile_lp,cell_area_um2,3216.48
 dmac_tile_lp,core_area_um2,12893
 dmac_tile_lp,die_area_um2,13395
 dmac_tile_lp,excepted_endpoints,0
 dmac_tile_lp,exceptions,4
-dmac_tile_lp,hold_slack_ns,0.006364
+dmac_tile_lp,hold_slack_ns,0.006889
 dmac_tile_lp,period_ns,0.909
-dmac_tile_lp,power_mw,32.6707
-dmac_tile_lp,setup_slack_ns,0.028604
-dmac_tile_lp,synth_cells,15504
-dmac_tile_lp,timed_endpoints,18868
-dmac_tile_lp,wire_length_um,181693
+dmac_tile_lp,power_mw,32.4915
+dmac_tile_lp,setup_slack_ns,0.041615
+dmac_tile_lp,synth_cells,15418
+dmac_tile_lp,timed_endpoints,18920
+dmac_tile_lp,wire_length_um,177343
 dmac_top_lp,bench_conflict_deltas_per_kcycle,1833
 dmac_top_lp,bench_deltas_per_kcycle,1872
 dmac_top_lp,bench_peak_deltas_per_kcycle,2000
-dmac_top_lp,cell_area_um2,3360.3
+dmac_top_lp,cell_area_um2,3324.8
 dmac_top_lp,core_area_um2,82986
 dmac_top_lp,die_area_um2,127577
 dmac_top_lp,excepted_endpoints,1236
 dmac_top_lp,exceptions,17
-dmac_top_lp,hold_slack_ns,0.009225
+dmac_top_lp,hold_slack_ns,0.007989
 dmac_top_lp,max_delays_ns,0.909
 dmac_top_lp,period_ns,0.909
-dmac_top_lp,power_mw,156.0
-dmac_top_lp,setup_slack_ns,0.067786
-dmac_top_lp,synth_cells,11430
-dmac_top_lp,timed_endpoints,23323
-dmac_top_lp,wire_length_um,261761
+dmac_top_lp,power_mw,155.4
+dmac_top_lp,setup_slack_ns,0.057117
+dmac_top_lp,synth_cells,11445
+dmac_top_lp,timed_endpoints,23333
+dmac_top_lp,wire_length_um,259881
