@@ -669,6 +669,62 @@ VDD point is the SRAM clock buffer ``sram_clock_buffer_14``, at 3.43 mV,
 and the top's lie inside ``u_tile1`` (VDD, 11.9 mV) and ``u_tile2``
 (VSS, 12.4 mV), as in release 2.0.
 
+Release 3.0
+-----------
+
+Release 3.0 (the 1.1 GHz part with its power recovered) keeps the ports,
+pins, outline, notch, channels, bump array and grid of release 1.1, so a
+chip that takes release 1.1 takes release 3.0. Its views come from R46's
+final layouts (``make views``). Insertion is the clock tree arcs of the
+Liberty views (earliest and latest, rising clock, zero clock slew), and
+clock to output is the arc at zero clock slew and the smallest load, the
+insertion included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` insertion, ``dmac_top``
+     - 299.6 to 405.9 ps
+     - 218.5 to 302.8 ps
+     - 169.3 to 244.1 ps
+   * - ``isp_clk`` insertion, ``dmac_top``
+     - 89.5 to 105.0 ps
+     - 67.6 to 77.7 ps
+     - 54.1 to 62.3 ps
+   * - ``clk`` insertion, ``dmac_tile``
+     - 141.7 to 225.0 ps
+     - 105.5 to 158.7 ps
+     - 85.0 to 122.7 ps
+   * - ``m_axis_tvalid`` from ``clk``
+     - 586.8 ps
+     - 431.8 ps
+     - 344.2 ps
+   * - ``s_axis_tready`` from ``isp_clk``
+     - 285.4 ps
+     - 198.2 ps
+     - 148.8 ps
+   * - ``ro_valid`` of ``dmac_tile`` from ``clk``
+     - 290.1 ps
+     - 207.7 ps
+     - 161.4 ps
+
+Which sink sets each least insertion was not traced for release 3.0. At the
+stream ports the top's own timing of R46 reads, from the mean clock
+arrival at the port registers, 563.5 ps early and 651.8 to 704.3 ps late
+for the output stream and 292.4 ps early and 352.6 ps late for
+``s_axis_tready`` at SS (``make port-timing``).
+
+Power on the workload at the typical corner (R46): ``dmac_tile``
+32.491 mW (24.10 mW of it SRAMs at their stated power), ``dmac_top``
+155.434 mW with its four tiles and ten SRAMs (6.452 mW of its own logic).
+Static drop: 0.21% in the tile and 1.52% at the top on the worse rail,
+against the 1.0% and 2.0% shares. The SRAM powers are the specification's
+and the SRAM views typical only, so these figures are estimates.
+
 What the chip provides
 ----------------------
 

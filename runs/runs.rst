@@ -550,10 +550,98 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R20
      - as R37
+   * - R39
+     - 46b550c
+     - both
+     - release 1.1 rebuilt from its release commit: make signoff, final DEFs equal R14's, power equal to R14's (tile 34.190 mW, top 163.648 mW); the lock fails, since the reference copy now holds release 2.2's bench, and the top's run was started by hand
+     - as R14
+     - 0
+     - as R14
+     - 0
+     - 0
+     - as R14
+     - as R14
+   * - R40
+     - c57b6f0 (working folder)
+     - both
+     - release 2.2's RTL in release 3.0's flow to final, power at the tree stage and final: tile logic 10.410 mW, top own logic 9.163 mW (sign-off power only)
+     - +31.3 tile, +20.4 top (the flow's reports)
+     - 0
+     - +8.6 tile, +8.0 top
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - R41
+     - ac9d771 (clone)
+     - dmac_top
+     - the top's 25 clock gates, to the tree stage on R40's tile: own logic 9.178 to 7.359 mW after the tree
+     - not recorded
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - R42
+     - 3cc1f1f (clone)
+     - dmac_tile
+     - the bank's entries in place, to the tree stage: logic 10.495 to 9.557 mW after the tree
+     - not recorded
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - R43
+     - c57b6f0 with the spare changes (scratch folder)
+     - both
+     - spare registers on leaves or BUFx2 chains and the grid without empty rows, to final at 4 threads: tile logic 10.410 to 10.151 mW, top own logic 9.163 to 8.402 mW (sign-off power only)
+     - +37.6 tile, +57.4 top
+     - 0
+     - +9.5 tile, +8.1 top
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - R44
+     - the tree settings on one RTL snapshot (scratch folder)
+     - both
+     - the clock trees: tile 33.086 to 32.564 mW, clock network 2.298 to 1.926 mW (sign-off power only)
+     - +19.5 tile, +58.0 top
+     - 0
+     - +10.0 tile, +3.8 top
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - R45
+     - 6d17cee
+     - both
+     - make signoff from a clean clone: tile 32.671 mW fails its goal of 32.6 mW and the record (no row), the top 156.03 mW fails levels (the tile's) and the record, every other item passed; the project's floorplan check found a spare chain buffer out of reach, fixed in 2fdc879
+     - +28.6 tile, +67.8 top
+     - 0
+     - +6.4 tile, +9.2 top
+     - 0
+     - 0
+     - 3,093 tile, 3,360 top (cells)
+     - 18,688 tile, 21,065 top
+   * - R46
+     - b771e39
+     - both
+     - make signoff from a clean clone: every sign-off item passed but the record (no row yet) and the top's levels (the tile's verdict); tile 32.491 mW, top 155.434 mW, own logic 6.452 mW; every project check passed
+     - +41.6 tile, +57.1 top
+     - 0
+     - +6.9 tile, +8.0 top
+     - 0
+     - 0
+     - 3,216 tile, 3,325 top (cells)
+     - 20,257 tile, 20,538 top
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
 and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28, R29 to
-R33 share one, and so do R34 to R38. Cell counts of the routed stages
+R33 share one, and so do R34 to R38, R39 and R40, and R41 to R47. Cell counts of the routed stages
 exclude fill.

@@ -79,16 +79,64 @@ held to the same 85% by `make own-logic-power`. The sign-off
 configurations are `signoff/dmac_tile_lp.toml` and
 `signoff/dmac_top_lp.toml`.
 
-Release 3.0 is not signed off yet. Its state:
+Release 3.0's figures come from R46, `make signoff` from a clean clone
+at b771e39. Both levels passed every sign-off item but the record, which
+had no row for the new configurations yet (and the top's levels item,
+which follows the tile's verdict); R47 repeats the sign-off in the same
+checkout at 316665c, with the record's rows from R46 (record of R41 to
+R47). Every project check passed in R46.
 
-- main's `rtl/`, `tb/` and `model/` carry release 2.2's function and bench
-  as plain files, equal to the sign-off's reference copy (`signoff lock`).
-  The bench's cases are written at build time by the bench's own
-  generator, and the workload's stimulus is compared with R14's byte for
-  byte (`make cases-check`).
-- The measurement of release 1.1's power by group and unit, the changes
-  and their gains, the cycle comparison with release 2.2 and the sign-off
-  runs are listed in `runs/runs.rst` as they are made.
+| target | specification | R14 (release 1.1) | R46 (release 3.0) |
+| --- | --- | --- | --- |
+| tile power on the workload | at most 32.6 mW | 34.190 mW | 32.491 mW |
+| tile logic (less 24.10 mW of SRAMs) | at most 85% of R14 | 10.087 mW | 8.391 mW (83.2%) |
+| top power with four tiles | at most 156.1 mW | 163.648 mW | 155.434 mW |
+| top's own logic | at most 6.690 mW (85%) | 7.871 mW | 6.452 mW (82.0%) |
+| tile setup, SS / TT / FF | > 0 | +27.1 ps at SS | +41.6 / +192.2 / +224.4 ps |
+| tile hold, SS / TT / FF | > 0 | +6.4 ps at FF | +21.1 / +12.1 / +6.9 ps |
+| top setup, SS / TT / FF | > 0 | +59.6 ps at SS | +57.1 / +157.1 / +210.6 ps |
+| top hold, SS / TT / FF | > 0, and the route stage's 8 ps | +7.9 ps at FF | +31.8 / +18.7 / +8.0 ps (7.99) |
+| flat timing | no negative slack | +18.8 / +6.4 ps | setup +36.7 ps at SS, hold +7.3 ps at FF |
+| static drop | tile 1.0%, top 2.0% | 0.42%, 1.60% | 0.21%, 1.52% |
+| throughput, peak | 1,500 and 2,000 deltas per kcycle | 1,872, 2,000 | 1,872, 2,000 |
+| cycle comparison with release 2.2 | no difference at any port | not applicable | 17 cases, 569,237 cycles, 121 ports, none |
+| mutants, tile and top | 26 of 30, 14 of 20 | 27/15, 26/18 | 28/15, 26/18 |
+| coverage | 90% | 100% | 100% lines and branches |
+| SLVT share | at most 32% | 5.5%, 7.6% | 5.7%, 8.5% |
+| cells, tile and top (design, with spares) | within the ceilings | 21,589, 23,431 | 20,257 / 20,541, 20,538 / 21,253 |
+| spares | as release 2.1, the top near 1% | none | tile 21 clusters, 273 kit cells (1.3%); top 46, 598 (2.8%, 3.4% with their clock buffers) |
+| sign-off | SIGNOFF PASS at both | SIGNOFF PASS | R46: all but the record; R47 below |
+
+The top's own logic by group went from 2.467 / 3.863 / 1.541 mW (clock
+network, registers, combinational, R14) to 2.520 / 2.553 / 1.379 mW, and
+the tile's from 2.429 / 3.967 / 3.691 mW to 1.558 / 3.442 / 3.391 mW. The
+changes and what each gained, measured at the stage that shows it:
+
+| change | run | gain |
+| --- | --- | --- |
+| release 3.0's flow with release 2.1's spares, on release 2.2's RTL | R40 | tile +0.32 mW, top own +1.29 mW (the spares' clock buffers) |
+| the top's 25 clock gates | R41, after the tree | top own -1.82 mW |
+| the bank's forwarding entries written in place | R42, after the tree | tile -0.94 mW |
+| spare registers on leaves or BUFx2 chains, and no clusters for rows without logic | R43, final | tile -0.26 mW, top own -0.76 mW |
+| clock trees from the measured clock power | R44, final | tile -0.52 mW, top own -0.11 mW |
+| SRAM clock gates | R46's tile after the tree, against R45's | tile -0.25 mW |
+
+Open in release 3.0:
+
+- `make release` has not been run on release 3.0.
+- The top's hold at FF is +7.99 ps, 0.01 ps short of the route stage's
+  own 8 ps margin (R46).
+- The top's spares are 46 clusters, 2.8% of its cells without their clock
+  buffers and 3.4% with them, not near 1%: at the 25 um reach the rows
+  with logic need at least 22 clusters, and the strips between the tiles
+  and the SRAM columns make it 46 (specification, section Spare cells at
+  low power).
+- The SRAM clock gates put the SRAM clock pins 57 to 89 ps after their
+  aim, and their inputs took more hold buffers (the tile's cells rose from
+  18,688 in R45 to 20,257 in R46).
+- The broadcast stages towards the tiles stay ungated: a gated copy shows
+  its power-up value at the tile ports from a random start (record of R41
+  to R47).
 
 ## Release 2.2, an overlong frame dropped, metal only
 
