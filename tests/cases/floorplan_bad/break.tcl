@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 switch $::env(FAULT) {
   orientation {
     # A west bank SRAM turned so that its pins face the tile's edge.
-    set sram [$block findInst [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_bank0_ram0*]]
+    set sram [$block findInst [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_bank0_ram0*u_macro]]
     $sram setPlacementStatus PLACED
     $sram setOrient R0
     $sram setPlacementStatus FIRM
@@ -32,7 +32,7 @@ switch $::env(FAULT) {
   }
   keepout {
     # A flop dropped against the pin edge of a bank SRAM.
-    set sram [$block findInst [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_bank3_ram1*]]
+    set sram [$block findInst [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_bank3_ram1*u_macro]]
     set flop [lindex [$block getInsts] [lsearch -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
     $flop setLocation [expr {[[$sram getBBox] xMin] - 540}] [expr {[[$sram getBBox] yMin] + 2700}]
   }
