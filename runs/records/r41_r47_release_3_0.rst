@@ -1,6 +1,16 @@
 R41 to R47: release 3.0's power changes and its sign-off runs
 =============================================================
 
+.. image:: ../img/dmac_top_3_0_final.png
+   :alt: release 3.0's top after routing
+
+.. image:: ../img/dmac_tile_3_0_final.png
+   :alt: release 3.0's tile after routing
+
+The pictures are R47's final layouts, drawn by ``scripts/layout_picture.tcl``
+(the script of ``make pictures``, run on its own so that the checkout's
+stages stay as built).
+
 Each change of release 3.0 answers a cause of the record of R39 and R40
 and is measured at the stage that shows it, against the layout before it
 with the same gate-level workload (specification, section Release 3.0).
