@@ -638,6 +638,17 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - 3,216 tile, 3,325 top (cells)
      - 20,257 tile, 20,538 top
+   * - R47
+     - 316665c (R46's build)
+     - both
+     - make signoff in R46's checkout with the record's rows: tile SIGNOFF PASS, top SIGNOFF PASS; the stages were rebuilt at 8 threads after a picture run at 4 threads had rebuilt them, and equal R46's figures
+     - as R46
+     - 0
+     - as R46
+     - 0
+     - 0
+     - as R46
+     - as R46
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section

@@ -260,3 +260,8 @@ R47: the sign-off with the record's rows
 
 ``make signoff`` in R46's checkout brought to 316665c, whose changes after
 b771e39 are the record's rows and documents, so every stage is R46's.
+
+The tile's run gave SIGNOFF PASS dmac_tile_lp (29 items passed, the record
+among them), with figures equal to R46's (32.491 mW, setup +41.6 ps, hold
++6.9 ps, 15,418 synthesized cells, 177,343 um of wire). The top's run
+gave SIGNOFF PASS dmac_top_lp (30 items passed, the levels item and the record among them), with R46's figures (155.434 mW, setup +57.1 ps, hold +8.0 ps).

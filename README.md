@@ -83,8 +83,9 @@ Release 3.0's figures come from R46, `make signoff` from a clean clone
 at b771e39. Both levels passed every sign-off item but the record, which
 had no row for the new configurations yet (and the top's levels item,
 which follows the tile's verdict); R47 repeats the sign-off in the same
-checkout at 316665c, with the record's rows from R46 (record of R41 to
-R47). Every project check passed in R46.
+checkout at 316665c, with the record's rows from R46, and gave SIGNOFF
+PASS at the tile and SIGNOFF PASS at the top (record of R41 to R47).
+Every project check passed in R46.
 
 | target | specification | R14 (release 1.1) | R46 (release 3.0) |
 | --- | --- | --- | --- |
@@ -105,7 +106,7 @@ R47). Every project check passed in R46.
 | SLVT share | at most 32% | 5.5%, 7.6% | 5.7%, 8.5% |
 | cells, tile and top (design, with spares) | within the ceilings | 21,589, 23,431 | 20,257 / 20,541, 20,538 / 21,253 |
 | spares | as release 2.1, the top near 1% | none | tile 21 clusters, 273 kit cells (1.3%); top 46, 598 (2.8%, 3.4% with their clock buffers) |
-| sign-off | SIGNOFF PASS at both | SIGNOFF PASS | R46: all but the record; R47 below |
+| sign-off | SIGNOFF PASS at both | SIGNOFF PASS | R47 (316665c): tile SIGNOFF PASS, top SIGNOFF PASS |
 
 The top's own logic by group went from 2.467 / 3.863 / 1.541 mW (clock
 network, registers, combinational, R14) to 2.520 / 2.553 / 1.379 mW, and
