@@ -840,7 +840,7 @@ flat_estimate = $(if $(filter-out final,$(2)),@mkdir -p $(FLAT_BUILD)/estimate &
     $(PIN) $(call FLAT_TIMING_RUN,scripts/flat_timing_estimate.tcl)))
 
 # $(1) corner, $(2) tile parasitics, $(3) top parasitics, $(4) constraints, $(5) reports
-flat_run = FLAT_CORNER=$(1) FLAT_REPORTS=$(5) FLAT_SDC=$(4) \
+flat_run = FLAT_CORNER=$(1) FLAT_REPORTS=$(5) FLAT_SDC=$(4) FLAT_MACRO_VIEWS="$(MACRO_LIBS)" \
   FLAT_TILE_NETLIST=$(call flat_netlist,dmac_tile,$(FLAT_TILE_STAGE)) FLAT_TILE_SPEF=$(2) \
   FLAT_TOP_NETLIST=$(call flat_netlist,dmac_top,$(FLAT_STAGE)) FLAT_TOP_SPEF=$(3) \
   $(PIN) $(call FLAT_TIMING_RUN,scripts/flat_timing.tcl) > $(5).log 2>&1

@@ -32,9 +32,21 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
-# The SRAM views are typical only, and the constraints derate them.
-foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64} {
-  read_liberty $liberty_dir/$macro.lib
+set standard_libraries [lmap library [get_libs *] { get_name $library }]
+
+# The macro views, each typical only. Every library read here that is not one
+# of the kit's standard cell libraries above counts as a macro view.
+foreach view $::env(FLAT_MACRO_VIEWS) {
+  read_liberty $view
+}
+set macro_libraries [lmap library [get_libs *] {
+  set name [get_name $library]
+  if {$name in $standard_libraries} continue
+  set name
+}]
+if {![llength $macro_libraries]} {
+  puts "flat timing $corner: FAIL, no macro view was read"
+  exit 1
 }
 
 # DESIGN
@@ -64,6 +76,123 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# MACRO DERATE
+# The specification's targets table times the typical-only macro views with a
+# 10% derate each way. Every instance of a macro view's cell must carry at
+# least that on its cell delays, early and late, for clock and data, rise and
+# fall. The derates are read back from the timer itself, as it writes its
+# constraints, with an instance's own derate before its cell's and its cell's
+# before the design's.
+set macro_derate 0.10
+set macro_instances {}
+foreach library $macro_libraries {
+  foreach lib_cell [get_lib_cells $library/*] {
+    foreach instance [get_cells -quiet -hierarchical -filter "ref_name == [get_name $lib_cell]"] {
+      lappend macro_instances [list [get_full_name $instance] $library/[get_name $lib_cell]]
+    }
+  }
+}
+
+# Returns a dict from {object kind early/late clock/data rise/fall} to the
+# factor, where object is "" for the design's own derate, a cell's
+# library/name for a cell and an instance's name for an instance.
+proc written_derates {file failures_name} {
+  upvar $failures_name failures
+  set derates {}
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  foreach line $lines {
+    if {![string match set_timing_derate* $line]} {
+      continue
+    }
+    if {![regexp {^set_timing_derate((?:\s+-[a-z_]+)+)\s+([0-9.]+)(?:\s+\[(get_cells|get_lib_cells|get_nets)\s+(.+)\])?\s*$} \
+        $line -> options factor getter names]} {
+      lappend failures "unparsed derate line: $line"
+      continue
+    }
+    set types {}
+    set paths {}
+    set transitions {}
+    set sides {}
+    foreach option $options {
+      switch -- $option {
+        -cell_delay - -cell_check - -net_delay { lappend types [string range $option 1 end] }
+        -clock - -data { lappend paths [string range $option 1 end] }
+        -rise - -fall { lappend transitions [string range $option 1 end] }
+        -early - -late { lappend sides [string range $option 1 end] }
+        default {
+          lappend failures "unparsed derate option $option: $line"
+        }
+      }
+    }
+    if {[llength $sides] != 1} {
+      lappend failures "derate line without one of -early and -late: $line"
+      continue
+    }
+    if {![llength $types]} { set types {cell_delay cell_check net_delay} }
+    if {![llength $paths]} { set paths {clock data} }
+    if {![llength $transitions]} { set transitions {rise fall} }
+    set objects [expr {$getter eq "" ? [list ""] : [concat {*}$names]}]
+    if {$getter eq "get_nets"} {
+      continue
+    }
+    foreach object $objects {
+      foreach type $types {
+        foreach path $paths {
+          foreach transition $transitions {
+            dict set derates [list $object $type $sides $path $transition] $factor
+          }
+        }
+      }
+    }
+  }
+  return $derates
+}
+
+proc cell_derate {derates instance lib_cell side path transition} {
+  foreach object [list $instance $lib_cell ""] {
+    set key [list $object cell_delay $side $path $transition]
+    if {[dict exists $derates $key]} {
+      return [dict get $derates $key]
+    }
+  }
+  return 1.0
+}
+
+write_sdc $reports/constraints.sdc
+set derates [written_derates $reports/constraints.sdc failures]
+set underived {}
+set stream [open $reports/macro_derate.rpt w]
+puts $stream [format "Cell delay derate of each macro instance, least early and greatest late over clock and data, rise and fall (at least %.0f%% each way)\n" \
+  [expr {$macro_derate * 100}]]
+puts $stream [format "%-40s %-36s %6s %6s" instance cell early late]
+foreach entry $macro_instances {
+  lassign $entry instance lib_cell
+  set early {}
+  set late {}
+  foreach path {clock data} {
+    foreach transition {rise fall} {
+      lappend early [cell_derate $derates $instance $lib_cell early $path $transition]
+      lappend late [cell_derate $derates $instance $lib_cell late $path $transition]
+    }
+  }
+  set early [tcl::mathfunc::max {*}$early]
+  set late [tcl::mathfunc::min {*}$late]
+  puts $stream [format "%-40s %-36s %6.3f %6.3f" $instance $lib_cell $early $late]
+  if {$early > 1 - $macro_derate + 1e-6 || $late < 1 + $macro_derate - 1e-6} {
+    lappend underived [format "%s (%s, early %.3f, late %.3f)" $instance $lib_cell $early $late]
+  }
+}
+close $stream
+if {![llength $macro_instances]} {
+  lappend failures "no macro instance in the linked design"
+}
+if {[llength $underived]} {
+  lappend failures "[llength $underived] of [llength $macro_instances] macro instances lack the 10% macro derate:\
+    [join [lrange $underived 0 3] {, }][expr {[llength $underived] > 4 ? " ..." : ""}]"
+}
 
 # SLACK
 set setup_wns [worst_slack -max]
@@ -293,7 +422,8 @@ set summary [join [list \
   "across tiles [dict get $figures hold across], inside [dict get $figures hold inside]," \
   "output stream [dict get $figures hold stream])," \
   "tile minus top register latency $latency_range ps," \
-  "[llength $unannotated] timed nets unannotated: $verdict"]]
+  "[llength $unannotated] timed nets unannotated,"\
+  "[expr {[llength $macro_instances] - [llength $underived]}] of [llength $macro_instances] macro instances at the 10% derate: $verdict"]]
 set stream [open $reports/summary.txt w]
 foreach failure $failures {
   puts $stream "FAIL: $failure"
