@@ -451,17 +451,28 @@ every output leaves from a flip-flop.
      - 2
      - the tile's two chains
 
-The top never sends two updates to one bank in one cycle. A weight write,
-a clear row or a readout request reaches the tile only after every earlier
-update has been written, that is at least five cycles after the input
-register captured the last update. An update may follow any of them in
-the next cycle. ``scan_en`` and ``test_mode`` are static test controls and
-are not captured at the edge. ``ro_data`` is defined only while
+The top never sends two updates to one bank in one cycle. At most one of
+``cfg_wr_valid``, ``cfg_clear_valid`` and ``cfg_ro_valid`` is high in a
+cycle, and none together with an update. A weight write, a clear row or a
+readout request reaches the tile only after every earlier update has been
+written, that is at least five cycles after the input register captured
+the last update. An update may follow any of them in the next cycle.
+``scan_en`` and ``test_mode`` are static test controls and are not
+captured at the edge. ``ro_data`` is defined only while
 ``ro_valid`` is high.
 A weight write is written into both weight copies one edge after the
 input register captures it. A clear row is written one edge after
 capture. A readout request captured at edge ``k`` gives ``ro_valid`` and
 ``ro_data`` after edge ``k+4`` for one cycle.
+
+Updates and requests are taken from the edge after the one at which the
+edge register captures ``rst_n`` high (with ``test_mode = 1``, from the
+first edge at which ``rst_n`` is high); one at or before that edge is
+lost, and the top sends none there. A tile's reset may complete or drop
+the updates, weight writes, clear rows and readout requests in flight.
+``ro_valid`` is low from the edge after the one at which the edge register
+captures ``rst_n`` low until a readout request taken after the reset gives
+its result.
 
 Memories
 --------
@@ -518,20 +529,20 @@ because only the stream-reset handshake sets the input FIFO's pointers.
      - low
      - low
 
-``s_axis_tready`` is low by the fourth rising edge of ``isp_clk`` after
-either reset pin falls, and stays low until both pins are high again,
-both synchronizers have released, the stream-reset handshake has finished
-and the clear sequence after a core reset has finished. ``m_axis_tvalid``
-is low by the fourth rising edge of ``clk`` after ``rst_n`` falls. A beat
-accepted before ``s_axis_tready`` falls is kept and is processed after the
-clear if it belongs to a packet that starts after the reset, otherwise it
-is dropped.
+``s_axis_tready`` falls at the latest at the fourth rising edge of
+``isp_clk`` after either reset pin falls, and ``m_axis_tvalid`` at the
+latest at the fourth rising edge of ``clk`` after ``rst_n`` falls: a
+transfer can still take place at that edge, and none after it.
+``s_axis_tready`` then stays low until both pins are high again, both
+synchronizers have released, the stream-reset handshake has finished and
+the clear sequence after a core reset has finished.
 
-Each beat in the input FIFO carries a start-of-packet bit, set by the
-stream side on the first beat after ``tlast`` and on the first beat after
-a stream reset. After a core reset the parser drops beats until it reads
-one with this bit set, so a packet cut by the reset is never decoded from
-its middle.
+After a core reset the parser resumes at the first packet start after the
+point that it had reached: whole packets still waiting in the input FIFO
+are processed after the clear, and only the rest of the packet that it was
+reading is dropped. The stream side marks each packet start in the FIFO
+with a start-of-packet bit, on the first beat after ``tlast`` and on the
+first beat after a stream reset.
 
 A stream reset empties the input FIFO by a four-phase handshake. The
 stream side stops accepting beats and raises a request. The core stops
@@ -558,11 +569,14 @@ to that beat stands:
 - a header that the parser had not yet taken is discarded with the FIFO
   and has no effect.
 
-The source must abandon a packet that a stream reset cuts. Its first
-transfer after the reset must be the first beat of a new packet, that is
-beat 0 of a data frame or a header with ``s_axis_tuser[0] = 1``, and the
-stream side marks that beat with the start-of-packet bit. A cut weight
-write must be sent again in full if all of its columns are wanted.
+``isp_rst_n`` is the reset of ``s_axis``: the source holds
+``s_axis_tvalid`` low while it is low, as AXI4-Stream requires of a master
+during reset. The source must abandon a packet that a stream reset cuts.
+Its first transfer after the reset must be the first beat of a new
+packet, that is beat 0 of a data frame or a header with
+``s_axis_tuser[0] = 1``, and the stream side marks that beat with the
+start-of-packet bit. A cut weight write must be sent again in full if all
+of its columns are wanted.
 
 A source that sends the rest of the cut packet instead has that rest read
 as a packet of its own, because the block cannot tell it from a new one.

@@ -189,8 +189,8 @@ holds a configuration header until the encoder, the compactor and both
 lists are empty and the depth from the arbiter to the bank write has
 passed since the last issue. Because that depth is fixed, a counter is
 enough. Configuration words then travel on the configuration bus through
-the same broadcast stages as the updates. The top never sends an update
-together with a weight write, a clear row or a readout request.
+the same broadcast stages as the updates, within the rules of the
+Interface, section Tile ports.
 
 Readout
 -------

@@ -69,7 +69,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # POWER
 # The tile is fed where the top's M7 straps land on its M6 supply pins, so
 # that the drop along M6 between the straps is counted here. The straps
-# cross every copy at a pitch of 10.8 um, their centres 3.044 um (VDD) and
+# cross every copy every 5.4 um per rail, their centres 3.044 um (VDD) and
 # 2.0 um (VSS) from the tile's origin, and each lands on all 18 M6 pins of
 # its net: VDD at 1.593 um and VSS at 1.977 um, then every 5.4 um.
 [power]
