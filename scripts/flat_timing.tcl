@@ -66,6 +66,19 @@ foreach tile $tiles {
   }
 }
 
+# MACRO DERATE
+# The specification's targets table times the typical-only macro views with a
+# 10% derate each way. The top's constraints derate only the SRAMs of its own
+# sessions, which read the tile as an abstract and so cannot name the tile's,
+# so the flat run derates every cell of every macro view that it reads, ahead
+# of the constraints.
+set macro_derate 0.10
+foreach library $macro_libraries {
+  set lib_cells [get_lib_cells $library/*]
+  set_timing_derate -cell_delay -early [expr {1 - $macro_derate}] $lib_cells
+  set_timing_derate -cell_delay -late [expr {1 + $macro_derate}] $lib_cells
+}
+
 # PARASITICS
 read_spef $top_spef
 foreach tile $tiles {
@@ -77,14 +90,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# MACRO DERATE
-# The specification's targets table times the typical-only macro views with a
-# 10% derate each way. Every instance of a macro view's cell must carry at
-# least that on its cell delays, early and late, for clock and data, rise and
+# MACRO DERATE CHECK
+# Every instance of a macro view's cell must carry at least the macro derate
+# on its cell delays, early and late, for clock and data, rise and
 # fall. The derates are read back from the timer itself, as it writes its
 # constraints, with an instance's own derate before its cell's and its cell's
 # before the design's.
-set macro_derate 0.10
 set macro_instances {}
 foreach library $macro_libraries {
   foreach lib_cell [get_lib_cells $library/*] {

@@ -30,7 +30,7 @@ def find_net(lines, wanted):
 
 
 parser = argparse.ArgumentParser(description="Write copies of the flat timing inputs with one fault.")
-parser.add_argument("--fault", required=True, choices=["period", "hold", "delay", "unannotated", "missing"])
+parser.add_argument("--fault", required=True, choices=["period", "hold", "delay", "unannotated", "missing", "macro_derate"])
 parser.add_argument("--sdc", required=True, help="the top's constraints")
 parser.add_argument("--spef", required=True, help="the tile's parasitics")
 parser.add_argument("--out", required=True, help="folder for func.sdc and tile.spef")
@@ -45,6 +45,12 @@ if args.fault == "period":
 # Every hold check asks for 150 ps more than the clocks give.
 elif args.fault == "hold":
     sdc = replace_once(sdc, r"^(set_clock_uncertainty -hold )8\b", r"\g<1>158")
+
+# The tiles' weight SRAMs get the design's 5% derate in place of the
+# macro views' 10%.
+elif args.fault == "macro_derate":
+    sdc += ("\nset_timing_derate -cell_delay -early 0.95 [get_lib_cells */fakeram_256x64]\n"
+            "set_timing_derate -cell_delay -late 1.05 [get_lib_cells */fakeram_256x64]\n")
 
 with open("%s/func.sdc" % args.out, "w") as output:
     output.write(sdc)
