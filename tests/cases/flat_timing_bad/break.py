@@ -40,7 +40,7 @@ sdc = open(args.sdc).read()
 
 # The core clock runs at two thirds of its period.
 if args.fault == "period":
-    sdc = replace_once(sdc, r"^(create_clock -name clk -period )909\b", r"\g<1>606")
+    sdc = replace_once(sdc, r"^(set core_period )909\b", r"\g<1>606")
 
 # Every hold check asks for 150 ps more than the clocks give.
 elif args.fault == "hold":
