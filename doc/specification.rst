@@ -2279,3 +2279,21 @@ to 1.643 mW, combinational 3.283 to 3.366 mW. A first form that kept a
 buffer beside each gate read 32.769 mW. The enable paths are the SRAM
 inputs' own, which had 116 ps or more of setup slack, less the gate's
 setup and its earlier clock pin.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat run (``make flat-timing``) times both levels' final netlists and
+parasitics in one session a corner with the top's functional
+constraints. Those cannot name the tile's weight SRAM view, since the
+top's own sessions read the tile as an abstract, so the run gives every
+cell of every macro view that it reads the macro derate of section
+Targets, 0.90 early and 1.10 late on cell delays, ahead of the
+constraints, and fails when an instance of a macro view's cell carries
+less. On release 3.0's final layouts (R49) it reads setup +36.7 ps at SS
+(inside a tile; across the tiles +160.0 ps, output stream +78.0 ps) and
+hold +7.3 ps at FF (inside a tile; across the tiles +48.7 ps, output
+stream +88.3 ps), with all 66 macros at the derate. Inside a tile that
+is 4.9 ps less setup than the tile's own sign-off (+41.6 ps) and 0.4 ps
+more hold (+6.9 ps). The derate takes about 11 ps from each path out of
+a weight SRAM, none of which sets these figures.

@@ -649,10 +649,43 @@ rest on the typical-only SRAM views are estimates too.
      - 0
      - as R46
      - as R46
+   * - R48
+     - 61e6792
+     - both
+     - make signoff from a clean clone on this machine: tile SIGNOFF PASS, top SIGNOFF PASS, figures equal R46's; on its final layouts the flat run's new macro derate check failed with the tiles' eight weight SRAMs at 0.95/1.05, and passed with every macro view derated
+     - +41.6 tile, +57.1 top
+     - 0
+     - +6.9 tile, +8.0 top
+     - 0
+     - 0
+     - 3,216 tile, 3,325 top (cells)
+     - 20,257 tile, 20,538 top
+   * - R49
+     - 6e7ed0f
+     - both
+     - make signoff from a clean clone with every macro view derated in the flat run: tile SIGNOFF PASS, top SIGNOFF PASS, figures equal R48's, final DEFs byte-equal; flat setup +36.7 ps at SS, hold +7.3 ps at FF, 66 of 66 macros at the derate; every project check passed
+     - +41.6 tile, +57.1 top
+     - 0
+     - +6.9 tile, +8.0 top
+     - 0
+     - 0
+     - 3,216 tile, 3,325 top (cells)
+     - 20,257 tile, 20,538 top
+   * - R50
+     - 6e7ed0f (R49's build)
+     - both
+     - make release in R49's checkout: SIGNOFF PASS with the release bars at dmac_tile_lp and dmac_top_lp, figures equal R49's
+     - as R49
+     - 0
+     - as R49
+     - 0
+     - 0
+     - as R49
+     - as R49
 
 Each run that decided something has a record of its own under the run's
 name. Flat timing across both levels at R4 is in the record of R4, section
 Flat timing across both levels. R13 and R14 share one record, as do R19
 and R20, R21 and R22, R23 and R24, R25 and R26, and R27 and R28, R29 to
-R33 share one, and so do R34 to R38, R39 and R40, and R41 to R47. Cell counts of the routed stages
-exclude fill.
+R33 share one, and so do R34 to R38, R39 and R40, R41 to R47, and R48
+to R50. Cell counts of the routed stages exclude fill.

@@ -79,15 +79,18 @@ held to the same 85% by `make own-logic-power`. The sign-off
 configurations are `signoff/dmac_tile_lp.toml` and
 `signoff/dmac_top_lp.toml`.
 
-Release 3.0's figures come from R46, `make signoff` from a clean clone
-at b771e39. Both levels passed every sign-off item but the record, which
-had no row for the new configurations yet (and the top's levels item,
-which follows the tile's verdict); R47 repeats the sign-off in the same
-checkout at 316665c, with the record's rows from R46, and gave SIGNOFF
-PASS at the tile and SIGNOFF PASS at the top (record of R41 to R47).
-Every project check passed in R46.
+Release 3.0's figures come from R49, `make signoff` from a clean clone
+at 6e7ed0f: SIGNOFF PASS at the tile and at the top, and every project
+check passed; `make release` in the same checkout (R50) passed the
+release bars at both (record of R48 to R50). Release 3.0 is commit
+6e7ed0f. Its sign-off figures equal R46's (b771e39), from which the
+record's rows in `runs/signoff.csv` come. Flat timing gives every macro
+view that it links the specification's 10% macro derate, the tiles'
+weight SRAMs included, and fails on a macro instance without it. The
+flat figures of earlier releases, R14's among them, come from a flat run
+that left the tiles' weight SRAMs at the design's 5%.
 
-| target | specification | R14 (release 1.1) | R46 (release 3.0) |
+| target | specification | R14 (release 1.1) | R49 (release 3.0) |
 | --- | --- | --- | --- |
 | tile power on the workload | at most 32.6 mW | 34.190 mW | 32.491 mW |
 | tile logic (less 24.10 mW of SRAMs) | at most 85% of R14 | 10.087 mW | 8.391 mW (83.2%) |
@@ -97,7 +100,7 @@ Every project check passed in R46.
 | tile hold, SS / TT / FF | > 0 | +6.4 ps at FF | +21.1 / +12.1 / +6.9 ps |
 | top setup, SS / TT / FF | > 0 | +59.6 ps at SS | +57.1 / +157.1 / +210.6 ps |
 | top hold, SS / TT / FF | > 0, and the route stage's 8 ps | +7.9 ps at FF | +31.8 / +18.7 / +8.0 ps (7.99) |
-| flat timing | no negative slack | +18.8 / +6.4 ps | setup +36.7 ps at SS, hold +7.3 ps at FF |
+| flat timing | no negative slack, 10% macro derate | +18.8 / +6.4 ps | setup +36.7 ps at SS, hold +7.3 ps at FF, 66 of 66 macros at the derate |
 | static drop | tile 1.0%, top 2.0% | 0.42%, 1.60% | 0.21%, 1.52% |
 | throughput, peak | 1,500 and 2,000 deltas per kcycle | 1,872, 2,000 | 1,872, 2,000 |
 | cycle comparison with release 2.2 | no difference at any port | not applicable | 17 cases, 569,237 cycles, 121 ports, none |
@@ -106,7 +109,8 @@ Every project check passed in R46.
 | SLVT share | at most 32% | 5.5%, 7.6% | 5.7%, 8.5% |
 | cells, tile and top (design, with spares) | within the ceilings | 21,589, 23,431 | 20,257 / 20,541, 20,538 / 21,253 |
 | spares | as release 2.1, the top near 1% | none | tile 21 clusters, 273 kit cells (1.3%); top 46, 598 (2.8%, 3.4% with their clock buffers) |
-| sign-off | SIGNOFF PASS at both | SIGNOFF PASS | R47 (316665c): tile SIGNOFF PASS, top SIGNOFF PASS |
+| sign-off | SIGNOFF PASS at both | SIGNOFF PASS | tile SIGNOFF PASS, top SIGNOFF PASS |
+| release | the release bars at both | passed (R15) | tile SIGNOFF PASS, top SIGNOFF PASS (R50) |
 
 The top's own logic by group went from 2.467 / 3.863 / 1.541 mW (clock
 network, registers, combinational, R14) to 2.520 / 2.553 / 1.379 mW, and
@@ -124,9 +128,8 @@ changes and what each gained, measured at the stage that shows it:
 
 Open in release 3.0:
 
-- `make release` has not been run on release 3.0.
 - The top's hold at FF is +7.99 ps, 0.01 ps short of the route stage's
-  own 8 ps margin (R46).
+  own 8 ps margin (R49).
 - The top's spares are 46 clusters, 2.8% of its cells without their clock
   buffers and 3.4% with them, not near 1%: at the 25 um reach the rows
   with logic need at least 22 clusters, and the strips between the tiles
@@ -479,7 +482,7 @@ example `git worktree add ../release-1.1 46b550c`):
 | 2.0 | fd8cd4d | 1.1's function at 1.2 GHz, laid out anew | `make signoff`, or `make grade-dmac_top-final` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
 | 2.1 | 20f3937 | 2.0 laid out anew with spare cells in the base layers | `make signoff`, or `make grade-dmac_top-final` | `signoff/dmac_tile_1200.toml`, `signoff/dmac_top_1200.toml` |
 | 2.2 | 10025c9 | 2.1 with an overlong frame dropped, metal only on 2.1's top, 2.1's tile | `make signoff`, or `make grade-eco22-dmac_top` after 2.1's top | `signoff/dmac_top_1200_eco.toml` |
-| 3.0 | main | 2.2's function with its power recovered, both levels laid out anew at 1.1 GHz | `make signoff` | `signoff/dmac_tile_lp.toml`, `signoff/dmac_top_lp.toml` |
+| 3.0 | 6e7ed0f, main | 2.2's function with its power recovered, both levels laid out anew at 1.1 GHz | `make signoff`, then `make release` | `signoff/dmac_tile_lp.toml`, `signoff/dmac_top_lp.toml` |
 
 The locked patches of releases 1.1 and 2.2 stay in `eco/`, and the
 cycle comparison takes release 2.2's RTL from its release commit by git,
