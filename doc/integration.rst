@@ -725,6 +725,13 @@ Static drop: 0.21% in the tile and 1.52% at the top on the worse rail,
 against the 1.0% and 2.0% shares. The SRAM powers are the specification's
 and the SRAM views typical only, so these figures are estimates.
 
+The top's SDC derates only the top's own SRAM views, since the top's own
+timing reads the tile as a view. Flat timing that links the tile's
+netlist under the top's SDC must give the tile's weight SRAM view
+(``fakeram_256x64``) the same 10% each way, as the tile's SDC does; the
+project's flat run derates every macro view that it reads (R49: setup
++36.7 ps at SS, hold +7.3 ps at FF, no negative slack).
+
 What the chip provides
 ----------------------
 
