@@ -66,6 +66,27 @@ foreach tile $tiles {
   }
 }
 
+# A cell that no library read here holds is linked as an empty box, which
+# is neither timed nor derated. Only the physical cells (fill, taps), which
+# connect to no net, may be empty.
+set empty_refs {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    dict incr empty_refs [get_property $cell ref_name]
+  }
+}
+set viewless {}
+dict for {ref count} $empty_refs {
+  set pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == $ref" *]]
+  if {[llength $pins]} {
+    lappend viewless "$ref ($count instances)"
+  }
+}
+if {[llength $viewless]} {
+  puts "flat timing $corner: FAIL, cells connected without a view: [join $viewless {, }]"
+  exit 1
+}
+
 # MACRO DERATE
 # The specification's targets table times the typical-only macro views with a
 # 10% derate each way. The top's constraints derate only the SRAMs of its own
