@@ -109,6 +109,14 @@ fault, run by hand on R49's layouts, failed the flat run with setup WNS
 -266.3 ps at SS. ``make flat-timing-bad`` is run by hand: neither
 ``make signoff`` nor CI runs it.
 
+A probe of the flat run on R49's layouts with the weight SRAM's view left
+out of its list found that the run linked those SRAMs as empty boxes,
+neither timed nor derated, and passed. 05e58e3 makes it fail on a cell
+connected without a view ("cells connected without a view:
+fakeram_256x64 (8 instances)" there). With that script and the whole list
+the flat run on R49's layouts gave R49's figures at both corners, and
+each of the six faults failed as listed (run by hand, not through make).
+
 R50: make release
 -----------------
 
@@ -117,4 +125,5 @@ R50: make release
 SIGNOFF PASS dmac_tile_lp (29 items) and SIGNOFF PASS dmac_top_lp (30
 items), every figure equal to R49's but the RTL simulation's seconds.
 Release 3.0 is commit 6e7ed0f; the later commits change the flat timing
-faults' period pattern (a test that neither build runs) and documents.
+faults' period pattern (a test that neither build runs), add the flat
+run's check for cells without a view (above), and change documents.
